@@ -1,157 +1,209 @@
-Auxerre-DOT engine plan
-=======================
+Auxerre-DOT specification
+=========================
 
-Auxerre-DOT is the dot-interaction engine of the ranking accelerator. It takes
-one sample at a time from the embedding gather engine on its west edge, forms
-the Gram matrix of the sample's INT8 vectors on a 16-row output-stationary
-systolic array, scales every strict-lower-triangle entry by the two vectors'
-BF16 scales and streams the dense vector and the scaled triangle to the top
-MLP on its south edge. It is hardened on ASAP7 as eight identical tiles
-(``dot_tile``) under one top (``dot_engine``) and runs at 1.125 GHz (889 ps)
-at SS, 0.63 V, 100 C.
+Auxerre-DOT is the dot-interaction engine of the ranking accelerator. The
+embedding gather engine on its west edge sends it one sample at a time. A
+sample holds N INT8 vectors of 128 elements (27 unless configured otherwise),
+a BF16 scale for each vector and a BF16 copy of the 128-value dense vector.
+The engine forms the Gram matrix of the vectors on a 16-row output-stationary
+systolic array, multiplies each entry of the strict lower triangle by the
+scales of its two vectors, and sends the dense vector and the scaled triangle
+to the top MLP on its south edge.
 
-This draft fixes the contracts between units. The port-level behaviour is
-repeated in full in the interface description.
+The engine is hardened on ASAP7 as eight identical tiles (``dot_tile``) under
+one top (``dot_engine``), which also holds seven SRAM macros. It runs at
+1.125 GHz (889 ps) at SS, 0.63 V, 100 C. The interface description lists the
+ports and gives the outcome of each case in which requests meet.
 
 Sizes
 -----
 
-All sizes live in ``dot_pkg``.
+The sizes are in ``dot_pkg``.
 
-=============== ======= =====================================================
-name            value   meaning
-=============== ======= =====================================================
-COLUMNS         16      array columns, 15 or 16 (see below)
-ROWS            16      array rows
-TILES           8       tiles, two rows each (``TILE_ROWS``)
-ELEMENTS        128     elements of a vector, one block is 128 cycles
-TILE_CHAINS     4       scan chains of a tile
-TOP_CHAINS      8       scan chains of the top's own logic
-SCAN_CHAINS     40      scan ports of ``dot_engine`` (tiles first)
-DRAIN_SLOTS     4       16-row block slots in the drain buffer
-RING_WORDS      64      256-bit words in the output ring
-=============== ======= =====================================================
+================== ======= ===================================================
+name               value   meaning
+================== ======= ===================================================
+``COLUMNS``        16      array columns, 15 or 16
+``ROWS``           16      array rows
+``TILES``          8       tiles
+``TILE_ROWS``      2       array rows in a tile
+``ELEMENTS``       128     elements of a vector, and cycles of a block
+``OPERAND_BITS``   8       INT8 operand
+``PRODUCT_BITS``   16      product of two operands
+``SUM_BITS``       32      accumulator
+``IN_BITS``        128     input beat
+``OUT_BITS``       256     output beat
+``TAG_BITS``       16      output tag
+``COUNT_BITS``     6       vector count field
+``MIN_VECTORS``    2       smallest N
+``MAX_VECTORS``    32      largest N
+``RESET_VECTORS``  27      N after reset
+``KIND_CONFIG``    1       header kind of a configuration
+``KIND_SAMPLE``    2       header kind of a sample
+``LANE_LATENCY``   6       cycles through a scaling lane
+``TILE_CHAINS``    4       scan chains of a tile
+``TOP_CHAINS``     8       scan chains of the top's own logic
+``SCAN_CHAINS``    40      scan ports of ``dot_engine``, tiles first
+``DRAIN_SLOTS``    4       16-row block slots in the drain buffer
+``RING_WORDS``     64      256-bit words in the output ring
+================== ======= ===================================================
 
-COLUMNS is restricted to 15 or 16, since only those meet the 400-cycle sample
-interval at N = 27 (three blocks). Fewer columns need four or five blocks.
-Between 15 and 16 the choice is made by the placed cell count.
+``COLUMNS`` may only be 15 or 16. These are the only widths at which a
+27-vector sample fits in three blocks, and three blocks (384 cycles) are what
+keep the sample interval under 400 cycles. With 13 or 14 columns a sample needs
+four blocks and with 12 it needs five (see Scheduling). We choose between 15
+and 16 after the first synthesis, taking the width whose placed cell count
+comes nearer to 208,000. The tile reads ``COLUMNS`` from the package, and the
+top instantiates it with no parameter override.
 
-Clocking and reset
-------------------
-
-There is one clock, ``clk``, and one reset, ``rst_n``, active low and
-synchronous. The first reset register (``reset_pin_q`` in ``dot_engine``)
-samples the pin. Every control register is reset by a registered copy, and
-each tile registers its own copy again (``reset_q`` in ``dot_tile``). Data
-registers (operands, products, sums, SRAM data, skid and FIFO payloads) take
-no reset.
-
-``in_ready`` and ``out_valid`` are each the AND of their pin register and
-``reset_pin_q``. Call E1 the first rising edge that samples ``rst_n`` low and
-EH the first edge after it that samples ``rst_n`` high.
-
-* A transfer on either stream at E1 completes on the wire. An input beat
-  taken at E1 is discarded by the reset. An output beat taken at E1 has left
-  the engine.
-* No transfer completes at any edge after E1 up to and including EH.
-* ``rst_n`` must be low for at least 8 consecutive edges. That clears the
-  reset pipeline (pin register, distribution register, tile register), every
-  valid bit and both skid buffers.
-* After reset N is 27 and the output tag is 0, both banks are empty, the
-  output ring is empty and the first beat accepted is a header.
-* The gather engine and the MLP are reset by the same ``rst_n``. The gather
-  engine restarts at a packet boundary and the MLP discards a partial
-  packet, so both streams realign at reset.
-
-Every register is a scan flop after synthesis (SDFH, inverting), in chains of
-at most about 1,000 flops. ``scan_en`` selects shift. Clock gates are
-``ICGx1_ASAP7_75t_L`` cells behind ``dot_clock_gate`` with the test enable on
-``scan_en``. In the RTL the scan ports exist and ``scan_out`` is tied low.
-
-Input stream
+Data formats
 ------------
 
-A 128-bit valid/ready stream (``in_data``, ``in_valid``, ``in_last``,
-``in_ready``) with ``in_error``. ``in_last`` marks the last beat of every
-packet. Beat 0 is a header whose bits [127:124] give the kind.
+Input packets
+~~~~~~~~~~~~~
 
-============= ============================== ==================================
-packet        beats                          content
-============= ============================== ==================================
-configuration 1                              kind 1, bits [5:0] vector count N
-                                             (2 to 32), bits [31:16] tag
-sample        21 + 128 x ceil(N/16)          kind 2 header, four scale beats,
-                                             sixteen dense beats, group 0 and,
-                                             when N > 16, group 1
-============= ============================== ==================================
+The input stream carries 128-bit beats. ``in_last`` marks the last beat of
+every packet, and the first beat is a header whose bits [127:124] give the
+kind.
 
-* Scale beat s (s = 0 to 3) holds the BF16 scale of vector 8s+m in bits
-  [16m+15:16m].
-* Dense beat d (d = 0 to 15) holds dense values 8d to 8d+7, value 8d+m in
-  bits [16m+15:16m].
-* Group beat k of group g holds element k of vectors 16g to 16g+15, vector
-  16g+v in bits [8v+7:8v], as two's-complement INT8.
-* Lanes of vectors at or above N are don't-care.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
 
-A configuration applies to samples whose header is accepted after the
-configuration's beat. Header bits other than the kind are ignored in a sample
-header, and bits other than kind, N and tag are ignored in a configuration.
+   * - packet
+     - beats
+     - content
+   * - configuration
+     - 1
+     - kind 1, vector count N (2 to 32) in bits [5:0], tag in bits [31:16]
+   * - sample
+     - 21 + 128 x ceil(N/16)
+     - kind 2 header, four scale beats, sixteen dense beats, group 0 and, when
+       N > 16, group 1
 
-A packet is malformed when its kind is neither 1 nor 2, when a configuration
-gives N outside 2 to 32, or when ``in_last`` disagrees with the packet's
-length (a configuration without ``in_last``, or a sample whose ``in_last``
-comes before or after beat 20 + 128 x ceil(N/16)). A malformed packet is
-dropped up to and including its ``in_last`` beat. A sample that is dropped
-is never committed, uses no bank and gives no output. For each dropped packet
-``in_error`` is high for exactly one cycle, no later than the eighth cycle
-after the handshake of the packet's ``in_last`` beat, and in packet order.
+The beats after a sample header are laid out as follows.
 
-Output stream
--------------
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
 
-A 256-bit valid/ready stream (``out_data``, ``out_valid``, ``out_last``,
-``out_ready``) with ``out_tag``. Every committed sample gives one packet, in
-the order the samples' headers were accepted. A packet holds 16 BF16 values
-a beat, value v in beat v/16 at bits [16(v mod 16)+15:16(v mod 16)].
+   * - beat
+     - count
+     - lanes
+   * - scale beat s
+     - 4
+     - BF16 scale of vector 8s+m in bits [16m+15:16m]
+   * - dense beat d
+     - 16
+     - dense value 8d+m in bits [16m+15:16m]
+   * - beat k of group g
+     - 128
+     - element k of vector 16g+v in bits [8v+7:8v], two's-complement INT8
+
+Lanes of vectors at or above N are don't-care. A 27-vector sample is
+277 beats long (1 + 4 + 16 + 256), and its group 1 carries vectors 16 to 26 in
+lanes 0 to 10.
+
+A configuration applies to the samples whose header is accepted after the
+configuration's beat. Each sample keeps the N and tag that were current when
+its header was accepted, through to its output packet. A sample header is
+read for its kind only, and a configuration for its kind, N and tag. All
+other header bits are ignored.
+
+A packet is malformed in these cases:
+
+* its kind is neither 1 nor 2,
+* it is a configuration with N outside 2 to 32,
+* it is a configuration whose beat does not have ``in_last`` set,
+* it is a sample whose ``in_last`` comes before or after beat
+  20 + 128 x ceil(N/16).
+
+A malformed packet is dropped up to and including its ``in_last`` beat. A
+dropped sample is never committed, uses no bank and gives no output, and a
+dropped configuration changes nothing. For each dropped packet ``in_error`` is
+high for a single cycle, no later than the eighth cycle after the handshake of
+the packet's ``in_last`` beat, and the pulses come in packet order.
+
+Output packets
+~~~~~~~~~~~~~~
+
+Every committed sample gives one packet on the 256-bit output stream, in the
+order in which the samples' headers were accepted. A beat holds 16 BF16
+values, and value v is in beat v/16 at bits [16(v mod 16)+15:16(v mod 16)].
 
 * Values 0 to 127 are the dense values, copied unchanged.
-* Values 128 onwards are the N(N-1)/2 results of the strict lower triangle in
-  row-major order: (1,0), (2,0), (2,1), (3,0) and so on. Result (i,j) is
+* From value 128 on come the N(N-1)/2 results of the strict lower triangle
+  in row-major order, (1,0), (2,0), (2,1), (3,0) and so on. Result (i,j) is
   value 128 + i(i-1)/2 + j.
-* Zeros pad the last beat. A packet has W(N) = ceil((128 + N(N-1)/2)/16)
-  beats (9 at N = 2, 30 at N = 27, 39 at N = 32).
-* ``out_tag`` holds the sample's tag on every beat, ``out_last`` marks the
-  final beat. ``out_data``, ``out_last`` and ``out_tag`` are stable while
-  ``out_valid`` is high and ``out_ready`` low.
+* Zeros fill the rest of the last beat.
+
+A packet has W(N) = ceil((128 + N(N-1)/2)/16) beats. ``out_tag`` holds the
+sample's tag on every beat and ``out_last`` marks the final beat.
+``out_data``, ``out_last`` and ``out_tag`` are stable while ``out_valid`` is
+high and ``out_ready`` low.
+
+===== ======= ====== ====================================================
+N     results W(N)   last beat
+===== ======= ====== ====================================================
+2     1       9      result (1,0) as value 128, then 15 zeros
+27    351     30     values 464 to 478 end with result (26,25), one zero
+32    496     39     full, no padding
+===== ======= ====== ====================================================
 
 Arithmetic
 ----------
 
 G(i,j) is the exact sum over the 128 elements of V_i[k] x V_j[k]. Its
-magnitude is at most 2^21, so the INT32 accumulator never overflows and the
-conversion to FP32 is exact. The result is G x s_i x s_j rounded once to
-BF16, nearest even. The rules, in order:
+magnitude is at most 2^21 (all elements -128), so the INT32 accumulator
+never overflows and the conversion to FP32 is exact. The result is
+G x s_i x s_j rounded once to BF16, nearest even. The rules apply in this
+order:
 
 #. If either scale is a NaN the result is 0x7FC0.
 #. The sign is the XOR of the signs of G (negative only when G < 0), s_i and
    s_j. Zero and infinity results carry it too.
-#. If either scale is infinite: the result is 0x7FC0 when G is zero or the
-   other scale is zero, else an infinity.
+#. If either scale is infinite, the result is 0x7FC0 when G is zero or the
+   other scale is zero, and an infinity otherwise.
 #. If G is zero or either scale is zero, the result is a zero.
-#. Otherwise the exact product is |G| x M_i x M_j x 2^(E_i + E_j - 268),
+#. Otherwise the exact product is \|G\| x M_i x M_j x 2^(E_i + E_j - 268),
    where M is the 8-bit significand with its hidden bit (0 for a subnormal)
    and E is the biased exponent field, taken as 1 for a subnormal. It is
    rounded to BF16 precision with subnormal results at steps of 2^-133, ties
    to even. A rounded magnitude of 2^128 or more gives an infinity.
+
+Here is one result worked through. Take G(1,0) = -1000, s_1 = 0.5 (0x3F00,
+M = 128, E = 126) and s_0 = 3.0 (0x4040, M = 192, E = 128). The exact product
+is 1000 x 128 x 192 x 2^(126 + 128 - 268) = 24,576,000 x 2^-14 = 1500.
+Between 1024 and 2048 BF16 values are 8 apart, and 1500 lies halfway between
+1496 and 1504. The tie goes to the even significand, giving 1504 (0x44BC), and
+the sign is 1 XOR 0 XOR 0 = 1. The result is 0xC4BC.
+
+The special cases behave like this:
+
+======= ================ ============== ======== ==============================
+G       s_i              s_j            result   rule
+======= ================ ============== ======== ==============================
+7       0x7FC1 (NaN)     0x0000         0x7FC0   1
+5       0xFF80 (-inf)    0x4000 (2)     0xFF80   3, sign from s_i
+0       0x7F80 (+inf)    0x4000 (2)     0x7FC0   3
+0       0xC000 (-2)      0x4040 (3)     0x8000   4, negative zero
+2       0x7F00 (2^127)   0x4000 (2)     0x7F80   5, overflow
+1       0x0001 (2^-133)  0x3F80 (1)     0x0001   5, smallest subnormal
+1       0x0001 (2^-133)  0x3F00 (0.5)   0x0000   5, tie to even rounds to zero
+3       0x0001 (2^-133)  0x3F00 (0.5)   0x0002   5, tie to even rounds up
+2^21    0x4000 (2)       0x4000 (2)     0x4B00   5, largest G
+======= ================ ============== ======== ==============================
 
 Array and tile
 --------------
 
 PE(r,c) sits in row r (tile r/2) and column c. Row operands enter each tile
 on its west edge and move east one column a cycle. Column operands enter
-tile 0 on its north edge and move south one row a cycle, through every tile.
+tile 0 on its north edge and move south one row a cycle, through all eight
+tiles. The finished sums leave the same way, shifted south out of tile 7.
 
-Tile ports:
+Tile ports
+~~~~~~~~~~
 
 ========== ================================================ =================
 edge       port                                             width
@@ -165,174 +217,704 @@ south      ``col_out_data``, ``col_out_valid``,             8C, C, 32C
            ``drain_out``
 ========== ================================================ =================
 
-Row r of a tile is bits [8r+7:8r] of ``row_data`` and bit r of the tags.
-Column c is bits [8c+7:8c] of the column buses, bit c of ``col_*_valid`` and
-bits [32c+31:32c] of the drain buses.
+C is ``COLUMNS``. Row r of a tile is bits [8r+7:8r] of ``row_data`` and bit r
+of the three tag buses. Column c is bits [8c+7:8c] of the column buses, bit c
+of ``col_*_valid`` and bits [32c+31:32c] of the drain buses. At 16 columns a
+tile has 656 pins on each of its north and south edges.
 
-Registers of each PE (module ``dot_pe``; the names are used by the
-placement scripts):
+PE registers
+~~~~~~~~~~~~
 
-============================== ==== ===========================================
-register                       bits function
-============================== ==== ===========================================
-``a_data``                     8    row operand, gated, loads on the west valid
-``a_valid a_first a_last``     3    row tags, free clock, ``a_valid`` reset
-``b_data``                     8    column operand, gated, loads on north valid
-``b_valid``                    1    column valid, free clock, reset
-``product``                    16   ``a_data x b_data``, gated by ``a_valid``
-``p_valid p_first p_last``     3    tags one cycle later, ``p_valid`` reset
-``acc``                        32   gated by ``p_valid``: ``product`` when
-                                    ``p_first``, else ``acc + product``
-``acc_done``                   1    ``p_valid & p_last``, free clock, reset
-``drain``                      32   gated: north ``drain`` when the tile's
-                                    ``drain_shift_q`` is set, else ``acc``
-                                    when ``acc_done``
-============================== ==== ===========================================
+Each PE (module ``dot_pe``) holds these registers. The placement scripts find
+them by these names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - register
+     - bits
+     - function
+   * - ``a_data``
+     - 8
+     - row operand, gated, loads on the west valid
+   * - ``a_valid a_first a_last``
+     - 3
+     - row tags, free clock, ``a_valid`` reset
+   * - ``b_data``
+     - 8
+     - column operand, gated, loads on the north valid
+   * - ``b_valid``
+     - 1
+     - column valid, free clock, reset
+   * - ``product``
+     - 16
+     - ``a_data x b_data``, gated by ``a_valid``
+   * - ``p_valid p_first p_last``
+     - 3
+     - tags one cycle later, ``p_valid`` reset
+   * - ``acc``
+     - 32
+     - gated by ``p_valid``, loads ``product`` when ``p_first`` and
+       ``acc + product`` otherwise
+   * - ``acc_done``
+     - 1
+     - ``p_valid & p_last``, free clock, reset
+   * - ``drain``
+     - 32
+     - gated, loads the north ``drain`` when the tile's ``drain_shift_q`` is
+       set, else ``acc`` when ``acc_done``
+
+That is 104 flops a PE. The valid and tag bits and the registers that take
+reset run on the free clock. A gated tag would keep its last value once the
+valid fell, and a synchronous reset cannot clear a flop whose clock is
+stopped.
 
 The tile registers ``drain_shift`` into ``drain_shift_q`` and ``rst_n`` into
-``reset_q`` (both free clock). ``a_*`` and ``b_*`` of the edge PEs load
-straight from the tile pins, the south PEs' ``b_*`` and ``drain`` drive the
-south pins and ``drain_in`` feeds the north PEs' ``drain``. Every tile input
-goes straight to a register and every output comes straight from one.
+``reset_q``, both on the free clock. The ``a_*`` and ``b_*`` registers of the
+edge PEs load straight from the tile pins, the south PEs' ``b_*`` and
+``drain`` drive the south pins, and ``drain_in`` feeds the north PEs'
+``drain``. Each tile input goes straight to a register and each output comes
+straight from one. A tile-to-tile hop is then flop, buffer, a few microns of
+channel, buffer, flop. Tile 0's ``drain_in`` is tied to zero.
 
-Cycle contract. Say cycle n is the cycle after rising edge n. If the top
-presents element k of row r at the tile's west pins in cycle n, PE(r,c)'s
-``a_*`` hold it in cycle n + 1 + c. The column side is the same with rows.
+Cycle contract
+~~~~~~~~~~~~~~
+
+Cycle n is the cycle after rising edge n. If the top presents element k of
+row r at the tile's west pins in cycle n, the ``a_*`` registers of PE(r,c)
+hold it in cycle n + 1 + c. The column side works the same way with rows in
+place of columns.
+
 For a block started at t0 the top presents element k of row r in cycle
-t0 + k + r and of column c in cycle t0 + k + c, so PE(r,c) sees element k in
-cycle t0 + k + r + c + 1, its ``acc_done`` is set in cycle t0 + r + c + 130
-and its ``drain`` holds G from cycle t0 + r + c + 131. The last capture is
-visible from cycle t0 + COLUMNS + 145.
+t0 + k + r and element k of column c in cycle t0 + k + c. PE(r,c) therefore
+sees element k in cycle t0 + k + r + c + 1, its ``acc_done`` is set in cycle
+t0 + r + c + 130, and its ``drain`` holds G from cycle t0 + r + c + 131. The
+last capture is visible from cycle t0 + COLUMNS + 145.
 
 If the top presents ``drain_shift`` in cycles D - 1 to D + 14 (16 cycles),
 ``drain_shift_q`` is set in cycles D to D + 15 and tile 7's ``drain_out``
 shows array row 15 - m in cycle D + m, for m = 0 to 15. D must be at least
-t0 + COLUMNS + 145, so every capture is done, and the next block's first
-capture (t0 + 258) comes after the last shift. Tile 0's ``drain_in`` is
-tied to zero.
+t0 + COLUMNS + 145, so that all captures are done, and the last shift must
+come before the next block's first capture in cycle t0 + 258. That bounds D to
+t0 + 161 to t0 + 242 at 16 columns.
+
+One block
+~~~~~~~~~
+
+The table follows one block started at t0 = 0 at 16 columns, with the drain
+at its earliest (D = 161).
+
+=========== =====================================================================
+cycle       event
+=========== =====================================================================
+0           element 0 of row 0 and of column 0 at tile 0's west and north pins
+1           PE(0,0) ``a_*`` and ``b_*`` hold element 0
+2           PE(0,0) ``product`` holds the product of element 0
+3           PE(0,0) ``acc`` holds it (``p_first``)
+15          element 0 of row 15 at tile 7's west pins
+31          PE(15,15) ``a_*`` and ``b_*`` hold element 0
+127         element 127 of row 0 and of column 0 at the pins, ``row_last`` set
+128         element 0 of the next block at row 0, if a block follows
+130         PE(0,0) ``acc`` holds G(0,0) and ``acc_done`` is set
+131         PE(0,0) ``drain`` holds G(0,0)
+142         element 127 of row 15 and of column 15 at the pins
+160         PE(15,15) ``acc_done`` set, ``drain_shift`` presented from here
+161         last capture done, ``drain_out`` of tile 7 shows row 15
+176         ``drain_out`` shows row 0, the last row of the block
+258         first capture of the next block, at PE(0,0)
+=========== =====================================================================
 
 Top units
 ---------
 
-================== ==================== ===========================================
-unit               module               function
-================== ==================== ===========================================
-input interface    dot_input_if         pin registers, two-entry skid buffer,
-                                        header decode, length check, SRAM writes
-input SRAMs        dot_sram_256x128     bank A and bank B, each a group-0 and a
-                                        group-1 ``fakeram_256x128``
-block sequencer    dot_block_sequencer  issues blocks, reserves drain slots and
-                                        ring words, copies scales and dense
-                                        words, drives tags and ``drain_shift``
-row feeder         dot_row_feeder       row r delayed by r cycles, at the tiles'
-                                        west pins
-column feeder      dot_column_feeder    column c delayed by c cycles, at tile 0's
-                                        north pins
-drain buffer       dot_drain_buffer     two ``fakeram7_64x256`` side by side,
-                                        64 rows of 512 bits, four block slots
-triangle compaction dot_compaction      reads drain rows, hands two values a
-                                        cycle with (i, j) to the lanes
-scale tables       dot_scale_tables     two 32 x 16-bit tables, used in turn
-scaling lanes      dot_scale_lane       two pipelined lanes, one result a cycle
-                                        each, ``LANE_LATENCY`` cycles
-output packer      dot_output_packer    gathers 16 values a word, writes it at
-                                        its place in the packet's ring region
-output ring        dot_output_ring      one ``fakeram7_64x256``, 64 words, write
-                                        and read arbitration, word valid bits
-output interface   dot_output_if        two-entry FIFO, registered ``out_*`` pins
-================== ==================== ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
 
-SRAM wrappers ``dot_sram_256x128`` and ``dot_sram_64x256`` hold the macros.
-The simulation models of both macros are in ``macros/``. Single-port
-semantics: one access a cycle; a read returns the old word in the next cycle;
-read data is undefined after a cycle without a read.
+   * - unit
+     - module
+     - function
+   * - input interface
+     - ``dot_input_if``
+     - pin registers, two-entry skid buffer, header decode, length check,
+       SRAM writes
+   * - input SRAMs
+     - ``dot_sram_256x128``
+     - bank A and bank B, each a group-0 and a group-1 ``fakeram_256x128``
+   * - block sequencer
+     - ``dot_block_sequencer``
+     - issues blocks, reserves drain slots and ring words, copies scales and
+       dense words, drives tags and ``drain_shift``
+   * - row feeder
+     - ``dot_row_feeder``
+     - row r delayed by r cycles, at the tiles' west pins
+   * - column feeder
+     - ``dot_column_feeder``
+     - column c delayed by c cycles, at tile 0's north pins
+   * - drain buffer
+     - ``dot_drain_buffer``
+     - two ``fakeram7_64x256`` side by side, 64 rows of 512 bits, four block
+       slots
+   * - triangle compaction
+     - ``dot_compaction``
+     - reads drain rows, hands two values a cycle with their (i, j) to the
+       lanes
+   * - scale tables
+     - ``dot_scale_tables``
+     - two 32 x 16-bit tables, used in turn
+   * - scaling lanes
+     - ``dot_scale_lane``
+     - two pipelined lanes, one result a cycle each, ``LANE_LATENCY`` cycles
+   * - output packer
+     - ``dot_output_packer``
+     - gathers 16 values a word, writes it at its place in the packet's ring
+       region
+   * - output ring
+     - ``dot_output_ring``
+     - one ``fakeram7_64x256``, 64 words, write and read arbitration, word
+       valid bits
+   * - output interface
+     - ``dot_output_if``
+     - two-entry FIFO, registered ``out_*`` pins
+
+The macros sit inside the wrappers ``dot_sram_256x128`` and
+``dot_sram_64x256``, and the simulation models of both are in ``macros/``.
+The macros are single-port. They take one access a cycle, a read returns the
+old word in the next cycle, and read data is undefined after a cycle without
+a read.
 
 Memories
 --------
 
-Samples alternate between banks A and B. In a bank, words 0 to 127 of the
-group-0 SRAM hold group 0 and words 128 to 143 the dense beats, words 0 to
-127 of the group-1 SRAM hold group 1 and words 128 to 131 the scale beats. A
-bank is written only while the array is not reading it. A dropped sample
-leaves its bank free for the next sample.
+Input banks
+~~~~~~~~~~~
 
-The drain buffer's low macro holds columns 0 to 7 of a row and the high
-macro columns 8 to 15, column c at bits [32c+31:32c] of the 512-bit row.
-Block slot s holds array row r at address 16s + r.
+Samples alternate between bank A and bank B. Each bank holds one sample.
 
-The output ring holds 64 words. A packet's region is W(N) consecutive words
-(modulo 64) from its base, and the next packet's base follows it.
+=============== ==================== ==========================
+SRAM            words 0 to 127       upper words
+=============== ==================== ==========================
+group 0         group 0, word k      128 to 143, dense beats
+                = element k          0 to 15
+group 1         group 1, word k      128 to 131, scale beats
+                = element k          0 to 3
+=============== ==================== ==========================
+
+A word holds element k of all 16 vectors of its group, and one read from a
+macro gives element k to all 16 rows, or all 16 columns, of the array. A bank
+is written only while the array is not reading it. A dropped sample leaves its
+bank free for the next sample.
+
+Drain buffer
+~~~~~~~~~~~~
+
+The drain buffer is 64 rows of 512 bits. The low macro holds columns 0 to 7
+of a row and the high macro columns 8 to 15, column c at bits [32c+31:32c].
+Block slot s holds array row r at address 16s + r. At 15 columns the top
+32 bits of each row are unused.
+
+Output ring
+~~~~~~~~~~~
+
+The output ring holds 64 words. A packet's region is W(N) consecutive words,
+modulo 64, from its base, and the next packet's base follows it. For example,
+from reset three 27-vector packets take words 0 to 29, 30 to 59, and 60 to 63
+followed by 0 to 25. The third can only be reserved once 26 words of the first
+have been read out.
+
+Sharing the SRAMs
+~~~~~~~~~~~~~~~~~
+
+The macros are single-port, and their users take turns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - memory
+     - users
+     - how they share it
+   * - input bank
+     - input writer, scale and dense copies, array reads
+     - The writer fills a bank only while no committed sample uses it. The
+       copies run at the sample's first-block issue, before its first block
+       reads the bank. The three do not meet on one macro.
+   * - drain buffer
+     - drain writes, compaction reads
+     - A drain write cannot wait, because the array never stalls. It wins
+       and the compaction read moves to a later cycle. They do not address
+       the same slot.
+   * - output ring
+     - packer writes, dense copy writes, output reads
+     - The packer wins, then the dense copy (``dense_ready`` low while it
+       waits), then the output read. The lanes and the compaction do not wait
+       for the ring.
+
+None of these orders can be seen at the ports. The interface description
+gives the port view.
 
 Scheduling
 ----------
 
-Band R holds rows 16R to 16R+15. With i_max(R) = min(16R + 15, N - 1), band R
-needs nb(R) = ceil(i_max(R) / COLUMNS) column blocks when i_max(R) >= 16R,
-else none. Blocks run band-major: (0,0), then (1,0), (1,1) and so on. Block
-(R,Cb) streams row vectors 16R to 16R+15 and column vectors COLUMNS x Cb to
-COLUMNS x Cb + COLUMNS - 1 for elements 0 to 127. At 16 columns a 27- or
-32-vector sample needs three blocks, a 17-vector sample two and a sample of
-16 or fewer one.
+Blocks
+~~~~~~
 
-The sequencer issues a sample's first block only when the sample's bank is
-complete, a scale table is free (the lanes have taken the last result of the
-sample that used it before) and the ring has W(N) free words. It then
-reserves the table and the ring region, copies the four scale words into the
-table and the 16 dense words into the region's first 8 words (word w is
-dense beat 2w+1 over dense beat 2w), and issues the blocks. Each block is
-issued only when a drain slot is free. Slots are taken and freed in order,
-so block b of a sample whose first block took slot s uses slot (s + b) mod 4.
+Band R holds rows 16R to 16R + 15. With i_max(R) = min(16R + 15, N - 1),
+band R needs nb(R) = ceil(i_max(R) / COLUMNS) column blocks when
+i_max(R) >= 16R, and none otherwise. Blocks run band-major, (0,0), then (1,0),
+(1,1) and so on. Block (R,Cb) streams row vectors 16R to 16R + 15 and column
+vectors COLUMNS x Cb to COLUMNS x Cb + COLUMNS - 1 for elements 0 to 127. At
+16 columns a sample of 18 to 32 vectors needs three blocks, a 17-vector sample
+two, and a sample of 16 or fewer one.
+
+The sequencer issues a sample's first block only when three things hold:
+
+* the sample's bank is complete,
+* a scale table is free, which means the lanes have taken the last result of
+  the sample that used it before,
+* the ring has W(N) free words.
+
+It then reserves the table and the ring region, copies the four scale words
+into the table and the 16 dense words into the region's first 8 words (word w
+is dense beat 2w+1 over dense beat 2w), and issues the blocks. Each block is
+issued only when a drain slot is free. Slots are taken and freed in order, so
+block b of a sample whose first block took slot s uses slot (s + b) mod 4.
 Blocks run back to back, and the array never stalls once a block is issued.
 
-The compaction takes the rows of each sample in order i = 1 to N - 1. Row i
-starts once every block that it reads is in the buffer. It reads, for each
-column block Cb with COLUMNS x Cb < i, drain row i mod 16 of block
-(i / 16, Cb), and hands values j = COLUMNS x Cb to min(i, COLUMNS x Cb +
-COLUMNS) - 1 to the lanes, two a cycle, lane 0 taking the lower j. A pair
-never spans two drain rows. A slot is freed after the last row that reads
-it. The packer writes each word at its place in the region, and the output
+Compaction and output
+~~~~~~~~~~~~~~~~~~~~~
+
+The compaction takes the rows of each sample in order, i = 1 to N - 1. Row i
+starts once all blocks that it reads are in the buffer. For each column block
+Cb with COLUMNS x Cb < i, it reads drain row i mod 16 of block (i / 16, Cb)
+and hands the values j = COLUMNS x Cb to min(i, COLUMNS x Cb + COLUMNS) - 1
+to the lanes, two a cycle, lane 0 taking the lower j. A pair never spans two
+drain rows. A slot is freed after the last row that reads it.
+
+The packer writes each word at its place in the region, and the output
 interface sends words in order once they are written. Backpressure from
 ``out_ready`` therefore stops at the first-block issue and never reaches a
 running block.
 
-Internal interface between the sequencer and the output side
------------------------------------------------------------
+A 27-vector sample
+~~~~~~~~~~~~~~~~~~
 
-================== ===== ========================================================
-signal             bits  meaning
-================== ===== ========================================================
-sample_issue       1     pulse: a sample's first block is committed
-sample_count       6     its N
-sample_tag         16    its tag
-sample_table       1     its scale table
-sample_ring_base   6     its ring base
-sample_slot        2     slot of its first block
-scale_write        1     one scale beat for ``sample_table``'s table
-scale_table        1     the table
-scale_index        2     scale beat 0 to 3
-scale_data         128   the beat
-dense_write        1     one ring word of dense values
-dense_address      6     its ring address
-dense_data         256   the word
-dense_ready        1     the ring takes the dense word this cycle
-drain_row_valid    1     tile 7's ``drain_out`` holds a row in this cycle
-drain_row_address  6     its drain buffer address, 16 x slot + row
-slot_release       1     pulse: the oldest reserved slot is free again
-table_release      1     pulse: a table is free again
-table_release_id   1     which table
-ring_release       1     pulse: one ring word was read out and is free
-================== ===== ========================================================
+The table follows a 27-vector sample at 16 columns in steady traffic with the
+sink ready. Its first block starts at T, and the drain of each block is taken
+at its earliest. The block and drain cycles follow from the cycle contract.
+The compaction cycles assume two values a cycle with no gaps, and the
+output cycles add a few cycles of lane and packer latency. Both are
+approximate.
+
+=================== ==============================================================
+cycle               event
+=================== ==============================================================
+about T - 20 to T   sample issued, scale and dense copies, while the previous
+                    sample's last block runs
+T                   block (0,0) starts, slot s
+T + 128             block (1,0) starts, slot s + 1
+T + 161 to T + 176  block (0,0) drains into slot s
+T + 177 to T + 241  rows 1 to 15, 120 values in 64 cycles, then slot s is freed
+T + 256             block (1,1) starts, slot s + 2
+T + 289 to T + 304  block (1,0) drains
+T + 305 to T + 313  row 16, 16 values from block (1,0)
+T + 384             next sample's block (0,0) starts, slot s + 3
+T + 417 to T + 432  block (1,1) drains
+T + 433 to T + 543  rows 17 to 26, 215 values in 110 cycles, then slots s + 1
+                    and s + 2 are freed
+T + 512             next sample's block (1,0) starts in slot s
+T + 640             next sample's block (1,1) starts in slot s + 1
+=================== ==============================================================
+
+The packet has 30 words. Words 0 to 7 hold the dense values and are written by
+the copy. Words 8 to 14 (values 128 to 239) are complete at about T + 250,
+word 15 once row 16 is done at about T + 320, and words 16 to 29 between about
+T + 445 and T + 555. Each sample holds at most three slots, which leaves the
+fourth free when the next sample starts. At N = 32 the band-1 rows end at
+about T + 617, only about 23 cycles before the next sample's block (1,1) needs
+their slot, so the compaction must keep up two values a cycle across row
+changes and drain writes.
+
+Intervals
+~~~~~~~~~
+
+The sample interval is the number of cycles between the first beats of
+consecutive packets in steady traffic, with the input at one beat a cycle and
+the sink ready. It is the larger of the array time, 128 cycles a block, and
+the sample's input beats (149 up to N = 16, 277 above).
+
+======== ====================== ====================== ============
+N        blocks at 16 columns   blocks at 15 columns   interval
+======== ====================== ====================== ============
+2 to 16  1                      1                      149 (input)
+17       2                      3                      277 at 16,
+                                                       384 at 15
+18 to 31 3                      3                      384
+32       3                      4                      384 at 16,
+                                                       512 at 15
+======== ====================== ====================== ============
+
+At N = 27 the column count decides whether the 400-cycle limit is met:
+
+=========== ================ =========
+COLUMNS     blocks at N = 27 interval
+=========== ================ =========
+16 or 15    3                384
+14 or 13    4                512
+12          5                640
+=========== ================ =========
+
+In steady 27-vector traffic the writer fills the free bank in 277 cycles while
+the array reads the other one for 384, so ``in_ready`` is low about 107 of
+every 384 cycles. For the same reason the source can leave gaps of up to
+about 107 cycles a sample without lowering the throughput. The bench measures
+the interval as the cycles between consecutive packets' first beats in its
+workload run and prints it as ``FIGURE sample_interval_cycles``.
+
+Sequencer to output side
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - signal
+     - bits
+     - meaning
+   * - ``sample_issue``
+     - 1
+     - pulse, a sample's first block is committed
+   * - ``sample_count``
+     - 6
+     - its N
+   * - ``sample_tag``
+     - 16
+     - its tag
+   * - ``sample_table``
+     - 1
+     - its scale table
+   * - ``sample_ring_base``
+     - 6
+     - its ring base
+   * - ``sample_slot``
+     - 2
+     - slot of its first block
+   * - ``scale_write``
+     - 1
+     - one scale beat for the table in ``scale_table``
+   * - ``scale_table``
+     - 1
+     - the table
+   * - ``scale_index``
+     - 2
+     - scale beat 0 to 3
+   * - ``scale_data``
+     - 128
+     - the beat
+   * - ``dense_write``
+     - 1
+     - one ring word of dense values
+   * - ``dense_address``
+     - 6
+     - its ring address
+   * - ``dense_data``
+     - 256
+     - the word
+   * - ``dense_ready``
+     - 1
+     - the ring takes the dense word in this cycle
+   * - ``drain_row_valid``
+     - 1
+     - tile 7's ``drain_out`` holds a row in this cycle
+   * - ``drain_row_address``
+     - 6
+     - its drain buffer address, 16 x slot + row
+   * - ``slot_release``
+     - 1
+     - pulse, the oldest reserved slot is free again
+   * - ``table_release``
+     - 1
+     - pulse, a table is free again
+   * - ``table_release_id``
+     - 1
+     - which table
+   * - ``ring_release``
+     - 1
+     - pulse, one ring word was read out and is free
 
 ``sample_issue`` comes before the sample's scale and dense writes and before
 any of its drain rows.
 
-Throughput
-----------
+Clocking
+--------
 
-At 16 columns a 27-vector sample takes three 128-cycle blocks, so the sample
-interval in steady state, with the sink ready and the input at full rate, is
-384 cycles. The writer fills the free bank in 277 cycles while the array
-reads the other, so ``in_ready`` is low about 107 of every 384 cycles.
-The bench measures the interval as the cycles between consecutive packets'
-first beats in its workload run and prints it as
-``FIGURE sample_interval_cycles``.
+There is one functional clock, ``clk``. In scan shift the same pin runs at
+100 MHz (10 ns) with ``scan_en`` high.
+
+The clock pin is at the south-west corner, where the chip's spine ends. A
+trunk runs north between the input SRAMs and the tile stack to the middle of
+the stack and splits there into a balanced tree to the eight tile clock pins.
+These sit at the same place on the west edge of each tile. The west, north
+and south bands each get their own balanced branch. A tile's internal clock
+latency comes from its layout, and the top tree reaches the tile pin earlier
+by that amount. Tile and top registers are then clocked together.
+
+============================================================ ================
+target                                                       limit
+============================================================ ================
+insertion delay to every flop and SRAM clock pin, any corner at most 595 ps
+skew across the tiles and the top                            at most 100 ps
+port registers at each level against their mean arrival      within 30 ps
+clock uncertainty                                            27 ps setup,
+                                                             8 ps hold
+on-chip variation, early and late                            5%
+============================================================ ================
+
+Setup is checked at SS and hold at SS and FF.
+
+Hold between tiles
+~~~~~~~~~~~~~~~~~~
+
+A hop from tile t to tile t+1 (column operands, column valids and drain) runs
+from a flop in tile t across a 4 um channel to a flop in tile t+1. At FF its
+data delay is only about 55 ps (clock to QN, two buffers and the channel), and
+it must cover the whole difference in clock arrival between the launching and
+the capturing register. We budget that difference as one sum.
+
+=============================================================== ==========
+term                                                            budget
+=============================================================== ==========
+tile clock pins of adjacent tiles, tile t+1 never later than t  15 ps
+north-row against south-row registers of one column in a tile,  10 ps
+both rows on the same leaf buffers
+OCV on the clock paths that the two tiles do not share, at FF   about 13 ps
+hold uncertainty                                                8 ps
+total                                                           about 46 ps
+=============================================================== ==========
+
+The 55 ps of data delay and the 13 ps of OCV are estimates from the cell
+library and the planned tree, to be replaced by the flat timing figures of the
+first routed run. Against 55 ps of data delay the sum leaves about 9 ps, which
+is too thin to rely on across 656 bits and seven tile pairs. The tile puts
+delay cells on its north inputs, enough for 60 ps of hold margin at FF. The
+hop then needs about 106 ps of data delay at FF, so the delay cells add about
+51 ps. Setup on the hop has most of the 889 ps period to spare at SS.
+
+Because data flows south, a tile clock that arrives early relative to the tile
+above only helps hold, and this is why tile t+1 may be earlier than tile t but
+not later. The same sum is budgeted for the row feeder into the tiles' west
+pins, the column feeder into tile 0's north pins and tile 7's ``drain_out``
+into the top's drain registers.
+
+Reset
+-----
+
+There is one reset, ``rst_n``, active low and synchronous to ``clk``. The
+first reset register (``reset_pin_q`` in ``dot_engine``) samples the pin.
+Every control register of the top is reset by a registered copy, and each
+tile registers the copy it receives again (``reset_q`` in ``dot_tile``). Data
+registers (operands, products, sums, SRAM data, skid and FIFO payloads) take
+no reset.
+
+``in_ready`` and ``out_valid`` are each the AND of their pin register and
+``reset_pin_q``. Let E1 be the first rising edge that samples ``rst_n`` low
+and EH the first edge after it that samples ``rst_n`` high.
+
+* A transfer on either stream at E1 completes on the wire. An input beat
+  taken at E1 is discarded by the reset. An output beat taken at E1 has left
+  the engine.
+* No transfer completes at any edge after E1 up to and including EH.
+* ``rst_n`` must be low for at least 8 consecutive edges. That clears the
+  reset pipeline (pin register, distribution register, tile register), every
+  valid bit and both skid buffers (the input interface's skid buffer and the
+  output interface's FIFO).
+* After reset N is 27 and the output tag is 0, both banks are empty, the
+  output ring is empty and the first beat accepted is a header.
+* The gather engine and the MLP are reset by the same ``rst_n``. The gather
+  engine restarts at a packet boundary and the MLP discards a partial
+  packet, so both streams realign at reset.
+
+Scan and clock gating
+---------------------
+
+Every register becomes a scan flop after synthesis (SDFH, which has only QN,
+so the chains invert). Chains hold at most about 1,000 flops and ``scan_en``
+selects shift. A tile has 3,330 flops (32 PEs of 104 flops, with
+``drain_shift_q`` and ``reset_q``), about 833 a chain over its four chains.
+The tile chains go straight to top ports, and the top's own logic has eight
+chains. In the RTL the scan ports exist and ``scan_out`` is tied low.
+
+Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``dot_clock_gate``, with
+the test enable on ``scan_en`` so that all gates are open during shift. They
+gate the PE data registers by their valid, the drain registers by capture and
+shift, the feeder skew registers and the lane pipelines.
+
+Floorplan
+---------
+
+The die is a tall rectangle, about three times as high as wide. The tiles are
+stacked on the east side, the input SRAMs and feeders run along the west
+edge, and the drain, compaction and output logic fill the south band. Data
+thus enters on the west, passes through the tiles from north to south and
+leaves on the south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - region
+     - content
+     - size, estimate
+   * - tile stack, east
+     - tiles 0 (north) to 7 (south), all R0, pins aligned so that each hop is
+       a straight M5 wire, 4 um channels with no cells (at most 10 um)
+     - 117 x 42 um a tile
+   * - north band
+     - column feeder, each column's skew registers above that column's tile-0
+       pins
+     - 16 um high
+   * - west column
+     - the four input SRAMs stacked from the north end and flipped so that
+       their pins face east. Between them and the tiles, the input interface
+       beside tiles 0 to 2 and the row feeders. Rows 14 and 15 of the row
+       feeder below the stack, beside tile 7
+     - 23 um wide
+   * - south band
+     - the two drain buffer macros facing each other under tile 7 with the
+       compaction between them. To the west, the scale tables, lanes, packer,
+       output SRAM and output interface
+     - 54 um high
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - pins
+     - place
+   * - ``in_*``
+     - west edge, level with the input SRAMs' write pins
+   * - ``out_*``
+     - south edge
+   * - ``clk``
+     - south-west corner
+   * - ``rst_n``
+     - west edge, near the south-west corner
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - west edge
+
+Signals use M1 to M6 in the tile and M1 to M7 at the top, and M8 and M9 carry
+power. Each SRAM input needs about 50 ps of hold at all corners, and room
+for about five buffers an input is left by the SRAM pins. The SRAM models
+have a typical view only, which makes this figure and their 218 ps access
+time estimates. The compaction's 16-to-2 select reaches across both drain
+buffer macros' read pins (12.3 um of each inner edge) and the channel between
+them.
+
+Utilization is the level's standard-cell area over its core less the macro
+and tile footprints and the channels. We plan 58% in the tile and 46% at the
+top.
+
+Derived sizes
+~~~~~~~~~~~~~
+
+The figures below are first estimates. They use 0.36 um2 for a scan flop
+(SDFHx1) and 0.08 um2 for any other cell, and will be replaced by measured
+areas after the first synthesis.
+
+*Tile.* A tile has 3,330 flops. With the budget of 24,000 cells that is
+3,330 x 0.36 + 20,670 x 0.08 = 2,852 um2 of cells, which at 58% needs a core
+of 4,918 um2. We fix the width at 117 um, sixteen column slices of 7.31 um,
+which puts the 656 north pins about 0.18 um apart (almost four M5 tracks).
+The height is then 42 um.
+
+*North band.* Column c of the column feeder delays 9 bits (data and valid)
+by c cycles. Column 15 has 135 flops, 48.6 um2. At 46% its 7.31 um slice
+needs 14.5 um of height, and clock gates and buffers bring that to about
+16 um.
+
+*West column.* The input SRAM (``fakeram_256x128``) is 16.72 x 84 um, and the
+stack of four is 336 um tall. A strip of about 6 um between the stack and the
+tiles holds the input interface, the row feeders and the clock trunk, which
+gives the 23 um width. Row r of the row feeder delays 11 bits (data and three
+tags) by r cycles, 1,320 flops in all, and rows 14 and 15 take 319 of them.
+Those two rows fit below the stack beside tile 7, in about 23 x 44 um.
+
+*South band.* The drain buffer and ring macros (``fakeram7_64x256``) are
+33.25 x 46.8 um. Their height plus about 7 um of rows for tile 7's drain
+registers and their delay cells gives the 54 um band.
+
+*Die.* The width is 23 + 117 = 140 um and the height
+54 + 8 x 42 + 7 x 4 + 16 = 434 um. The die is about 140 x 434 um, 3.1 times
+as high as wide. That leaves 60,760 - 39,312 (tiles) - 3,276 (channels) -
+5,618 (input SRAMs) - 4,668 (64x256 macros) = 7,886 um2 for the top's cells,
+or 3,627 um2 at 46%. The top's 16,000 cells, about 7,000 of them flops
+(feeders 2,400, scale tables 1,024, drain registers about 1,000, stream
+buffers about 1,200), come to about 3,240 um2, and the SRAM hold cells add
+about 300 um2. That is about 45% against the planned 46%.
+
+Bit-slice placement
+~~~~~~~~~~~~~~~~~~~
+
+In each tile a script places the ``a_*``, ``b_*``, ``product``, ``acc`` and
+``drain`` registers of each column bit by bit in a slice under that column's
+north and south pins, and global placement puts the multipliers and adders
+around them. At the top the feeder skew registers are placed the same way,
+against the tiles' west pins and tile 0's column pins. After routing, a report
+at each level shows that each scripted register lies inside its slice.
+
+Power
+-----
+
+The tile's grid has M1 and M2 rails with M5 and M6 straps, and its supply
+pins are on M6. The top adds M7 straps that land on the tiles' M6 pins and,
+through M5, on the SRAMs' M4 pins, then M8 and M9 meshes, with its supply pins
+on M9.
+
+The static drop is at most 3% per rail. Because the drops of the two levels
+add, it is shared as 1% in the tile and 2% at the top, which at the typical
+0.7 V is 7 mV and 14 mV. For the IR analysis each 256x128 macro draws 6 mW
+and each 64x256 macro 4 mW, 36 mW for the seven. Each tile instance draws the
+tile's own power, taken from its routed netlist at the workload's activity.
+The top's IR run fails if any macro has no load.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - budget
+     - figure
+   * - cells
+     - about 24,000 a tile and 16,000 at the top, 208,000 placed in all
+       (estimates). Hold cells are counted apart, about 2,000 a tile on the
+       656 north inputs and 3,000 to 4,000 on the 1,344 SRAM inputs.
+   * - clock
+     - 889 ps at SS, 27 ps setup and 8 ps hold uncertainty, 5% OCV
+   * - threshold voltage
+     - SLVT at most 32% of cells, LVT free
+   * - west stream
+     - 355 ps outside the engine on ``in_*``, as input delay on ``in_data``,
+       ``in_valid`` and ``in_last`` and output delay on ``in_ready`` and
+       ``in_error``
+   * - south stream
+     - 445 ps outside the engine on ``out_*``, as output delay on the outputs
+       and input delay on ``out_ready``
+   * - other ports
+     - half a period, 445 ps
+   * - scan shift
+     - 4 ns outside the engine on every port, 40% of the 10 ns period
+   * - throughput
+     - a 27-vector sample every 384 cycles, at most 400
+
+Port budgets count from the mean clock arrival at the port registers. An
+input on ``in_*`` thus has 889 - 355 - 27 = 507 ps inside the engine to its
+first register, setup included.
+
+The main timing risks are the tile-to-tile hops, which depend on insertion
+and skew between adjacent tiles, the single-cycle 32-bit accumulate, and the
+compaction after the drain buffer read. The scaling lanes and the path from
+the input SRAMs to the feeders are pipelined as deep as they need, since
+latency costs no throughput there.

@@ -1,0 +1,173 @@
+Auxerre-DOT design review
+=========================
+
+Before any design work the plan was checked by working concrete cases through
+it, from ordinary traffic to limits, errors and reset, and by recomputing its
+area, timing, clock and power budgets. Each fault below was shown with a
+failing case. The specification carries every fix, and the last column names
+the bench run or flow report that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 30 8 24 16
+
+   * - 
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Valid and tag bits sat behind the data clock gates.
+     - After element 127 of the last block before an idle cycle, PE(r,0)'s
+       gated ``a`` register kept valid and last set. The PEs to the east kept
+       reloading it, ``acc`` added the last product every cycle and
+       ``drain`` captured into the shift window. In a four-state run a column
+       valid whose gate never opened during reset stayed unknown.
+     - high
+     - Valid, tag and reset-taking registers run on the free clock. Only
+       ``a_data``, ``b_data``, ``product``, ``acc`` and ``drain`` are gated.
+     - bench run test=starve, four-state reset simulation of the tile and
+       the top
+   * - R2
+     - The output ring could interleave packets and overflow.
+     - With N = 27 back to back, the next sample's dense words entered the
+       ring before the current sample's band-1 words, so two packets were
+       mixed on the stream. With ``out_ready`` low from reset, the third
+       sample's dense copy overwrote unsent words of the first.
+     - high
+     - The first-block issue reserves the packet's whole region of W(N)
+       words and waits for it, and the packer writes each word at its place.
+       Backpressure stops at the first-block issue.
+     - bench runs test=backpressure, test=stalls,seed=1 and
+       test=stalls,seed=2
+   * - R3
+     - A scale table could be reloaded while the lanes still read it.
+     - At 16 columns with N = 32, 2, 2 back to back, the third sample loaded
+       the table that the lanes still used for the first sample's last 170
+       results. Steady N = 27 traffic did the same when ``out_ready`` was low
+       for more than about 100 cycles.
+     - high
+     - A table is free only once the lanes have taken the last result of the
+       sample that used it, and the first-block issue waits for a free table.
+     - bench runs test=counts and test=backpressure
+   * - R4
+     - Compacting a whole band at once stalled the array below 16 columns.
+     - At 12 columns and N = 27, band 1 waited for its third block and held
+       three slots. The next sample's block found all four slots taken and
+       waited 33 to 50 cycles, for about 680 cycles a sample against 640.
+     - medium, high at 12 columns
+     - Row i is compacted as soon as the blocks that it reads are in the
+       buffer, and a slot is freed after the last row that reads it.
+     - ``FIGURE sample_interval_cycles`` of bench run test=workload, and the
+       bench's check that the interval is 128 cycles a block in test=workload
+       and test=n32, which a block waiting for a slot would break
+   * - R5
+     - The tile-to-tile hold budget did not add up.
+     - On the hop from tile 3's south row to tile 4's north row at FF, 15 ps
+       between tile pins, 30 ps either side of each tile's mean for the port
+       registers, 13 ps of OCV and 8 ps of uncertainty made about 91 ps
+       against about 55 ps of data delay, on each of 656 x 7 endpoints.
+     - high
+     - The hop is budgeted as one sum of about 46 ps, with tile t+1 never
+       later than tile t and both rows of a column on the same leaf buffers.
+       Delay cells on the tile's north inputs give 60 ps of margin at FF.
+       The feeders and the drain hop get the same sum.
+     - flat timing across adjacent tiles at SS and FF in both modes, with
+       the worst hop slack of each tile pair
+   * - R6
+     - The north band was too thin for the column feeder.
+     - An 8 um band gave column 15 a 7.31 x 8 um slice, 58.5 um2, for
+       135 flops of 48.6 um2, 83% before clock gates and buffers. Rows 14
+       and 15 of the row feeder needed 319 flops beside tile 7.
+     - high
+     - The north band is about 16 um. The input SRAMs stack from the north
+       end, the deepest row feeders sit below the stack beside tile 7 and
+       the input interface beside tiles 0 to 2. The die grows to about
+       140 x 430 um.
+     - top placement with the scripted feeder slices, the slice report after
+       routing, utilization by region in the floorplan check
+   * - R7
+     - ``in_ready`` and ``out_valid`` stayed high in the first reset cycle.
+     - With ``rst_n`` first sampled low at edge 1, the pin registers fell
+       only at edge 2. A beat offered at edge 2 went to logic in reset, and
+       the sink could take a beat from a FIFO that reset was clearing.
+     - medium
+     - Both outputs are ANDed with ``reset_pin_q``, and the rules for E1 and
+       EH say on which side of reset a transfer on those edges falls.
+     - bench runs test=reset and test=reset_random
+   * - R8
+     - Each input SRAM holds one sample, not two.
+     - The group-0 SRAM uses 144 of its 256 words, and the 112 left cannot
+       take a second sample.
+     - low
+     - No change. A single-port bank cannot be written while it is read, so
+       a second sample only helps if the dense and scale words move into
+       about 2,560 more flops. One sample a bank keeps the 384-cycle interval,
+       with ``in_ready`` low about 107 of every 384 cycles at N = 27.
+     - interval of bench run test=workload, input gaps in test=stalls,seed=1
+       and test=stalls,seed=2
+   * - R9
+     - The cell estimates left out the SRAM input hold cells.
+     - Each of about 1,344 SRAM input pins needs about 50 ps of hold at all
+       corners, 2 or 3 delay cells each, or 3,000 to 4,000 cells beyond the
+       top's 16,000.
+     - low
+     - Room for about five buffers an input is left by the SRAM pins, and
+       the budgets count hold cells apart.
+     - cell counts by kind after placement and after routing, in the run
+       records
+   * - R10
+     - The compaction span was misstated.
+     - The plan put the 16-to-2 select across 66 um of macro pins, but each
+       drain buffer macro's read pins span only 12.3 um of its inner edge.
+     - low
+     - The text now says that the select reaches across both macros' read
+       pins and the channel between them.
+     - the compaction path in the top's placed timing report
+
+Second review
+-------------
+
+A second pass over the specification found three more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 30 8 24 16
+
+   * - 
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 11
+     - A reset in mid-packet could leave the neighbours' streams out of step.
+     - A data beat held by the gather engine over reset was taken afterwards
+       as a configuration, and an output packet was cut without
+       ``out_last``.
+     - high
+     - ``rst_n`` resets both neighbours' stream ends. The first beat accepted
+       after reset is a header, and the MLP discards a partial packet.
+     - bench run test=reset, with reset at several beat positions including
+       the last
+   * - 12
+     - The top-level IR analysis loaded only the SRAMs.
+     - The top's IR run drew 36 mW for the seven macros, although the tiles
+       draw most of the current through the top's grid.
+     - high
+     - Each tile's own routed power at the workload's activity is applied at
+       every tile instance in the top's IR run, which is the sign-off tool's
+       default for a hardened block. The run fails if a macro has no load.
+     - the top's IR run. Not run yet, since no level is routed.
+   * - 13
+     - Choosing ``COLUMNS`` by cell count alone could break the interval.
+     - Selection by cell count could settle on 13 or 14 columns, which need
+       four blocks at N = 27 and give 512 cycles against the 400-cycle limit.
+     - medium
+     - ``COLUMNS`` is 15 or 16 only, and the cell count chooses between
+       those two.
+     - interval of bench run test=workload

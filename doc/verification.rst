@@ -1,0 +1,265 @@
+Auxerre-DOT verification plan
+=============================
+
+We verify the engine at its ports against a reference model, in one
+self-checking top-level testbench with eleven runs, backed by unit benches for
+the tile and the two halves of the top. The sign-off command runs the bench on
+the RTL and the netlists and adds coverage, mutants, equivalence, timing and
+the layout checks. A few scripts of our own cover the targets that the command
+does not measure. The status column in each table says whether the item is
+written or still planned. No result is claimed here, and results go to the run
+records.
+
+Reference model
+---------------
+
+The model (Python, in ``model/``) is bit-exact at packet level. It reads the
+input beats, follows the configuration, drops malformed packets as the
+specification describes, and writes the expected output beats and the number
+of dropped packets. It knows nothing of cycles, banks or slots. Its own tests
+are in ``tests/model/``, and ``tests/cases/`` holds the cases that it
+generates for the benches (scaling corner cases, and an input stream with its
+expected output and error count). The model, its tests and the case generator
+are written.
+
+Top-level testbench
+-------------------
+
+The bench (``tb/``) drives ``dot_engine`` only through its ports and checks
+every output beat, ``out_last`` and ``out_tag`` against a reference of its
+own that follows the specification. These properties are asserted in every
+run:
+
+* no handshake on either stream from the edge after E1 up to and including
+  EH,
+* ``out_valid`` stays high and ``out_data``, ``out_last`` and ``out_tag`` stay
+  stable while the sink stalls,
+* ``in_ready``, ``in_error`` and ``out_valid`` are never unknown after the
+  first reset,
+* each dropped packet gives one ``in_error`` cycle, in order and in time,
+* a watchdog ends a run that stops making progress.
+
+A run passes when its last line is ``BENCH PASS``. The workload run prints
+``FIGURE sample_interval_cycles``, which the top's limits hold to 400 cycles,
+and its activity is the one used for power and IR analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - run
+     - traffic
+     - status
+   * - test=workload
+     - 27-vector samples back to back at full input rate, sink ready. The
+       interval between first beats must be 384 cycles at 15 or 16 columns.
+     - written
+   * - test=n32
+     - the same with 32-vector samples, 384 cycles at 16 columns and 512 at
+       15
+     - written
+   * - test=counts
+     - N = 2, 16, 17, 27 and 32 with new tags, the sequence 32, 2, 2 back to
+       back, and two configurations in a row
+     - written
+   * - test=malformed
+     - every kind of malformed packet, samples cut short or run long by one
+       beat and by many, configurations without ``in_last`` followed by beats
+       that look like headers, then random malformed packets among good ones
+       with gaps and stalls
+     - written
+   * - test=stalls,seed=1 and test=stalls,seed=2
+     - random traffic with random input gaps, random sink stalls and sink
+       holds of up to 900 cycles
+     - written
+   * - test=backpressure
+     - ``out_ready`` held low for 2,000 cycles in the middle of a packet,
+       with samples of 27, 32, 2 and 27 vectors queued
+     - written
+   * - test=starve
+     - the source pauses for up to 400 cycles at chosen beats of each sample
+       and for up to 900 cycles between samples, so that the array idles
+       between blocks of different samples
+     - written
+   * - test=reset
+     - reset of minimum length with both streams in mid-packet, at the
+       header, middle, second-last and last input beat of samples of 27, 17,
+       2 and 32 vectors, in the middle of an output packet, while full banks
+       hold ``in_ready`` low, and twice one edge apart. A sample is offered in
+       the first cycle after each reset.
+     - written
+   * - test=reset_random
+     - random values on every input from the first cycle, then seven resets
+       of 8 to 40 edges at random points of random traffic
+     - written
+   * - test=cases
+     - scaling corner cases and the generated stream from ``tests/cases/``,
+       checked against the model's expected output
+     - written
+
+Rules and findings
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - rule of the specification or finding of the design review
+     - covered by
+   * - input packet layout, output packet layout, W(N) and padding
+     - every run, with N = 2, 9, 16, 17, 27 and 32 in test=counts and random
+       N in the random runs
+   * - a configuration applies to headers accepted after it
+     - test=counts, test=malformed
+   * - a configuration-looking beat inside a sample is data
+     - test=malformed, random data in every run
+   * - malformed packets, ``in_error`` count, order and latency
+     - test=malformed
+   * - arithmetic and its special cases
+     - test=cases, random data in every run
+   * - packets in header order, no loss under backpressure (R2)
+     - test=backpressure, test=stalls
+   * - scale table held until the lanes are done (R3)
+     - test=counts, test=backpressure
+   * - compaction by row and slot release, no slot wait with a ready sink
+       (R4)
+     - the interval of exactly 128 cycles a block in test=workload and
+       test=n32
+   * - interval at most 400 cycles, ``COLUMNS`` 15 or 16 (finding 13)
+     - test=workload
+   * - valid and tag bits on the free clock (R1)
+     - test=starve, four-state reset simulation
+   * - input gaps absorbed, one sample a bank (R8)
+     - test=stalls, test=starve
+   * - no transfer during reset, E1 and EH (R7)
+     - test=reset, test=reset_random, the bench's properties
+   * - minimum reset length, first beat after reset is a header, streams
+       realign (finding 11)
+     - test=reset, test=reset_random
+
+The bench cannot look inside the engine. The arbitration orders of the drain
+buffer and the output ring are checked only through their effect at the
+ports, and a block that waits for a slot shows only as a longer interval in
+test=workload and test=n32.
+
+Unit benches
+------------
+
+The unit benches in ``tb/unit/`` run under Verilator from their make
+fragments.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - bench
+     - what it checks
+     - status
+   * - tile, alone and eight stacked
+     - the cycle contract, the drain order and timing, reset in mid-block
+       and the gated registers after idle cycles, against sums computed in
+       the bench
+     - written
+   * - input side
+     - input interface and banks, from packets to bank contents, commits and
+       errors
+     - written
+   * - output side
+     - drain buffer to output pins, driven as the sequencer would, with a
+       stand-in scaling lane
+     - written
+   * - scaling lane
+     - ``dot_scale_lane`` against the model's scaling cases
+     - planned
+
+Sign-off command
+----------------
+
+CI runs ``signoff run --only lock,design,bench`` on every landing, mutants
+from the first landing whose bench passes, and coverage from RTL freeze. It
+also runs ``signoff run --early`` on each level, on its placed database or
+else its synthesized netlist. The full run, from a clean checkout to GDS, is
+``make signoff`` and runs outside CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - check
+     - what it needs from us
+     - status
+   * - bench, gatesim
+     - all eleven runs pass on the RTL, the synthesized netlist and the
+       final netlist, together under 40 seconds
+     - planned
+   * - coverage
+     - 90% of lines and branches over all runs
+     - planned
+   * - mutants
+     - 26 of 30 mutants caught over all modules, and 14 of 20 in control
+       logic
+     - planned
+   * - equivalence, timing, layout, power, IR
+     - each level routed. The top's IR run takes each tile instance's power
+       from the tile's own routed run.
+     - not run, no level routed
+
+Own scripts
+-----------
+
+These cover the targets that the command does not measure. Each one fails
+when it cannot run, and each is shown to fail once on a bad input before it is
+trusted. A miss stands in ``signoff/pending`` with its figure, under a key
+without a colon, until it is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - script
+     - checks
+     - status
+   * - scan shift simulation
+     - On the final netlists in shift mode at 10 ns, a pattern shifted through
+       each of the 40 chains (four a tile, eight at the top) comes out at its
+       ``scan_out`` after the chain's length. SDFH stages invert, so the
+       expected value depends on the number of flops in the chain.
+     - planned
+   * - four-state reset simulation
+     - Icarus, tile and top netlists from an unknown start, with ``rst_n``
+       low for 8 edges. No control output (``in_ready``, ``in_error``,
+       ``out_valid``, the tile's ``col_out_valid``) is unknown after EH.
+     - planned
+   * - flat timing across the hierarchy
+     - OpenSTA on the final netlists and SPEF of both levels, linked flat,
+       at SS and FF in both modes. Reports the worst slack of each
+       tile-to-tile hop by tile pair, of the row feeder into the tiles, the
+       column feeder into tile 0 and tile 7 into the drain registers, and
+       fails on any negative slack.
+     - planned
+   * - insertion and skew
+     - From the same session, insertion delay at most 595 ps to every flop
+       and SRAM clock pin at every corner, skew at most 100 ps across tiles
+       and top, adjacent tile clock pins within 15 ps with tile t+1 not later
+       than tile t, and the two rows of a column within 10 ps.
+     - planned
+   * - utilization
+     - standard-cell area over the core less macro and tile footprints and
+       channels, 58% in the tile and 46% at the top
+     - planned
+   * - channel widths
+     - gaps between adjacent tiles at most 10 um, 4 um planned, with no
+       standard cell inside
+     - planned
+   * - SLVT share
+     - SLVT cells at most 32% of the cells at each level after routing
+     - planned
+   * - floorplan check (CI)
+     - On the placed design and the flow's settings: utilization, keep-outs,
+       pin sides, macro orientation, scan chains and routing layers, as the
+       specification, section Floorplan, gives them.
+     - planned
+   * - slice report
+     - after routing, each register placed by the slice scripts lies inside
+       its slice, at both levels
+     - planned
