@@ -1,7 +1,9 @@
 package dot_pkg;
 
   // array size
-  localparam int COLUMNS = 16;
+  // Only 15 and 16 columns keep a 27-vector sample to three blocks. 15 gives the
+  // placed cell count nearer the planned total (runs/columns.rst).
+  localparam int COLUMNS = 15;
   localparam int ROWS = 16;
   localparam int TILES = 8;
   localparam int TILE_ROWS = ROWS / TILES;
