@@ -1,0 +1,252 @@
+# Session set-up and reports shared by the openroad stages of every level
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/lib/platform.tcl
+source $::env(LEVEL_SETUP)
+
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Results repeat exactly only at a fixed thread count.
+set_thread_count 6
+
+set primary_tag [dict get $vt_suffix [lindex $synth_vts 0]]
+
+# The RVT FF logic library has an extra non-unate arc on XOR, XNOR and HA
+# that the SS library lacks (STA-1111). The conditional arcs of both still
+# time these cells at FF, so the warning is dropped.
+suppress_message STA 1111
+suppress_message STA 1212
+
+# views at SS and FF
+proc read_views {{corners {ss ff}}} {
+  global tech_lef synth_vts extra_lefs extra_libs
+  read_lef $tech_lef
+  foreach file [cell_lefs $synth_vts] {
+    read_lef $file
+  }
+  foreach file $extra_lefs {
+    read_lef $file
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [corner_libs $synth_vts [string toupper $corner]] {
+      read_liberty -corner $corner $file
+    }
+    if {[dict exists $extra_libs $corner]} {
+      foreach file [dict get $extra_libs $corner] {
+        read_liberty -corner $corner $file
+      }
+    }
+  }
+}
+
+proc set_dont_use_cells {} {
+  global dont_use_cells
+  foreach pattern $dont_use_cells {
+    set cells [get_lib_cells -quiet $pattern]
+    if {[llength $cells]} {
+      set_dont_use $cells
+    }
+  }
+}
+
+# SDC read with every warning fatal
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $sdc} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    utl::error FLW 1 "$sdc: $message"
+  }
+  set warnings [regexp -all -line {^\[WARNING} $log]
+  if {$warnings} {
+    utl::error FLW 2 "$sdc raised $warnings warnings"
+  }
+}
+
+# wire RC and OCV
+proc set_analysis {} {
+  global rc_script
+  source $rc_script
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late 1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late 1.05 -net_delay
+}
+
+proc open_stage {odb sdc {corners {ss ff}}} {
+  read_views $corners
+  read_db $odb
+  set_dont_use_cells
+  read_constraints $sdc
+  set_analysis
+}
+
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+}
+
+# cell counts by kind
+proc cell_kinds {} {
+  set counts [dict create flops 0 clock_gates 0 buffers 0 inverters 0 logic 0 taps 0 total 0]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    switch -glob $name {
+      TAPCELL* { dict incr counts taps; continue }
+      FILLER* - DECAP* { continue }
+      DFF* - SDF* { set kind flops }
+      ICG* { set kind clock_gates }
+      BUF* - HB* { set kind buffers }
+      INV* { set kind inverters }
+      default { set kind logic }
+    }
+    dict incr counts $kind
+    dict incr counts total
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  dict set counts area_um2 [format %.1f [expr {$area / $dbu / $dbu}]]
+  return $counts
+}
+
+proc vt_counts {} {
+  global vt_suffix
+  set counts {}
+  dict for {vt suffix} $vt_suffix {
+    dict set counts $vt 0
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
+      continue
+    }
+    dict for {vt suffix} $vt_suffix {
+      if {[string match *_$suffix $name]} {
+        dict incr counts $vt
+      }
+    }
+  }
+  return $counts
+}
+
+# Endpoint slacks are read as well, because a port with only one of -max
+# and -min passes check_setup.
+proc check_constrained {} {
+  utl::teeStringBegin
+  check_setup -verbose
+  set log [utl::teeStringEnd]
+  if {[string trim $log] ne ""} {
+    utl::error FLW 3 "check_setup is not clean"
+  }
+  set endpoints [concat [all_outputs] [all_registers -data_pins] [get_pins -quiet */ENA]]
+  set open {}
+  foreach endpoint $endpoints {
+    foreach side {slack_max slack_min} {
+      if {[get_property $endpoint $side] eq "INF"} {
+        lappend open "[get_full_name $endpoint] ($side)"
+      }
+    }
+  }
+  if {[llength $open]} {
+    utl::error FLW 4 "[llength $open] endpoints unconstrained, first [lindex $open 0]"
+  }
+}
+
+# stage report
+proc report_stage {name} {
+  global report_dir
+  set file $report_dir/$name.rpt
+  set setup_wns [sta::worst_slack -max -corner ss]
+  set setup_tns [sta::total_negative_slack -max -corner ss]
+  set hold_wns [sta::worst_slack -min -corner ff]
+  set kinds [cell_kinds]
+  set vts [vt_counts]
+
+  set stream [open $file w]
+  puts $stream "stage $name"
+  puts $stream [format "setup wns %.1f ps, tns %.1f ps (SS)" $setup_wns $setup_tns]
+  puts $stream [format "hold wns %.1f ps (FF)" $hold_wns]
+  puts $stream ""
+  dict for {kind count} $kinds {
+    puts $stream [format "%-12s %9s" $kind $count]
+  }
+  dict for {vt count} $vts {
+    puts $stream [format "%-12s %9d %5.1f%%" $vt $count [expr {100.0 * $count / max(1, [dict get $kinds total])}]]
+  }
+  close $stream
+
+  report_checks -scenes ss -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance input_pin fanout} -digits 1 >> $file
+  report_checks -scenes ff -path_delay min -group_path_count 3 -digits 1 >> $file
+  report_tns -digits 1 >> $file
+  report_wns -digits 1 >> $file
+
+}
+
+# supply connections and grid
+proc check_supplies {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $open]} {
+    utl::error FLW 5 "[llength $open] supply pins unconnected, first [lindex $open 0]"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}
+
+# Vt caps
+proc check_vt_limits {} {
+  global vt_limits
+  set counts [vt_counts]
+  set total [dict get [cell_kinds] total]
+  dict for {vt limit} $vt_limits {
+    set share [expr {double([dict get $counts $vt]) / $total}]
+    if {$share > $limit} {
+      utl::error FLW 14 [format "%s holds %.1f%% of the cells, over %.0f%%" $vt [expr {100 * $share}] [expr {100 * $limit}]]
+    }
+  }
+}
+
+# macro legality
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[[lindex [$block getRows] 0] getSite] getWidth]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+      utl::error FLW 6 "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      utl::error FLW 7 "macro $name lies outside the core"
+    }
+    if {([$box xMin] - [$core xMin]) % $grid} {
+      utl::error FLW 8 "macro $name is off the site grid"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [lindex $other_box 2] && [$box xMax] > [lindex $other_box 0] &&
+          [$box yMin] < [lindex $other_box 3] && [$box yMax] > [lindex $other_box 1]} {
+        utl::error FLW 9 "macros $name and $other overlap"
+      }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}

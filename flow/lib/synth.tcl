@@ -1,0 +1,108 @@
+# Flat synthesis of one level, run as: yosys -c flow/lib/synth.tcl
+yosys -import
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/lib/platform.tcl
+source $::env(LEVEL_SETUP)
+
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+set primary_vt [lindex $synth_vts 0]
+set primary_tag [dict get $vt_suffix $primary_vt]
+set liberty_files [corner_libs $synth_vts SS]
+
+set dont_use_args {}
+foreach pattern $dont_use_cells {
+  lappend dont_use_args -dont_use $pattern
+}
+
+# cells as black boxes for the wrappers
+foreach file $liberty_files {
+  read_liberty -overwrite -setattr liberty_cell -lib $file
+}
+foreach file $synth_blackbox_views {
+  read_liberty -overwrite -lib $file
+}
+
+set slang_args [list --top $design --ignore-assertions]
+foreach module $synth_blackboxes {
+  lappend slang_args --blackboxed-module $module
+}
+read_slang {*}$slang_args {*}$::env(RTL_FILES)
+hierarchy -check -top $design
+
+# Flops are split to bits and named after their register bit before any
+# optimization, because a rename at the end takes whichever alias of the net
+# survived (often the next PE's input port). Placement looks the flops up as
+# g_row[r].g_col[c].u_pe.<register>[bit].
+opt_clean
+opt_dff
+simplemap {t:$*dff*} {t:$*dlatch*}
+yosys rename -wire -move-to-cell {t:$_*DFF*} {t:$_*DLATCH*}
+
+# generic synthesis
+synth -flatten -top $design -run :fine {*}$synth_args
+synth -top $design -run fine: {*}$synth_args
+opt -purge
+
+# flops
+dfflibmap -liberty [lindex [vt_libs $primary_vt SS] 0] {*}$dont_use_args
+opt
+
+# logic
+set constraint_file $build_dir/abc.constr
+set stream [open $constraint_file w]
+puts $stream "set_driving_cell ${buffer_stem}$primary_tag"
+puts $stream "set_load $abc_load_ff"
+close $stream
+set liberty_args {}
+foreach file $liberty_files {
+  lappend liberty_args -liberty $file
+}
+abc -script $abc_script {*}$liberty_args {*}$dont_use_args \
+  -constr $constraint_file -D $clock_period
+
+# netlist clean-up
+setundef -zero
+splitnets
+opt_clean -purge
+hilomap -singleton \
+  -hicell ${tie_high_stem}$primary_tag H \
+  -locell ${tie_low_stem}$primary_tag L
+insbuf -buf ${buffer_stem}$primary_tag A Y
+check -assert -mapped
+
+tee -o $report_dir/1_synth_stat.txt stat {*}$liberty_args
+write_verilog -noexpr -noattr -nohex -nodec $build_dir/1_synth.v
+
+# cell counts by kind and Vt
+proc count_cells {args} {
+  set text [tee -q -s result.string select -count {*}$args]
+  regexp {(\d+) objects} $text -> count
+  return $count
+}
+set unnamed [count_cells t:DFF* t:SDF* %u {c:$*} %i]
+if {$unnamed} {
+  log -stderr "Warning: $unnamed flops lost their register name"
+}
+set total [count_cells t:*]
+set flops [count_cells t:DFF* t:SDF*]
+set gates [count_cells t:ICG*]
+set buffers [count_cells t:BUF* t:HB*]
+set inverters [count_cells t:INV*]
+set logic [expr {$total - $flops - $gates - $buffers - $inverters}]
+set stream [open $report_dir/1_synth_cells.txt w]
+puts $stream [format "%-12s %7s" kind cells]
+foreach {kind count} [list flops $flops clock_gates $gates buffers $buffers \
+    inverters $inverters logic $logic total $total] {
+  puts $stream [format "%-12s %7d" $kind $count]
+}
+puts $stream [format "%-12s %7d" unnamed_flops $unnamed]
+foreach vt $synth_vts {
+  set count [count_cells t:*_[dict get $vt_suffix $vt]]
+  puts $stream [format "%-12s %7d %5.1f%%" $vt $count [expr {100.0 * $count / $total}]]
+}
+close $stream
+log [exec cat $report_dir/1_synth_cells.txt]
