@@ -105,6 +105,8 @@ module dot_engine_tb;
 
   bit armed = 1'b0;
   bit reset_held = 1'b0;
+  bit fault_known = 1'b0;
+  bit fault_signalled = 1'b0;
   int config_count = RESET_VECTORS;
   logic [TAG_BITS-1:0] config_tag = '0;
   logic [127:0] packet_beats[$];
@@ -140,7 +142,8 @@ module dot_engine_tb;
   function automatic void finish_packet();
     output_beat_t beats[$];
     if (!packet_good()) begin
-      errors.push_back('{cycle, input_packets, 1'b0});
+      if (!fault_signalled)
+        errors.push_back('{cycle, input_packets, 1'b0});
       dropped++;
     end else if (packet_beats[0][127:124] == KIND_CONFIG) begin
       config_count = int'(packet_beats[0][5:0]);
@@ -153,6 +156,20 @@ module dot_engine_tb;
     end
     input_packets++;
     packet_beats.delete();
+    fault_known = 1'b0;
+    fault_signalled = 1'b0;
+  endfunction
+
+  // The engine may flag a packet before its in_last once the fault shows:
+  // a bad kind, a configuration that goes on, or a sample past its length.
+  function automatic void take_input_beat();
+    logic [3:0] kind;
+    packet_beats.push_back(in_data);
+    kind = packet_beats[0][127:124];
+    if (in_last)
+      finish_packet();
+    else if (kind != KIND_SAMPLE || packet_beats.size() >= sample_length(config_count))
+      fault_known = 1'b1;
   endfunction
 
   // An error for a malformed packet whose in_last is taken at E1, or one
@@ -166,6 +183,8 @@ module dot_engine_tb;
     foreach (errors[index])
       errors[index].optional = 1'b1;
     packet_beats.delete();
+    fault_known = 1'b0;
+    fault_signalled = 1'b0;
     expected.delete();
     config_count = RESET_VECTORS;
     config_tag = '0;
@@ -237,7 +256,9 @@ module dot_engine_tb;
       void'(errors.pop_front());
     end
     if (in_error) begin
-      if (errors.size() == 0) begin
+      if (errors.size() == 0 && fault_known && !fault_signalled) begin
+        fault_signalled = 1'b1;
+      end else if (errors.size() == 0) begin
         fail("in_error with no dropped packet");
       end else begin
         if (cycle - errors[0].handshake > error_latency)
@@ -254,6 +275,7 @@ module dot_engine_tb;
   int input_wait = 0;
   int longest_input_wait = 0;
   int gap_percent = 0;
+  int withdraw_percent = 0;
   bit junk_input = 1'b0;
   bit junk_in_reset = 1'b0;
   int stall_percent = 0;
@@ -288,12 +310,12 @@ module dot_engine_tb;
     if (!rst_n) begin
       clear_reference(in_taken && armed);
     end else if (in_taken && armed) begin
-      packet_beats.push_back(in_data);
-      if (in_last)
-        finish_packet();
+      take_input_beat();
     end
-    if (restart)
+    if (restart) begin
       armed = 1'b1;
+      errors.delete();
+    end
     reset_held = !rst_n;
 
     // driver
@@ -310,7 +332,13 @@ module dot_engine_tb;
     end else begin
       if (in_taken)
         input_position = in_last ? 0 : input_position + 1;
-      if (in_taken || !in_valid || restart) begin
+      // the source may lower in_valid before a handshake and offer the beat again later
+      if (in_valid && !in_taken && !restart && random_source::chance(withdraw_percent)) begin
+        input_queue.push_front({in_last, in_data});
+        in_valid <= 1'b0;
+        in_last <= random_source::chance(20);
+        in_data <= random_source::wide();
+      end else if (in_taken || !in_valid || restart) begin
         if (input_queue.size() > 0 && !random_source::chance(gap_percent)) begin
           {in_last, in_data} <= input_queue.pop_front();
           in_valid <= 1'b1;
@@ -356,7 +384,8 @@ module dot_engine_tb;
   assert property (@(posedge clk) armed && rst_n && out_valid && !out_ready |=> out_valid)
     else fail("out_valid fell without a handshake");
 
-  assert property (@(posedge clk) armed && rst_n && out_valid && !out_ready |=> $stable({out_last, out_tag, out_data}))
+  assert property (@(posedge clk) armed && rst_n && out_valid && !out_ready
+                   |=> $stable({out_last, out_tag, out_data}))
     else fail("out_data, out_last or out_tag changed while out_valid was high and out_ready low");
 
   assert property (@(posedge clk) armed |-> !$isunknown({in_ready, in_error, out_valid}))
@@ -405,7 +434,8 @@ module dot_engine_tb;
 
   task automatic run_interval(int count);
     int expected_interval = 128 * blocks_per_sample(count);
-    string figure = (count == RESET_VECTORS) ? "sample_interval_cycles" : $sformatf("sample_interval_n%0d_cycles", count);
+    string figure = (count == RESET_VECTORS) ? "sample_interval_cycles"
+                                             : $sformatf("sample_interval_n%0d_cycles", count);
     int shortest;
     int longest;
     reset_engine(10);
@@ -503,6 +533,16 @@ module dot_engine_tb;
     stimulus::add_sample(input_queue, 27, 5, sample_length(27) + 50);
     stimulus::add_sample(input_queue, 27);
 
+    // short samples while both banks are taken
+    repeat (2)
+      stimulus::add_sample(input_queue, 27);
+    stimulus::add_sample(input_queue, 27, 5, 2);
+    stimulus::add_sample(input_queue, 27);
+    stimulus::add_sample(input_queue, 27, 5, 2);
+    stimulus::add_sample(input_queue, 27, 5, 1);
+    stimulus::add_sample(input_queue, 27, 5, 3);
+    stimulus::add_sample(input_queue, 27);
+
     stimulus::add_config(input_queue, 6'd16, 16'h0016);
     stimulus::add_sample(input_queue, 16, 5, sample_length(17));
     stimulus::add_sample(input_queue, 16);
@@ -512,6 +552,7 @@ module dot_engine_tb;
     drain(8000);
 
     gap_percent = 30;
+    withdraw_percent = 10;
     stall_percent = 20;
     stall_burst = 20;
     void'(stimulus::add_traffic(input_queue, 6, 16, 60, 10));
@@ -522,6 +563,7 @@ module dot_engine_tb;
     int count = RESET_VECTORS;
     reset_engine(10);
     gap_percent = 25;
+    withdraw_percent = 10;
     stall_percent = 15;
     stall_burst = 30;
     for (int phase = 0; phase < 6; phase++) begin
@@ -612,7 +654,8 @@ module dot_engine_tb;
     repeat (4)
       stimulus::add_sample(input_queue, 27);
     limit = cycle + 6000;
-    while (!(in_valid && in_ready && input_position > 0 && out_valid && out_ready && output_beat > 0) && cycle < limit)
+    while (!(in_valid && in_ready && input_position > 0 && out_valid && out_ready && output_beat > 0)
+           && cycle < limit)
       @(negedge clk);
     if (cycle >= limit)
       fail("no cycle with both streams transferring mid-packet");
@@ -684,6 +727,7 @@ module dot_engine_tb;
       reset_engine(random_source::range(8, 40));
       count = RESET_VECTORS;
       gap_percent = random_source::range(0, 40);
+      withdraw_percent = random_source::range(0, 20);
       stall_percent = random_source::range(0, 30);
       stall_burst = random_source::range(0, 60);
       count = stimulus::add_traffic(input_queue, 5, count, 5, 15);

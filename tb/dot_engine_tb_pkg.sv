@@ -147,8 +147,8 @@ package dot_engine_tb_pkg;
 
     // expected output packet of a committed sample
 
-    static function void add_expected_packet(ref logic [127:0] beats[$], input int count, input logic [15:0] tag,
-                                             ref output_beat_t expected[$]);
+    static function void add_expected_packet(ref logic [127:0] beats[$], input int count,
+                                             input logic [TAG_BITS-1:0] tag, ref output_beat_t expected[$]);
       int words = packet_words(count);
       logic [15:0] values[];
       logic signed [7:0] elements[32][ELEMENTS];
@@ -161,8 +161,10 @@ package dot_engine_tb_pkg;
         values[index] = beats[HEADER_BEATS + SCALE_BEATS + index / 8][16 * (index % 8) +: 16];
       for (int vector = 0; vector < count; vector++) begin
         scales[vector] = beats[HEADER_BEATS + vector / 8][16 * (vector % 8) +: 16];
-        for (int element = 0; element < ELEMENTS; element++)
-          elements[vector][element] = beats[FIRST_GROUP_BEAT + ELEMENTS * (vector / 16) + element][8 * (vector % 16) +: 8];
+        for (int element = 0; element < ELEMENTS; element++) begin
+          int beat = FIRST_GROUP_BEAT + ELEMENTS * (vector / 16) + element;
+          elements[vector][element] = beats[beat][8 * (vector % 16) +: 8];
+        end
       end
 
       for (int row = 1; row < count; row++)
@@ -245,8 +247,11 @@ package dot_engine_tb_pkg;
           data[127:124] = KIND_SAMPLE;
         end else if (beat < HEADER_BEATS + SCALE_BEATS) begin
           for (int lane = 0; lane < 8; lane++)
-            data[16 * lane +: 16] = ties ? {data[16 * lane + 15], 8'(random_source::range(100, 150)), data[16 * lane +: 2], 5'h00}
-                                         : scale(special_percent);
+            if (ties)
+              data[16 * lane +: 16] = {data[16 * lane + 15], 8'(random_source::range(100, 150)), data[16 * lane +: 2],
+                                       5'h00};
+            else
+              data[16 * lane +: 16] = scale(special_percent);
         end else if (beat >= FIRST_GROUP_BEAT && beat < sample_length(vectors)) begin
           for (int lane = 0; lane < 16; lane++) begin
             int vector = 16 * ((beat - FIRST_GROUP_BEAT) / ELEMENTS) + lane;
@@ -285,8 +290,8 @@ package dot_engine_tb_pkg;
       case (random_source::range(0, 5))
         0: add_unknown(target, random_source::chance(50) ? 4'd0 : 4'(random_source::range(3, 15)));
         1: add_unknown(target, 4'(random_source::range(3, 15)), random_source::range(2, 40));
-        2: add_config(target, 6'(random_source::chance(50) ? random_source::range(0, 1) : random_source::range(33, 63)),
-                      tag());
+        2: add_config(target, 6'(random_source::chance(50) ? random_source::range(0, 1)
+                                                           : random_source::range(33, 63)), tag());
         3: begin
           add_config(target, 6'(count()), tag(), 1'b0);
           add_unknown(target, random_source::chance(50) ? KIND_SAMPLE : KIND_CONFIG, random_source::range(1, 4));

@@ -1,5 +1,5 @@
-// Input side, sequencer, feeders and the tile stack against a model of the
-// output side: sample descriptors, scale and dense copies, and every drain row
+// Input side, sequencer, feeders and tile stack with a model of the output
+// side, checking sample descriptors, scale and dense copies and every drain row
 module dot_front_array_tb;
   import dot_pkg::*;
 

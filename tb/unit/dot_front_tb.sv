@@ -1,4 +1,4 @@
-// Input interface and input banks: packets in, bank contents, commits and errors out
+// Random packets into the input interface and banks, checking bank contents, commits and in_error
 module dot_front_tb;
   import dot_pkg::*;
 
