@@ -92,15 +92,24 @@ module dot_output_if
     .gated_clk(pins_clk)
   );
 
+  logic [ENTRY_BITS-1:0] next_entry;
+
+  assign next_entry = used_q != '0 ? fifo_entry[read_q] : word_entry;
+
   always_ff @(posedge pins_clk) begin
-    {out_last, out_tag, out_data} <= used_q != '0 ? fifo_entry[read_q] : word_entry;
+    {out_tag, out_data} <= next_entry[ENTRY_BITS-2:0];
   end
 
+  // out_last is reset with out_valid so that no control pin is unknown after reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+      out_last <= 1'b0;
     end else if (pins_free) begin
       out_valid <= used_q != '0 | word_valid;
+      if (pins_load) begin
+        out_last <= next_entry[ENTRY_BITS-1];
+      end
     end
   end
 

@@ -58,13 +58,26 @@ proc swap_scan_flops {enable_port} {
   return $swapped
 }
 
+# Scan ports in index order, since port handles do not sort by name.
+proc ports_by_name {pattern} {
+  set named {}
+  foreach port [get_ports $pattern] {
+    lappend named [list [get_full_name $port] $port]
+  }
+  set ports {}
+  foreach pair [lsort -dictionary -index 0 $named] {
+    lappend ports [lindex $pair 1]
+  }
+  return $ports
+}
+
 # Chain k takes the k-th band of flops from the top and runs east along its
 # upper half and back west along its lower half, so both ends are at the
 # west edge.
 proc stitch_scan_chains {in_pattern out_pattern} {
   set block [ord::get_db_block]
-  set ins [lsort -dictionary [get_ports $in_pattern]]
-  set outs [lsort -dictionary [get_ports $out_pattern]]
+  set ins [ports_by_name $in_pattern]
+  set outs [ports_by_name $out_pattern]
   set chains [llength $ins]
   if {$chains == 0 || $chains != [llength $outs]} {
     utl::error FLW 20 "scan ports $in_pattern and $out_pattern do not pair up"
@@ -202,7 +215,7 @@ proc scan_loads {net} {
       set master_name [[[$iterm getInst] getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend sis $iterm
-      } elseif {[string match BUF* $master_name] || [string match INV* $master_name]} {
+      } elseif {[regexp {^(BUF|HB|INV)} $master_name]} {
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
@@ -218,8 +231,8 @@ proc scan_loads {net} {
 # unless each scan flop lies on exactly one chain.
 proc check_scan_chains {in_pattern out_pattern} {
   set block [ord::get_db_block]
-  set ins [lsort -dictionary [get_ports $in_pattern]]
-  set outs [lsort -dictionary [get_ports $out_pattern]]
+  set ins [ports_by_name $in_pattern]
+  set outs [ports_by_name $out_pattern]
   set seen {}
   set lengths {}
   foreach in $ins out $outs {

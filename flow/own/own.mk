@@ -1,0 +1,222 @@
+# Own sign-off scripts: the figures that the sign-off command does not measure
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+OWN_BUILD := build/own
+OWN_REPORTS := $(OWN_BUILD)/reports
+OWN_STAGE ?= 3_place
+OWN_RUN := sh flow/own/run_check.sh
+OWN_OPENROAD := openroad -no_init -no_splash -exit
+OWN_STA := sta -threads 2 -no_init -no_splash -exit
+OWN_SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+OWN_SRAM_MODELS := macros/fakeram_256x128.sv macros/fakeram7_64x256.sv
+
+# Databases, netlists and parasitics of each level. The netlists and SPEF
+# are exported from the databases with placement parasitics unless a routed
+# run names its own on the command line.
+OWN_TILE_DB ?= build/dot_tile/$(OWN_STAGE).odb
+OWN_TOP_DB ?= build/dot_engine/$(OWN_STAGE).odb
+OWN_TILE_EXPORT := $(OWN_BUILD)/dot_tile/$(OWN_STAGE)
+OWN_TOP_EXPORT := $(OWN_BUILD)/dot_engine/$(OWN_STAGE)
+OWN_TILE_NETLIST ?= $(OWN_TILE_EXPORT).v
+OWN_TILE_SPEF ?= $(OWN_TILE_EXPORT).spef
+OWN_TOP_NETLIST ?= $(OWN_TOP_EXPORT).v
+OWN_TOP_SPEF ?= $(OWN_TOP_EXPORT).spef
+OWN_TILE_VIEWS ?= build/dot_tile/views
+OWN_TILE_EXPORTED := $(if $(filter $(OWN_TILE_EXPORT).v,$(OWN_TILE_NETLIST)),own-export-tile)
+OWN_TOP_EXPORTED := $(if $(filter $(OWN_TOP_EXPORT).v,$(OWN_TOP_NETLIST)),own-export-top)
+
+.PHONY: own own-tile own-top own-export-tile own-export-top own-cts-sample own-bad \
+  own-scan-tile own-scan-top own-xprop-tile own-xprop-top own-vt-tile own-vt-top \
+  own-utilization-tile own-utilization-top own-clock-tile own-clock-top \
+  own-timing-tile own-timing-top \
+  own-bad-scan own-bad-xprop own-bad-vt own-bad-utilization own-bad-clock own-bad-timing own-bad-missing
+
+own: own-tile own-top
+own-tile: own-scan-tile own-xprop-tile own-vt-tile own-utilization-tile own-clock-tile own-timing-tile
+own-top: own-scan-top own-xprop-top own-vt-top own-utilization-top own-clock-top own-timing-top
+
+# Export
+# The databases get no rule here, so that a check never starts a flow
+# stage. An export reruns only when its database is newer than its SPEF.
+own-export-tile:
+	@test -f $(OWN_TILE_DB) || { echo "missing $(OWN_TILE_DB)"; exit 2; }
+	@if [ ! -f $(OWN_TILE_EXPORT).spef ] || [ $(OWN_TILE_DB) -nt $(OWN_TILE_EXPORT).spef ]; then \
+	  mkdir -p $(dir $(OWN_TILE_EXPORT)); \
+	  echo "export $(OWN_TILE_DB)"; \
+	  OWN_DB=$(OWN_TILE_DB) OWN_NETLIST=$(OWN_TILE_EXPORT).v OWN_SPEF=$(OWN_TILE_EXPORT).spef \
+	    $(OWN_OPENROAD) flow/own/export.tcl > $(OWN_TILE_EXPORT).export.log 2>&1; \
+	fi
+
+own-export-top:
+	@test -f $(OWN_TOP_DB) || { echo "missing $(OWN_TOP_DB)"; exit 2; }
+	@if [ ! -f $(OWN_TOP_EXPORT).spef ] || [ $(OWN_TOP_DB) -nt $(OWN_TOP_EXPORT).spef ]; then \
+	  mkdir -p $(dir $(OWN_TOP_EXPORT)); \
+	  echo "export $(OWN_TOP_DB)"; \
+	  OWN_DB=$(OWN_TOP_DB) OWN_NETLIST=$(OWN_TOP_EXPORT).v OWN_SPEF=$(OWN_TOP_EXPORT).spef \
+	    OWN_EXTRA_LIBS="$(OWN_SRAM_LIBS) $(OWN_TILE_VIEWS)/dot_tile_ss.lib" \
+	    $(OWN_OPENROAD) flow/own/export.tcl > $(OWN_TOP_EXPORT).export.log 2>&1; \
+	fi
+
+# scan shift
+own-scan-tile: $(OWN_TILE_EXPORTED)
+	$(OWN_RUN) $(OWN_REPORTS)/scan_tile.txt python3 flow/own/scan_shift.py $(OWN_TILE_NETLIST) \
+	  --top dot_tile --work $(OWN_BUILD)/scan_tile
+
+own-scan-top: $(OWN_TOP_EXPORTED) $(OWN_TILE_EXPORTED)
+	$(OWN_RUN) $(OWN_REPORTS)/scan_top.txt python3 flow/own/scan_shift.py $(OWN_TOP_NETLIST) \
+	  --top dot_engine --block $(OWN_TILE_NETLIST) $(addprefix --model ,$(OWN_SRAM_MODELS)) \
+	  --work $(OWN_BUILD)/scan_top
+
+# four-state reset
+own-xprop-tile:
+	$(OWN_RUN) $(OWN_REPORTS)/xprop_tile.txt python3 flow/own/xprop.py --level dot_tile \
+	  --work $(OWN_BUILD)/xprop_tile
+
+own-xprop-top:
+	$(OWN_RUN) $(OWN_REPORTS)/xprop_top.txt python3 flow/own/xprop.py --level dot_engine \
+	  $(addprefix --model ,$(OWN_SRAM_MODELS)) --work $(OWN_BUILD)/xprop_top
+
+# Vt share and utilization
+own-vt-tile:
+	$(OWN_RUN) $(OWN_REPORTS)/vt_tile.txt env OWN_DB=$(OWN_TILE_DB) $(OWN_OPENROAD) flow/own/vt_share.tcl
+
+own-vt-top:
+	$(OWN_RUN) $(OWN_REPORTS)/vt_top.txt env OWN_DB=$(OWN_TOP_DB) $(OWN_OPENROAD) flow/own/vt_share.tcl
+
+own-utilization-tile:
+	$(OWN_RUN) $(OWN_REPORTS)/utilization_tile.txt env OWN_DB=$(OWN_TILE_DB) \
+	  $(OWN_OPENROAD) flow/own/utilization.tcl
+
+own-utilization-top:
+	$(OWN_RUN) $(OWN_REPORTS)/utilization_top.txt env OWN_DB=$(OWN_TOP_DB) \
+	  $(OWN_OPENROAD) flow/own/utilization.tcl
+
+# Clock report and flat timing, one sta session a corner and mode. Every
+# session runs, and the target fails after them if any one missed.
+OWN_TILE_STA = env OWN_DESIGN=dot_tile OWN_NETLIST=$(OWN_TILE_NETLIST) OWN_SPEF=$(OWN_TILE_SPEF)
+OWN_TOP_STA = env OWN_DESIGN=dot_engine OWN_NETLIST=$(OWN_TOP_NETLIST) OWN_SPEF=$(OWN_TOP_SPEF) \
+  OWN_BLOCK_NETLIST=$(OWN_TILE_NETLIST) OWN_BLOCK_SPEF=$(OWN_TILE_SPEF)
+
+own-clock-tile: $(OWN_TILE_EXPORTED)
+	status=0; \
+	for corner in ss ff; do \
+	  $(OWN_RUN) $(OWN_REPORTS)/clock_tile_$$corner.txt $(OWN_TILE_STA) OWN_CORNER=$$corner \
+	    OWN_SDC=constraints/dot_tile_func.sdc $(OWN_STA) flow/own/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
+
+own-clock-top: $(OWN_TOP_EXPORTED) $(OWN_TILE_EXPORTED)
+	status=0; \
+	for corner in ss ff; do \
+	  $(OWN_RUN) $(OWN_REPORTS)/clock_top_$$corner.txt $(OWN_TOP_STA) OWN_CORNER=$$corner \
+	    OWN_SDC=constraints/dot_engine_func.sdc $(OWN_STA) flow/own/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
+
+own-timing-tile: $(OWN_TILE_EXPORTED)
+	status=0; \
+	for mode in func shift; do \
+	  for corner in ss ff; do \
+	    $(OWN_RUN) $(OWN_REPORTS)/timing_tile_$${mode}_$$corner.txt $(OWN_TILE_STA) OWN_CORNER=$$corner \
+	      OWN_MODE=$$mode OWN_SDC=constraints/dot_tile_$$mode.sdc $(OWN_STA) flow/own/flat_timing.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+own-timing-top: $(OWN_TOP_EXPORTED) $(OWN_TILE_EXPORTED)
+	status=0; \
+	for mode in func shift; do \
+	  for corner in ss ff; do \
+	    $(OWN_RUN) $(OWN_REPORTS)/timing_top_$${mode}_$$corner.txt $(OWN_TOP_STA) OWN_CORNER=$$corner \
+	      OWN_MODE=$$mode OWN_SDC=constraints/dot_engine_$$mode.sdc $(OWN_STA) flow/own/flat_timing.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# A stock clock tree on a copy of the placed tile, as data for the clock
+# report until the flow builds its own tree. The failure tests build it
+# when it is missing, and own-cts-sample builds it again.
+OWN_SAMPLE := $(OWN_BUILD)/cts_sample
+
+define OWN_SAMPLE_RECIPE
+@test -f build/dot_tile/3_place.odb || { echo "missing build/dot_tile/3_place.odb"; exit 2; }
+mkdir -p $(OWN_SAMPLE)
+cp build/dot_tile/3_place.odb $(OWN_SAMPLE)/3_place.odb
+OWN_DB=$(OWN_SAMPLE)/3_place.odb OWN_SDC=constraints/dot_tile_func.sdc OWN_OUT=$(OWN_SAMPLE)/dot_tile.odb \
+  $(OWN_OPENROAD) flow/own/cts_sample.tcl > $(OWN_SAMPLE)/cts.log 2>&1
+OWN_DB=$(OWN_SAMPLE)/dot_tile.odb OWN_NETLIST=$(OWN_SAMPLE)/dot_tile.v OWN_SPEF=$(OWN_SAMPLE)/dot_tile.spef \
+  $(OWN_OPENROAD) flow/own/export.tcl > $(OWN_SAMPLE)/export.log 2>&1
+endef
+
+own-cts-sample:
+	$(OWN_SAMPLE_RECIPE)
+
+$(OWN_SAMPLE)/dot_tile.spef:
+	$(OWN_SAMPLE_RECIPE)
+
+# Failure tests: each check on a spoiled copy of its input must report a
+# miss, and a check with a missing input must stop with an error. Where the
+# unspoiled input may miss already, the test also looks for the line that
+# the spoiling must change.
+OWN_BAD := $(OWN_BUILD)/bad
+
+own-bad: own-bad-scan own-bad-xprop own-bad-vt own-bad-utilization own-bad-clock own-bad-timing own-bad-missing
+
+own-bad-scan: $(OWN_TILE_EXPORTED)
+	mkdir -p $(OWN_BAD)
+	perl -0pe "s/(SDFHx\d_ASAP7_75t_\w+ [^;]*?\.SE\()[^)]*\)/\$${1}1'b0)/" $(OWN_TILE_NETLIST) > $(OWN_BAD)/dot_tile.v
+	$(OWN_RUN) --expect-miss $(OWN_REPORTS)/bad_scan.txt python3 flow/own/scan_shift.py $(OWN_BAD)/dot_tile.v \
+	  --top dot_tile --work $(OWN_BAD)/scan_tile
+	grep -q "bits wrong" $(OWN_REPORTS)/bad_scan.txt
+
+own-bad-xprop:
+	mkdir -p $(OWN_BAD)
+	sed "/b_valid <= 1'b0;/d" rtl/dot_pe.sv > $(OWN_BAD)/dot_pe.sv
+	$(OWN_RUN) --expect-miss $(OWN_REPORTS)/bad_xprop.txt python3 flow/own/xprop.py --level dot_tile \
+	  --replace rtl/dot_pe.sv=$(OWN_BAD)/dot_pe.sv --work $(OWN_BAD)/xprop_tile
+
+own-bad-vt:
+	mkdir -p $(OWN_BAD)
+	OWN_DB=$(OWN_TILE_DB) OWN_SPOIL=vt OWN_OUT=$(OWN_BAD)/vt.odb $(OWN_OPENROAD) flow/own/spoil.tcl \
+	  > $(OWN_BAD)/spoil_vt.log 2>&1
+	$(OWN_RUN) --expect-miss $(OWN_REPORTS)/bad_vt.txt env OWN_DB=$(OWN_BAD)/vt.odb \
+	  $(OWN_OPENROAD) flow/own/vt_share.tcl
+
+own-bad-utilization:
+	mkdir -p $(OWN_BAD)
+	OWN_DB=$(OWN_TOP_DB) OWN_SPOIL=channel OWN_OUT=$(OWN_BAD)/channel.odb $(OWN_OPENROAD) flow/own/spoil.tcl \
+	  > $(OWN_BAD)/spoil_channel.log 2>&1
+	$(OWN_RUN) --expect-miss $(OWN_REPORTS)/bad_utilization.txt env OWN_DB=$(OWN_BAD)/channel.odb \
+	  $(OWN_OPENROAD) flow/own/utilization.tcl
+
+# The sample misses the row pairs with the stock tree, so this test also
+# asks for the slew line itself to read MISS under a 20 ps clock-path limit.
+own-bad-clock: $(OWN_SAMPLE)/dot_tile.spef
+	mkdir -p $(OWN_BAD)
+	cp constraints/dot_tile_func.sdc constraints/dot_tile_common.sdc $(OWN_BAD)/
+	echo "set_max_transition 20 -clock_path [get_clocks clk]" >> $(OWN_BAD)/dot_tile_func.sdc
+	$(OWN_RUN) --expect-miss $(OWN_REPORTS)/bad_clock.txt env OWN_DESIGN=dot_tile OWN_CORNER=ss \
+	  OWN_NETLIST=$(OWN_SAMPLE)/dot_tile.v OWN_SPEF=$(OWN_SAMPLE)/dot_tile.spef \
+	  OWN_SDC=$(OWN_BAD)/dot_tile_func.sdc $(OWN_STA) flow/own/clock_report.tcl
+	grep -q "^slew.*MISS" $(OWN_REPORTS)/bad_clock.txt
+
+# The sample passes in shift mode, and a 300 ps shift period must not.
+own-bad-timing: $(OWN_SAMPLE)/dot_tile.spef
+	mkdir -p $(OWN_BAD)
+	cp constraints/dot_tile_shift.sdc constraints/dot_tile_common.sdc $(OWN_BAD)/
+	sed -i 's/-period 10000/-period 300/' $(OWN_BAD)/dot_tile_shift.sdc
+	$(OWN_RUN) --expect-miss $(OWN_REPORTS)/bad_timing.txt env OWN_DESIGN=dot_tile OWN_CORNER=ss OWN_MODE=shift \
+	  OWN_NETLIST=$(OWN_SAMPLE)/dot_tile.v OWN_SPEF=$(OWN_SAMPLE)/dot_tile.spef \
+	  OWN_SDC=$(OWN_BAD)/dot_tile_shift.sdc $(OWN_STA) flow/own/flat_timing.tcl
+
+own-bad-missing: $(OWN_SAMPLE)/dot_tile.spef
+	$(OWN_RUN) --expect-error $(OWN_REPORTS)/bad_missing_scan.txt python3 flow/own/scan_shift.py \
+	  $(OWN_BAD)/none.v --top dot_tile --work $(OWN_BAD)/scan_none
+	$(OWN_RUN) --expect-error $(OWN_REPORTS)/bad_missing_vt.txt env OWN_DB=$(OWN_BAD)/none.odb \
+	  $(OWN_OPENROAD) flow/own/vt_share.tcl
+	$(OWN_RUN) --expect-error $(OWN_REPORTS)/bad_missing_clock.txt env OWN_DESIGN=dot_tile OWN_CORNER=ss \
+	  OWN_NETLIST=$(OWN_SAMPLE)/dot_tile.v OWN_SPEF=$(OWN_BAD)/none.spef \
+	  OWN_SDC=constraints/dot_tile_func.sdc $(OWN_STA) flow/own/clock_report.tcl

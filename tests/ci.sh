@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Every CI step in order. A step that fails is counted and the rest still run.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "== $name"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+    tail -25 "$log" | sed 's/^/   | /'
+  fi
+}
+
+# signoff exits 0 on PARTIAL; a failed check or a crash must still fail the step
+partial() {
+  local out=$1
+  shift
+  local text
+  text=$(signoff run "$@" --out "$out" 2>&1)
+  local status=$?
+  echo "$text"
+  [ $status -eq 0 ] || return 1
+  echo "$text" | grep -q '^SIGNOFF PARTIAL' || return 1
+  ! echo "$text" | grep -Eq '^(FAIL|ERROR) '
+}
+
+mkdir -p build/ci build/signoff
+
+step model python3 -m unittest discover -s tests/model
+step function_dot_tile partial build/signoff/ci_dot_tile signoff/dot_tile.toml --only lock,design,bench,mutants
+step function_dot_engine partial build/signoff/ci_dot_engine signoff/dot_engine.toml --only lock,design,bench,mutants
+step flow_dot_tile make tile-place tile-views
+step early_dot_tile partial build/signoff/ci_dot_tile_early signoff/dot_tile.toml --early build/dot_tile/3_place.odb
+step flow_dot_engine make top-place
+step early_dot_engine partial build/signoff/ci_dot_engine_early signoff/dot_engine.toml --early build/dot_engine/3_place.odb
+step floorplan make check-floorplan
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
