@@ -1,0 +1,68 @@
+# dot_engine settings
+
+set design dot_engine
+set clock_period 889
+
+# synthesis
+set synth_vts {LVT SLVT}
+set vt_limits {SLVT 0.32}
+set synth_args [list -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+set abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
+set abc_load_ff 3.898
+set synth_blackboxes {dot_tile}
+set synth_blackbox_views [list \
+  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib]
+
+# constraints
+set sdc_file constraints/dot_engine_func.sdc
+set shift_sdc_file constraints/dot_engine_shift.sdc
+
+# views beyond the kit, the tile's from its own run
+set tile_views build/dot_tile/views
+if {[info exists ::env(TILE_VIEWS)]} {
+  set tile_views $::env(TILE_VIEWS)
+}
+set sram_lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set sram_lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+set extra_lefs [list $sram_lef_dir/fakeram_256x128.lef $sram_lef_dir/fakeram7_64x256.lef \
+  $tile_views/dot_tile.lef]
+
+# The SRAMs have one typical view, which serves both corners. The fast
+# corner reads a copy under another library name, since a session keeps
+# only the first library of a name.
+set sram_copy_dir build/dot_engine/views
+set extra_libs [dict create \
+  ss [list $sram_lib_dir/fakeram_256x128.lib $sram_lib_dir/fakeram7_64x256.lib \
+    $tile_views/dot_tile_ss.lib] \
+  ff [list $sram_copy_dir/fakeram_256x128_ff.lib $sram_copy_dir/fakeram7_64x256_ff.lib \
+    $tile_views/dot_tile_ff.lib]]
+
+# floorplan
+set core_utilization 0.46
+set core_margin 1.08
+set macro_row_halo 1.08
+set tile_channel 4.0
+set north_band 16.2
+set south_band 59.94
+set west_band 7.56
+set compaction_band 16.2
+
+# Room for five hold cells on every SRAM input, in front of its pins. The
+# 256x128 inputs are spread along the whole edge, the 64x256 write pins
+# crowd into 27 um of it.
+set input_sram_halo 2.16
+set output_sram_halo 6.48
+
+# placement
+set place_density 0.55
+set place_padding 1
+set max_fanout 24
+set setup_margin 0
+
+# routing and power: signals up to M7, M8 and M9 for the supplies
+set max_routing_layer M7
+set supply_pin_layer M9
+
+# The tiles' chains go straight to ports, the top stitches its own.
+set top_chains 8
