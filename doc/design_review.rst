@@ -5,7 +5,9 @@ Before any design work the plan was checked by working concrete cases through
 it, from ordinary traffic to limits, errors and reset, and by recomputing its
 area, timing, clock and power budgets. Each fault below was shown with a
 failing case. The specification carries every fix, and the last column names
-the bench run or flow report that covers it.
+the bench run or flow report that covers it. The figures in the findings are
+those of the plan at the time, at 16 columns and with the first size
+estimates. The specification now gives the measured sizes at 15 columns.
 
 First review
 ------------
@@ -132,18 +134,19 @@ First review
 Second review
 -------------
 
-A second pass over the specification found three more cases.
+A second pass over the specification found three more cases. The last column
+gives the status of each.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 18 30 8 24 16
+   :widths: 4 16 24 8 22 26
 
    * - 
      - finding
      - failing case
      - severity
      - fix
-     - covered by
+     - status
    * - 11
      - A reset in mid-packet could leave the neighbours' streams out of step.
      - A data beat held by the gather engine over reset was taken afterwards
@@ -152,17 +155,22 @@ A second pass over the specification found three more cases.
      - high
      - ``rst_n`` resets both neighbours' stream ends. The first beat accepted
        after reset is a header, and the MLP discards a partial packet.
-     - bench run test=reset, with reset at several beat positions including
-       the last
+     - Fixed in the specification. Bench run test=reset applies reset at the
+       first, a middle, the second-to-last and the last beat of an input
+       sample, for samples of 27, 17, 2 and 32 vectors, and in the middle of
+       an output packet, and passes. Other beat positions are not tried, to
+       keep the bench within its time budget.
    * - 12
      - The top-level IR analysis loaded only the SRAMs.
      - The top's IR run drew 36 mW for the seven macros, although the tiles
        draw most of the current through the top's grid.
      - high
      - Each tile's own routed power at the workload's activity is applied at
-       every tile instance in the top's IR run, which is the sign-off tool's
-       default for a hardened block. The run fails if a macro has no load.
-     - the top's IR run. Not run yet, since no level is routed.
+       every tile instance in the top's IR run. The run fails if a macro has
+       no load.
+     - The rule is in the specification, section Power, and the sign-off tool
+       applies each hardened block's own routed power at every instance by
+       default. Not run yet, because no level is routed with IR analysis.
    * - 13
      - Choosing ``COLUMNS`` by cell count alone could break the interval.
      - Selection by cell count could settle on 13 or 14 columns, which need
@@ -170,4 +178,6 @@ A second pass over the specification found three more cases.
      - medium
      - ``COLUMNS`` is 15 or 16 only, and the cell count chooses between
        those two.
-     - interval of bench run test=workload
+     - Fixed. ``COLUMNS`` is restricted to 15 or 16 and is 15 (run record
+       "Choosing COLUMNS"). Bench run test=workload measures 384 cycles at
+       N = 27.

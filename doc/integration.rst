@@ -1,20 +1,22 @@
 Auxerre-DOT integration notes
 =============================
 
-The engine is a hard macro of about 140 x 434 um (first estimate, to be
-replaced by the routed outline). It takes samples from the embedding gather
-engine on its west edge and sends results to the top MLP across the south
-spine, and the accelerator places one engine for each ranking pipeline. The
-ports and their behaviour are given in the interface description.
+The engine is a hard macro of 164.16 x 495.45 um, the outline of its placed
+floorplan (run record "dot_engine: first placement with the tile abstract"),
+which the routed views will confirm. It takes samples from the embedding
+gather engine on its west edge and sends results to the top MLP across the
+south spine, and the accelerator places one engine for each ranking
+pipeline. The ports and their behaviour are given in the interface
+description.
 
 Abutment
 --------
 
-The gather engine abuts the west edge. The ``in_*`` pins sit on that edge,
-level with the input SRAMs' write pins, and the MLP is reached from the
-``out_*`` pins on the south edge. The engine leaves this much of the 889 ps
-period to the neighbours, counted from the mean clock arrival at the engine's
-port registers.
+The gather engine abuts the west edge. The ``in_*`` pins sit on that edge on
+M6, near its north end beside the write pins of the northern input SRAM. The
+MLP is reached from the ``out_*`` pins on M5, toward the west end of the south
+edge. The engine leaves this much of the 889 ps period to the neighbours,
+counted from the mean clock arrival at the engine's port registers.
 
 =================================================== ==========================
 ports                                               time outside the engine
@@ -35,20 +37,23 @@ on M8 and M9, and no chip routing over the engine is planned.
 Clock
 -----
 
-The ``clk`` pin is at the south-west corner, where the chip's spine ends. The
-insertion delay from the pin to any flop or SRAM clock pin is at most 595 ps
-at every corner, and the Liberty models give the figure for each corner. The
-chip's tree should reach the engine pin earlier than the neighbours' registers
-by about that amount, so that the port budgets above hold. The same pin
-carries the 100 MHz shift clock in scan mode.
+The ``clk`` pin is on M5 on the south edge, 1 um from the south-west corner,
+where the chip's spine ends. The insertion delay from the pin to any flop or
+SRAM clock pin is at most 595 ps at every corner, and the Liberty models give
+the figure for each corner. The chip's tree should reach the engine pin
+earlier than the neighbours' registers by about that amount, so that the port
+budgets above hold. The same pin carries the 100 MHz shift clock in scan
+mode.
 
 Reset
 -----
 
-``rst_n`` is synchronous and active low, and is registered at the pin. It
-must be low for at least 8 consecutive edges. A transfer at the first edge
-that samples it low completes, and no transfer completes on either stream
-from the next edge until the first edge that samples it high.
+``rst_n`` is synchronous and active low, and is registered at the pin. The
+pin is on the west edge, level with the middle of the fourth tile from the
+north, next to ``scan_en``. It must be low for at least 8 consecutive edges.
+A transfer at the first edge that samples it low completes, and no transfer
+completes on either stream from the next edge until the first edge that
+samples it high.
 
 The gather engine and the MLP must be reset by the same ``rst_n``. The gather
 engine restarts at a packet boundary, because the first beat that the engine

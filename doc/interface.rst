@@ -101,11 +101,14 @@ Streams
 -------
 
 A beat moves at a rising edge at which valid and ready are both high. We call
-that edge the handshake of the beat.
+that edge the handshake of the beat. Cycle n is the cycle that follows edge
+n.
 
 * ``in_ready`` and ``out_valid`` are each the AND of a register and the
   first reset register, and the other outputs come straight from registers.
-  No output depends on an input in the same cycle.
+  No output depends on an input in the same cycle. ``out_last`` is reset
+  together with ``out_valid``, so every control output is known after
+  reset.
 * The engine reads ``in_data`` and ``in_last`` only at a handshake. The
   source may lower ``in_valid`` without a handshake.
 * Once ``out_valid`` is high it stays high, with ``out_data``, ``out_last``
@@ -114,7 +117,11 @@ that edge the handshake of the beat.
 * ``out_ready`` may change in any cycle.
 
 No latency is promised from a sample's last input beat to its first output
-beat. The specification, section Scheduling, gives a worked timeline.
+beat. As an example, a 27-vector sample sent to an idle engine with the sink
+ready gives its first output beat 10 cycles after the handshake of its last
+input beat, and its last output beat about 600 cycles after it. These figures
+are informative. The specification, section Scheduling, gives a worked
+timeline in steady traffic.
 
 Input packets
 -------------
@@ -235,17 +242,21 @@ N = 27 is in force.
 A dropped sample is never committed, uses no bank and gives no output. A
 dropped configuration changes nothing. Packets before and after a dropped
 packet are handled as if it had not been sent. A packet whose ``in_last``
-does not come keeps being dropped.
+does not come keeps being dropped. A sample header waits for a free bank,
+but when the beat after it carries ``in_last`` the packet is dropped at once
+without a bank, so its ``in_error`` does not wait for the array.
 
 For each dropped packet ``in_error`` is high for a single cycle, and the pulses
 come in packet order. The pulse of a packet comes no later than the eighth
 cycle after the handshake of its ``in_last`` beat. With that handshake at edge
 h, the pulse is in cycle h + 7 at the latest and is seen at edge h + 8 at the
 latest. It may come earlier, once the fault is known, but not before the
-packet's header has been accepted. Pulses of two packets may fall in
-consecutive cycles, and ``in_error`` is then high for two cycles. The number
-of cycles with ``in_error`` high equals the number of dropped packets, apart
-from the pulses that a reset may remove (see Reset).
+packet's header has been accepted. The testbench holds the engine to edge
+h + 8. As built, the pulse is in cycle h + 1, or in cycle h + 2 when one beat
+is queued ahead of the ``in_last`` beat, and never later. Pulses of two
+packets may fall in consecutive cycles, and ``in_error`` is then high for two
+cycles. The number of cycles with ``in_error`` high equals the number of
+dropped packets, apart from the pulses that a reset may remove (see Reset).
 
 Shared resources
 ~~~~~~~~~~~~~~~~
@@ -313,37 +324,43 @@ edge after it that samples ``rst_n`` high. ``rst_n`` must be low for at least
        with the packet that it belongs to.
      - A handshake completes. The beat has left the engine.
    * - after E1 up to and including EH
-     - No handshake, ``in_ready`` is low from the cycle after E1.
-     - No handshake, ``out_valid`` is low from the cycle after E1.
+     - No handshake, ``in_ready`` is low from cycle E1.
+     - No handshake, ``out_valid`` is low from cycle E1.
    * - after EH
-     - ``in_ready`` rises once the engine is ready, and the first beat
-       accepted is a header.
+     - ``in_ready`` stays low through cycle EH + 1 and rises in cycle EH + 2
+       when the engine can take a beat, so the first handshake can be at edge
+       EH + 3. The first beat accepted is a header.
      - ``out_valid`` stays low until a sample accepted after EH has a beat
        ready.
 
 For example, with ``rst_n`` sampled low at edges 100 to 107, E1 is edge 100
 and EH edge 108. A beat offered with ``in_ready`` high before edge 100 is
 taken at edge 100 and discarded, and no handshake on either stream completes
-at edges 101 to 108. The number of cycles from EH to the rise of ``in_ready``
-is not part of the contract, and the source simply waits for it.
+at edges 101 to 108. ``in_ready`` is low
+in cycles 100 to 109 and high again in cycle 110, so the next beat can be
+taken at edge 111. The source waits for ``in_ready`` rather than counting
+cycles from EH.
 
 After reset N is 27 and the tag is 0, both banks and the output ring are empty
 and no packet is in progress on either stream. Everything the engine held at E1
 is lost, which includes a partly received input packet, samples accepted but
 not yet sent and the rest of an output packet under way. An output packet cut
-by reset therefore ends without ``out_last``. An ``in_error`` pulse still due
-at E1, including one for a malformed packet whose ``in_last`` beat is taken at
-E1, may appear in the first cycles after E1 or be lost. No pulse for a packet
-from before E1 appears after EH. The gather engine and the MLP are reset by the
-same ``rst_n``. The gather engine restarts at a packet boundary and the MLP
-discards the partial packet, so both streams realign.
+by reset therefore ends without ``out_last``. A beat taken at E1 writes
+nothing and gives no commit and no ``in_error``, because the input parser
+halts while the first reset register is low. So a malformed packet whose
+``in_last`` beat is taken at E1 gives no pulse. A pulse still due at E1 for
+an earlier beat may appear in the first cycles after E1 or be lost. No pulse
+for a packet from before E1 appears after EH. The gather engine and the MLP
+are reset by the same ``rst_n``. The gather engine restarts at a packet
+boundary and the MLP discards the partial packet, so both streams realign.
 
 Ports of dot_tile
 -----------------
 
 The tile is an internal hardened block, placed eight times. C is
-``COLUMNS``. The timing of these ports is the cycle contract in the
-specification, section Array and tile.
+``COLUMNS`` (15), so the 8C, C and 32C buses are 120, 15 and 480 bits wide.
+The timing of these ports is the cycle contract in the specification,
+section Array and tile.
 
 .. list-table::
    :header-rows: 1

@@ -5,10 +5,10 @@ Auxerre-DOT is the dot-interaction engine of the ranking accelerator. The
 embedding gather engine on its west edge sends it one sample at a time. A
 sample holds N INT8 vectors of 128 elements (27 unless configured otherwise),
 a BF16 scale for each vector and a BF16 copy of the 128-value dense vector.
-The engine forms the Gram matrix of the vectors on a 16-row output-stationary
-systolic array, multiplies each entry of the strict lower triangle by the
-scales of its two vectors, and sends the dense vector and the scaled triangle
-to the top MLP on its south edge.
+The engine forms the Gram matrix of the vectors on an output-stationary
+systolic array of 16 rows and 15 columns, multiplies each entry of the strict
+lower triangle by the scales of its two vectors, and sends the dense vector
+and the scaled triangle to the top MLP on its south edge.
 
 The engine is hardened on ASAP7 as eight identical tiles (``dot_tile``) under
 one top (``dot_engine``), which also holds seven SRAM macros. It runs at
@@ -23,7 +23,7 @@ The sizes are in ``dot_pkg``.
 ================== ======= ===================================================
 name               value   meaning
 ================== ======= ===================================================
-``COLUMNS``        16      array columns, 15 or 16
+``COLUMNS``        15      array columns, 15 or 16
 ``ROWS``           16      array rows
 ``TILES``          8       tiles
 ``TILE_ROWS``      2       array rows in a tile
@@ -51,10 +51,12 @@ name               value   meaning
 ``COLUMNS`` may only be 15 or 16. These are the only widths at which a
 27-vector sample fits in three blocks, and three blocks (384 cycles) are what
 keep the sample interval under 400 cycles. With 13 or 14 columns a sample needs
-four blocks and with 12 it needs five (see Scheduling). We choose between 15
-and 16 after the first synthesis, taking the width whose placed cell count
-comes nearer to 208,000. The tile reads ``COLUMNS`` from the package, and the
-top instantiates it with no parameter override.
+four blocks and with 12 it needs five (see Scheduling). Between 15 and 16 we
+take the width whose placed cell count comes nearer to the planned 208,000.
+At 16 columns the tile placed at 30,767 cells and the top at 36,893, about
+283,000 in all. At 15 columns the total is about 267,000, so ``COLUMNS`` is 15
+(run record "Choosing COLUMNS"). The tile reads ``COLUMNS`` from the package,
+and the top instantiates it with no parameter override.
 
 Data formats
 ------------
@@ -217,10 +219,11 @@ south      ``col_out_data``, ``col_out_valid``,             8C, C, 32C
            ``drain_out``
 ========== ================================================ =================
 
-C is ``COLUMNS``. Row r of a tile is bits [8r+7:8r] of ``row_data`` and bit r
-of the three tag buses. Column c is bits [8c+7:8c] of the column buses, bit c
-of ``col_*_valid`` and bits [32c+31:32c] of the drain buses. At 16 columns a
-tile has 656 pins on each of its north and south edges.
+C is ``COLUMNS``, so the 8C, C and 32C buses are 120, 15 and 480 bits wide.
+Row r of a tile is bits [8r+7:8r] of ``row_data`` and bit r of the three tag
+buses. Column c is bits [8c+7:8c] of the column buses, bit c of
+``col_*_valid`` and bits [32c+31:32c] of the drain buses. A tile has 615 pins
+on each of its north and south edges.
 
 PE registers
 ~~~~~~~~~~~~
@@ -240,7 +243,7 @@ them by these names.
      - row operand, gated, loads on the west valid
    * - ``a_valid a_first a_last``
      - 3
-     - row tags, free clock, ``a_valid`` reset
+     - row tags, free clock, only ``a_valid`` reset
    * - ``b_data``
      - 8
      - column operand, gated, loads on the north valid
@@ -252,7 +255,7 @@ them by these names.
      - ``a_data x b_data``, gated by ``a_valid``
    * - ``p_valid p_first p_last``
      - 3
-     - tags one cycle later, ``p_valid`` reset
+     - tags one cycle later, free clock, only ``p_valid`` reset
    * - ``acc``
      - 32
      - gated by ``p_valid``, loads ``product`` when ``p_first`` and
@@ -268,11 +271,19 @@ them by these names.
 That is 104 flops a PE. The valid and tag bits and the registers that take
 reset run on the free clock. A gated tag would keep its last value once the
 valid fell, and a synchronous reset cannot clear a flop whose clock is
-stopped.
+stopped. The first and last tags take no reset, because they are read only
+together with their valid.
+
+``p_valid``, ``p_first`` and ``p_last`` of PE(r,c) hold the same values as
+``a_valid``, ``a_first`` and ``a_last`` of PE(r,c+1), since both register the
+``a_*`` of PE(r,c). Synthesis merges each such pair into one flop, so a tile
+of 30 PEs keeps 3,038 of its 3,122 flops, and the placement scripts place
+whichever copy survives.
 
 The tile registers ``drain_shift`` into ``drain_shift_q`` and ``rst_n`` into
-``reset_q``, both on the free clock. The ``a_*`` and ``b_*`` registers of the
-edge PEs load straight from the tile pins, the south PEs' ``b_*`` and
+``reset_q``, both on the free clock, and ``drain_shift_q`` is reset by
+``reset_q``. The ``a_*`` and ``b_*`` registers of the edge PEs load straight
+from the tile pins, the south PEs' ``b_*`` and
 ``drain`` drive the south pins, and ``drain_in`` feeds the north PEs'
 ``drain``. Each tile input goes straight to a register and each output comes
 straight from one. A tile-to-tile hop is then flop, buffer, a few microns of
@@ -290,20 +301,22 @@ For a block started at t0 the top presents element k of row r in cycle
 t0 + k + r and element k of column c in cycle t0 + k + c. PE(r,c) therefore
 sees element k in cycle t0 + k + r + c + 1, its ``acc_done`` is set in cycle
 t0 + r + c + 130, and its ``drain`` holds G from cycle t0 + r + c + 131. The
-last capture is visible from cycle t0 + COLUMNS + 145.
+last capture, at PE(15,14), is visible from cycle t0 + COLUMNS + 145, which is
+t0 + 160.
 
 If the top presents ``drain_shift`` in cycles D - 1 to D + 14 (16 cycles),
 ``drain_shift_q`` is set in cycles D to D + 15 and tile 7's ``drain_out``
 shows array row 15 - m in cycle D + m, for m = 0 to 15. D must be at least
-t0 + COLUMNS + 145, so that all captures are done, and the last shift must
-come before the next block's first capture in cycle t0 + 258. That bounds D to
-t0 + 161 to t0 + 242 at 16 columns.
+t0 + COLUMNS + 145 = t0 + 160, so that all captures are done, and the last
+shift must come before the next block's first capture in cycle t0 + 258. That
+bounds D to t0 + 160 to t0 + 242. The sequencer drains every block at the
+earliest, D = t0 + 160.
 
 One block
 ~~~~~~~~~
 
-The table follows one block started at t0 = 0 at 16 columns, with the drain
-at its earliest (D = 161).
+The table follows one block started at t0 = 0, with the drain at its
+earliest (D = 160).
 
 =========== =====================================================================
 cycle       event
@@ -313,15 +326,16 @@ cycle       event
 2           PE(0,0) ``product`` holds the product of element 0
 3           PE(0,0) ``acc`` holds it (``p_first``)
 15          element 0 of row 15 at tile 7's west pins
-31          PE(15,15) ``a_*`` and ``b_*`` hold element 0
+30          PE(15,14) ``a_*`` and ``b_*`` hold element 0
 127         element 127 of row 0 and of column 0 at the pins, ``row_last`` set
 128         element 0 of the next block at row 0, if a block follows
 130         PE(0,0) ``acc`` holds G(0,0) and ``acc_done`` is set
 131         PE(0,0) ``drain`` holds G(0,0)
-142         element 127 of row 15 and of column 15 at the pins
-160         PE(15,15) ``acc_done`` set, ``drain_shift`` presented from here
-161         last capture done, ``drain_out`` of tile 7 shows row 15
-176         ``drain_out`` shows row 0, the last row of the block
+141         element 127 of column 14 at tile 0's north pins
+142         element 127 of row 15 at tile 7's west pins
+159         PE(15,14) ``acc_done`` set, ``drain_shift`` presented from here
+160         last capture done, ``drain_out`` of tile 7 shows row 15
+175         ``drain_out`` shows row 0, the last row of the block
 258         first capture of the next block, at PE(0,0)
 =========== =====================================================================
 
@@ -354,18 +368,20 @@ Top units
      - column c delayed by c cycles, at tile 0's north pins
    * - drain buffer
      - ``dot_drain_buffer``
-     - two ``fakeram7_64x256`` side by side, 64 rows of 512 bits, four block
-       slots
+     - two ``fakeram7_64x256`` side by side, 64 rows of 480 bits, four block
+       slots, row register for writes and one for reads
    * - triangle compaction
      - ``dot_compaction``
-     - reads drain rows, hands two values a cycle with their (i, j) to the
-       lanes
+     - walks the rows of each sample, reads drain rows, hands two values a
+       cycle to the lanes, releases slots
    * - scale tables
      - ``dot_scale_tables``
-     - two 32 x 16-bit tables, used in turn
-   * - scaling lanes
+     - two 32 x 16-bit tables used in turn, the two lanes, and the delay line
+       that carries each pair's place in the packet beside the lanes
+   * - scaling lane
      - ``dot_scale_lane``
-     - two pipelined lanes, one result a cycle each, ``LANE_LATENCY`` cycles
+     - one result a cycle, ``LANE_LATENCY`` stages, instantiated twice inside
+       ``dot_scale_tables``
    * - output packer
      - ``dot_output_packer``
      - gathers 16 values a word, writes it at its place in the packet's ring
@@ -373,7 +389,7 @@ Top units
    * - output ring
      - ``dot_output_ring``
      - one ``fakeram7_64x256``, 64 words, write and read arbitration, word
-       valid bits
+       valid bits, a queue of seven packets
    * - output interface
      - ``dot_output_if``
      - two-entry FIFO, registered ``out_*`` pins
@@ -383,6 +399,15 @@ The macros sit inside the wrappers ``dot_sram_256x128`` and
 The macros are single-port. They take one access a cycle, a read returns the
 old word in the next cycle, and read data is undefined after a cycle without
 a read.
+
+The scaling lane decodes both scales, multiplies \|G\| by the two
+significands through partial products, normalizes the product, aligns it to
+the BF16 grid with guard and sticky bits and rounds, over ``LANE_LATENCY``
+register stages. It reads bits 21 to 0 of the sum as the magnitude, bit 31 as
+the sign and a test of all 32 bits for zero, which is exact because a sum never
+exceeds 2^21 in magnitude. The NaN, infinity and zero cases are decided at the
+input and carried beside the data path. The lanes run on the free clock with
+no clock gate.
 
 Memories
 --------
@@ -401,18 +426,24 @@ group 1         group 1, word k      128 to 131, scale beats
                 = element k          0 to 3
 =============== ==================== ==========================
 
-A word holds element k of all 16 vectors of its group, and one read from a
-macro gives element k to all 16 rows, or all 16 columns, of the array. A bank
-is written only while the array is not reading it. A dropped sample leaves its
-bank free for the next sample.
+A word holds element k of all 16 vectors of its group. A block reads both
+macros of the bank at once, and the feeders take element k of the band's 16 row
+vectors and of the block's 15 column vectors from the 32 vectors of the pair. A
+bank is written only while the array is not reading it. A dropped sample leaves
+its bank free for the next sample.
 
 Drain buffer
 ~~~~~~~~~~~~
 
-The drain buffer is 64 rows of 512 bits. The low macro holds columns 0 to 7
-of a row and the high macro columns 8 to 15, column c at bits [32c+31:32c].
-Block slot s holds array row r at address 16s + r. At 15 columns the top
-32 bits of each row are unused.
+The drain buffer is 64 rows of 480 bits. The low macro holds columns 0 to 7
+of a row and the high macro columns 8 to 14, column c at bits [32c+31:32c],
+and the upper 32 bits of the high macro are unused. Block slot s holds array
+row r at address 16s + r.
+
+Tile 7's ``drain_out`` is registered once at the top and written in the next
+cycle. Row 0 leaves the array last, so its write marks the slot as filled. A
+read goes to the macros only in a cycle without a write, and its data is held
+in one read register until the next read returns.
 
 Output ring
 ~~~~~~~~~~~
@@ -422,6 +453,13 @@ modulo 64, from its base, and the next packet's base follows it. For example,
 from reset three 27-vector packets take words 0 to 29, 30 to 59, and 60 to 63
 followed by 0 to 25. The third can only be reserved once 26 words of the first
 have been read out.
+
+Each word has a valid bit, set by its write and cleared by its read. Because
+the first base after reset is 0 and the regions follow each other, the ring
+simply reads the addresses in order from 0 and waits at a word that is not yet
+valid. A queue of the issued packets gives the tag and the last word of the
+packet being read. It holds seven entries, because no more than seven packets
+of at least W(2) = 9 words fit in 64 words.
 
 Sharing the SRAMs
 ~~~~~~~~~~~~~~~~~
@@ -438,8 +476,10 @@ The macros are single-port, and their users take turns.
    * - input bank
      - input writer, scale and dense copies, array reads
      - The writer fills a bank only while no committed sample uses it. The
-       copies run at the sample's first-block issue, before its first block
-       reads the bank. The three do not meet on one macro.
+       copies run at the sample's issue, before its first block reads the
+       bank. Scale beat s is read together with dense beat s, since both sit
+       at word 128 + s of their macros. The three do not meet on one
+       macro.
    * - drain buffer
      - drain writes, compaction reads
      - A drain write cannot wait, because the array never stalls. It wins
@@ -464,16 +504,19 @@ Band R holds rows 16R to 16R + 15. With i_max(R) = min(16R + 15, N - 1),
 band R needs nb(R) = ceil(i_max(R) / COLUMNS) column blocks when
 i_max(R) >= 16R, and none otherwise. Blocks run band-major, (0,0), then (1,0),
 (1,1) and so on. Block (R,Cb) streams row vectors 16R to 16R + 15 and column
-vectors COLUMNS x Cb to COLUMNS x Cb + COLUMNS - 1 for elements 0 to 127. At
-16 columns a sample of 18 to 32 vectors needs three blocks, a 17-vector sample
-two, and a sample of 16 or fewer one.
+vectors COLUMNS x Cb to COLUMNS x Cb + COLUMNS - 1 for elements 0 to 127. A
+sample of 16 or fewer vectors needs one block, a sample of 17 to 31 vectors
+three, and a 32-vector sample four. Block (1,2) exists only at N = 32 and
+carries vectors 30 and 31 in columns 0 and 1. The column feeder has no source
+for vectors 32 and above, so columns 2 to 14 of that block read as zero.
 
-The sequencer issues a sample's first block only when three things hold:
+The sequencer issues a sample (``sample_issue``) only when four things hold:
 
 * the sample's bank is complete,
-* a scale table is free, which means the lanes have taken the last result of
+* a scale table is free, which means the lanes have taken the last pair of
   the sample that used it before,
-* the ring has W(N) free words.
+* the ring has W(N) free words,
+* the previous sample's scale and dense copy is complete.
 
 It then reserves the table and the ring region, copies the four scale words
 into the table and the 16 dense words into the region's first 8 words (word w
@@ -485,56 +528,86 @@ Blocks run back to back, and the array never stalls once a block is issued.
 Compaction and output
 ~~~~~~~~~~~~~~~~~~~~~
 
-The compaction takes the rows of each sample in order, i = 1 to N - 1. Row i
-starts once all blocks that it reads are in the buffer. For each column block
-Cb with COLUMNS x Cb < i, it reads drain row i mod 16 of block (i / 16, Cb)
-and hands the values j = COLUMNS x Cb to min(i, COLUMNS x Cb + COLUMNS) - 1
-to the lanes, two a cycle, lane 0 taking the lower j. A pair never spans two
-drain rows. A slot is freed after the last row that reads it.
+The compaction takes the rows of each sample in order, i = 1 to N - 1. For
+each column block Cb with COLUMNS x Cb < i, it reads drain row i mod 16 of
+block (i / 16, Cb) and hands the values j = COLUMNS x Cb to
+min(i, COLUMNS x Cb + COLUMNS) - 1 to the lanes, two a cycle, lane 0 taking
+the lower j. A pair never spans two drain rows. Take row 20 of a 27-vector
+sample as an example. It reads row 4 of block (1,0) and gives j = 0 to 14 in
+eight cycles, the last one with lane 1 idle, then row 4 of block (1,1) and
+gives j = 15 to 19 in three cycles.
 
-The packer writes each word at its place in the region, and the output
-interface sends words in order once they are written. Backpressure from
-``out_ready`` therefore stops at the first-block issue and never reaches a
-running block.
+A drain row is read at its first pair and is held in the drain buffer's read
+register while its pairs go out. The next read lands just as the previous row
+runs out, so rows follow without a gap unless a drain write takes the macro
+cycle. A row starts when the last block that it reads is filled, and since
+the blocks of a band fill in order, the others are filled by then. A slot is
+released when its last read is issued (``slot_release`` with
+``slot_release_id``). That is safe because the next block to use the slot
+drains at least 160 cycles after it starts.
+
+After the last pair of a sample the compaction leaves one cycle idle. A last
+value that spills into a new word is written by the packer in the following
+cycle, and the idle cycle keeps the packer free for it. The compaction queues
+at most two issued samples, a bound that the two scale tables set.
+
+The packer writes each word at its place in the region in the cycle its last
+value arrives, and the output interface sends words in order once they are
+written. A word that finds the interface's FIFO empty goes straight to the
+pins. The interface requests a ring read only while its FIFO can take every
+word in flight, so the request depends on registered state alone and never on
+``out_ready``. Backpressure from ``out_ready`` therefore stops at the sample
+issue and never reaches a running block.
 
 A 27-vector sample
 ~~~~~~~~~~~~~~~~~~
 
-The table follows a 27-vector sample at 16 columns in steady traffic with the
-sink ready. Its first block starts at T, and the drain of each block is taken
-at its earliest. The block and drain cycles follow from the cycle contract.
-The compaction cycles assume two values a cycle with no gaps, and the
-output cycles add a few cycles of lane and packer latency. Both are
-approximate.
+The table follows a 27-vector sample in steady traffic with the sink ready.
+T is the cycle in which element 0 of its block (0,0) is at the tile pins (t0
+of that block), and each drain is taken at its earliest. The block and drain
+cycles follow from the cycle contract. The compaction and output cycles are
+approximate and move by a few cycles with the pipeline depths of the output
+side.
 
-=================== ==============================================================
-cycle               event
-=================== ==============================================================
-about T - 20 to T   sample issued, scale and dense copies, while the previous
-                    sample's last block runs
-T                   block (0,0) starts, slot s
-T + 128             block (1,0) starts, slot s + 1
-T + 161 to T + 176  block (0,0) drains into slot s
-T + 177 to T + 241  rows 1 to 15, 120 values in 64 cycles, then slot s is freed
-T + 256             block (1,1) starts, slot s + 2
-T + 289 to T + 304  block (1,0) drains
-T + 305 to T + 313  row 16, 16 values from block (1,0)
-T + 384             next sample's block (0,0) starts, slot s + 3
-T + 417 to T + 432  block (1,1) drains
-T + 433 to T + 543  rows 17 to 26, 215 values in 110 cycles, then slots s + 1
-                    and s + 2 are freed
-T + 512             next sample's block (1,0) starts in slot s
-T + 640             next sample's block (1,1) starts in slot s + 1
-=================== ==============================================================
+========================= =====================================================
+cycle                     event
+========================= =====================================================
+about T - 107             sample issued as soon as its bank is complete, then
+                          about 30 cycles of scale and dense copies
+T                         block (0,0) starts in slot s
+T + 128                   block (1,0) starts in slot s + 1
+T + 160 to T + 175        block (0,0) drains into slot s
+about T + 184 to T + 247  rows 1 to 15, 120 values in 64 cycles, once the
+                          previous sample's rows are done. Slot s is freed at
+                          the read of row 15.
+about T + 195             first beat of the packet, right after the previous
+                          packet's last beat
+T + 256                   block (1,1) starts in slot s + 2
+T + 288 to T + 303        block (1,0) drains into slot s + 1
+T + 384                   next sample's block (0,0) starts in slot s + 3
+T + 416 to T + 431        block (1,1) drains into slot s + 2
+about T + 433 to T + 566  rows 16 to 26, 231 values. Every row reads blocks
+                          (1,0) and (1,1), so row 16 waits for block (1,1).
+T + 512                   next sample's block (1,0) starts in slot s
+about T + 543 and T + 561 the reads of row 26 free slots s + 1 and s + 2
+T + 544 to T + 559        next sample's block (0,0) drains, and the compaction
+                          pauses for its 16 writes
+about T + 569             last pair enters the lanes, ``table_release``
+about T + 578             last beat of the packet
+T + 640                   next sample's block (1,1) starts in slot s + 1
+========================= =====================================================
 
 The packet has 30 words. Words 0 to 7 hold the dense values and are written by
-the copy. Words 8 to 14 (values 128 to 239) are complete at about T + 250,
-word 15 once row 16 is done at about T + 320, and words 16 to 29 between about
-T + 445 and T + 555. Each sample holds at most three slots, which leaves the
-fourth free when the next sample starts. At N = 32 the band-1 rows end at
-about T + 617, only about 23 cycles before the next sample's block (1,1) needs
-their slot, so the compaction must keep up two values a cycle across row
-changes and drain writes.
+the copy. Words 8 to 14 (values 128 to 239) are written between about T + 202
+and T + 252, and words 15 to 29 between about T + 445 and T + 575, as the
+band-1 rows complete them. The packet thus leaves over about 384 cycles, and
+the next packet follows at once. Each 27-vector sample holds at most three
+slots, which leaves the fourth free when the next sample starts.
+
+A 32-vector sample holds all four slots. Its last row reads block (1,2),
+which drains at T + 544, and the row frees slot s + 1 only about ten cycles
+before the next sample's block (1,0) needs it at T + 640. The compaction must
+therefore keep up two values a cycle across row changes and drain writes.
 
 Intervals
 ~~~~~~~~~
@@ -544,16 +617,13 @@ consecutive packets in steady traffic, with the input at one beat a cycle and
 the sink ready. It is the larger of the array time, 128 cycles a block, and
 the sample's input beats (149 up to N = 16, 277 above).
 
-======== ====================== ====================== ============
-N        blocks at 16 columns   blocks at 15 columns   interval
-======== ====================== ====================== ============
-2 to 16  1                      1                      149 (input)
-17       2                      3                      277 at 16,
-                                                       384 at 15
-18 to 31 3                      3                      384
-32       3                      4                      384 at 16,
-                                                       512 at 15
-======== ====================== ====================== ============
+======== ======= ============
+N        blocks  interval
+======== ======= ============
+2 to 16  1       149 (input)
+17 to 31 3       384
+32       4       512
+======== ======= ============
 
 At N = 27 the column count decides whether the 400-cycle limit is met:
 
@@ -632,7 +702,10 @@ Sequencer to output side
      - its drain buffer address, 16 x slot + row
    * - ``slot_release``
      - 1
-     - pulse, the oldest reserved slot is free again
+     - pulse, a drain slot is free again
+   * - ``slot_release_id``
+     - 2
+     - the slot being freed
    * - ``table_release``
      - 1
      - pulse, a table is free again
@@ -644,7 +717,11 @@ Sequencer to output side
      - pulse, one ring word was read out and is free
 
 ``sample_issue`` comes before the sample's scale and dense writes and before
-any of its drain rows.
+any of its drain rows, and the next ``sample_issue`` waits until the copy is
+complete. ``table_release`` pulses when the sample's last pair enters the
+lanes. Since slots are freed in order, the sequencer only counts the
+``slot_release`` pulses, and the drain buffer uses ``slot_release_id`` to
+clear the slot's filled flag.
 
 Clocking
 --------
@@ -659,6 +736,10 @@ These sit at the same place on the west edge of each tile. The west, north
 and south bands each get their own balanced branch. A tile's internal clock
 latency comes from its layout, and the top tree reaches the tile pin earlier
 by that amount. Tile and top registers are then clocked together.
+
+Inside the tile each column has one leaf buffer on the edge between its two
+PEs, which clocks both rows of the column. The hold budget below relies on
+that.
 
 ============================================================ ================
 target                                                       limit
@@ -696,10 +777,14 @@ total                                                           about 46 ps
 The 55 ps of data delay and the 13 ps of OCV are estimates from the cell
 library and the planned tree, to be replaced by the flat timing figures of the
 first routed run. Against 55 ps of data delay the sum leaves about 9 ps, which
-is too thin to rely on across 656 bits and seven tile pairs. The tile puts
+is too thin to rely on across 615 bits and seven tile pairs. The tile puts
 delay cells on its north inputs, enough for 60 ps of hold margin at FF. The
 hop then needs about 106 ps of data delay at FF, so the delay cells add about
-51 ps. Setup on the hop has most of the 889 ps period to spare at SS.
+51 ps. Setup on the hop has most of the 889 ps period to spare at SS. The
+tile's constraints give the north inputs a minimum input delay of -60 ps, so
+hold repair after the tile's clock tree inserts the delay cells. It placed
+1,449 of them, mostly two on each north input (run record "Tile clock tree:
+one leaf a column").
 
 Because data flows south, a tile clock that arrives early relative to the tile
 above only helps hold, and this is why tile t+1 may be earlier than tile t but
@@ -715,15 +800,20 @@ first reset register (``reset_pin_q`` in ``dot_engine``) samples the pin.
 Every control register of the top is reset by a registered copy, and each
 tile registers the copy it receives again (``reset_q`` in ``dot_tile``). Data
 registers (operands, products, sums, SRAM data, skid and FIFO payloads) take
-no reset.
+no reset. Tags that travel with a valid across a level boundary are reset
+with it, so that every control pin is known after reset. The row feeder resets
+``row_first`` and ``row_last`` with ``row_valid``, and the output interface
+resets ``out_last`` with ``out_valid``. Inside the tile the first and last
+tags take no reset (see PE registers).
 
 ``in_ready`` and ``out_valid`` are each the AND of their pin register and
 ``reset_pin_q``. Let E1 be the first rising edge that samples ``rst_n`` low
 and EH the first edge after it that samples ``rst_n`` high.
 
 * A transfer on either stream at E1 completes on the wire. An input beat
-  taken at E1 is discarded by the reset. An output beat taken at E1 has left
-  the engine.
+  taken at E1 is discarded by the reset, because the input parser halts while
+  ``reset_pin_q`` is low. The beat writes nothing and gives no commit and no
+  ``in_error``. An output beat taken at E1 has left the engine.
 * No transfer completes at any edge after E1 up to and including EH.
 * ``rst_n`` must be low for at least 8 consecutive edges. That clears the
   reset pipeline (pin register, distribution register, tile register), every
@@ -740,20 +830,25 @@ Scan and clock gating
 
 Every register becomes a scan flop after synthesis (SDFH, which has only QN,
 so the chains invert). Chains hold at most about 1,000 flops and ``scan_en``
-selects shift. A tile has 3,330 flops (32 PEs of 104 flops, with
-``drain_shift_q`` and ``reset_q``), about 833 a chain over its four chains.
-The tile chains go straight to top ports, and the top's own logic has eight
-chains. In the RTL the scan ports exist and ``scan_out`` is tied low.
+selects shift. A tile's RTL has 3,122 flops (30 PEs of 104 flops, with
+``drain_shift_q`` and ``reset_q``), and after the merge of the tag registers
+3,038 remain, 759 or 760 on each of its four chains. The tile chains go
+straight to top ports. The top's own 7,674 flops form eight chains of 959 or
+960. In the RTL the scan ports exist and ``scan_out`` is tied low.
 
 Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``dot_clock_gate``, with
 the test enable on ``scan_en`` so that all gates are open during shift. They
-gate the PE data registers by their valid, the drain registers by capture and
-shift, the feeder skew registers and the lane pipelines.
+gate the PE data registers by their valid and the PE drain registers by
+capture and shift, five gates a PE and 150 a tile. At the top they gate the
+feeder skew registers, the bank read register, the scale table beats, the
+drain buffer's row registers, the packer's value registers and the output
+interface's FIFO entries and pin registers. The scaling lanes are not
+gated.
 
 Floorplan
 ---------
 
-The die is a tall rectangle, about three times as high as wide. The tiles are
+The die is a tall rectangle, three times as high as wide. The tiles are
 stacked on the east side, the input SRAMs and feeders run along the west
 edge, and the drain, compaction and output logic fill the south band. Data
 thus enters on the west, passes through the tiles from north to south and
@@ -765,26 +860,29 @@ leaves on the south.
 
    * - region
      - content
-     - size, estimate
+     - size
    * - tile stack, east
-     - tiles 0 (north) to 7 (south), all R0, pins aligned so that each hop is
-       a straight M5 wire, 4 um channels with no cells (at most 10 um)
-     - 117 x 42 um a tile
+     - tiles 0 (north) to 7 (south), all R0 at one x, pins aligned so that
+       each hop is a straight M5 wire, 4 um channels with no cells (at most
+       10 um)
+     - 137.16 x 48.6 um a tile
    * - north band
-     - column feeder, each column's skew registers above that column's tile-0
-       pins
-     - 16 um high
+     - column feeder, each column's skew registers above that column's
+       tile-0 pins
+     - 16.2 um high
    * - west column
-     - the four input SRAMs stacked from the north end and flipped so that
-       their pins face east. Between them and the tiles, the input interface
-       beside tiles 0 to 2 and the row feeders. Rows 14 and 15 of the row
-       feeder below the stack, beside tile 7
-     - 23 um wide
+     - the four input SRAMs stacked from the north end and mirrored so that
+       their pins face east. Between them and the tiles, the west band with
+       the input interface beside tiles 0 to 2, rows 0 to 13 of the row
+       feeder and room for hold cells in front of the SRAM pins. Rows 14 and
+       15 of the row feeder below the stack, beside tile 7
+     - 16.72 um of SRAM and a 7.56 um band
    * - south band
-     - the two drain buffer macros facing each other under tile 7 with the
-       compaction between them. To the west, the scale tables, lanes, packer,
-       output SRAM and output interface
-     - 54 um high
+     - the output ring at the west end, then the two drain buffer macros
+       facing each other with the compaction between them. The scale tables,
+       lanes, packer and output interface in the gaps and the strip above
+       the macros, and beyond it below the SRAM stack
+     - 59.94 um high
 
 .. list-table::
    :header-rows: 1
@@ -793,65 +891,82 @@ leaves on the south.
    * - pins
      - place
    * - ``in_*``
-     - west edge, level with the input SRAMs' write pins
+     - west edge, beside the write pins of the northern input SRAM
    * - ``out_*``
-     - south edge
+     - south edge, between the output ring and the low drain buffer macro
    * - ``clk``
-     - south-west corner
-   * - ``rst_n``
-     - west edge, near the south-west corner
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - west edge
+     - south edge, 1 um from the south-west corner
+   * - ``rst_n``, ``scan_en``
+     - west edge, level with the middle of tile 3
+   * - ``scan_in``, ``scan_out``
+     - west edge, the chains of tile t at the foot of tile t and the top's
+       chains below the SRAM stack
 
-Signals use M1 to M6 in the tile and M1 to M7 at the top, and M8 and M9 carry
-power. Each SRAM input needs about 50 ps of hold at all corners, and room
-for about five buffers an input is left by the SRAM pins. The SRAM models
-have a typical view only, which makes this figure and their 218 ps access
-time estimates. The compaction's 16-to-2 select reaches across both drain
-buffer macros' read pins (12.3 um of each inner edge) and the channel between
-them.
+West pins are on M6, because the SRAMs block M1 to M4 along that edge. Signals
+use M1 to M6 in the tile and M1 to M7 at the top, and M8 and M9 carry power.
+Each SRAM input needs about 50 ps of hold at all corners, and room for five
+buffers an input is kept free in front of the SRAM pins. The SRAM models have
+a typical view only, which makes this figure and their 218 ps access time
+estimates. The compaction's 16-to-2 select reaches across both drain buffer
+macros' read pins (12.3 um of each inner edge) and the channel between them.
 
-Utilization is the level's standard-cell area over its core less the macro
-and tile footprints and the channels. We plan 58% in the tile and 46% at the
-top.
+Utilization is the level's standard-cell area over its core less the macro and
+tile footprints and the channels. The targets are 58% in the tile and 46% at
+the top. The tile meets its target. The top falls short of it (see Derived
+sizes), and this is open. Its die is set by the tile stack, the SRAM column and
+the feeder bands, and only the south band is free to shrink. A 54 um band would
+give 44.0%, but the placer then sees 72.5% of the rows in use and timing got
+worse on every count, so the band stays at 59.94 um (run record "dot_engine:
+south band height"). The floorplan check reports the top's utilization as a
+miss until the target is revised.
 
 Derived sizes
 ~~~~~~~~~~~~~
 
-The figures below are first estimates. They use 0.36 um2 for a scan flop
-(SDFHx1) and 0.08 um2 for any other cell, and will be replaced by measured
-areas after the first synthesis.
+The sizes below come from the synthesized netlists at 15 columns, with every
+flop counted as its scan flop. The original plan estimated them from
+0.36 um2 a scan flop and 0.08 um2 for any other cell, which gave a
+117 x 42 um tile and a 140 x 434 um die.
 
-*Tile.* A tile has 3,330 flops. With the budget of 24,000 cells that is
-3,330 x 0.36 + 20,670 x 0.08 = 2,852 um2 of cells, which at 58% needs a core
-of 4,918 um2. We fix the width at 117 um, sixteen column slices of 7.31 um,
-which puts the 656 north pins about 0.18 um apart (almost four M5 tracks).
-The height is then 42 um.
+*Tile.* Synthesis gives 27,486 cells (3,038 flops, 150 clock gates), which is
+3,728.8 um2 of cells. At 58% that needs a core of 6,429 um2. Kept at the
+planned aspect ratio of 117 to 41, the core would be 135.4 um wide, which is
+9.03 um a column slice. We round the slice up to 9.072 um, which is 21 steps
+of 0.432 um (each 8 sites and 9 M5 tracks), so every slice starts at the same
+site and track phase, and the core is 136.08 um wide. Its height is
+6,429 / 136.08 = 47.24 um, rounded up to 47.52 um (176 rows) so that each PE
+half holds a whole number of row pairs. A margin of 0.54 um for the pins gives
+a die of 137.16 x 48.6 um, at 57.7% (run record "Tile synthesis settings for
+889 ps"). The 615 north pins are then about 0.22 um apart.
 
-*North band.* Column c of the column feeder delays 9 bits (data and valid)
-by c cycles. Column 15 has 135 flops, 48.6 um2. At 46% its 7.31 um slice
-needs 14.5 um of height, and clock gates and buffers bring that to about
-16 um.
+*North band.* Column c of the column feeder has c + 1 register stages of 8
+bits, and the shared valid line adds one flop a column. The deepest column
+(14) thus holds 121 flops, about 51 um2 with their inverters and clock gates.
+At 46% that is 111 um2, or 12.2 um of height over a 9.07 um slice, and
+2.1 um of rows cut above tile 0 bring the band to 16.2 um.
 
 *West column.* The input SRAM (``fakeram_256x128``) is 16.72 x 84 um, and the
-stack of four is 336 um tall. A strip of about 6 um between the stack and the
-tiles holds the input interface, the row feeders and the clock trunk, which
-gives the 23 um width. Row r of the row feeder delays 11 bits (data and three
-tags) by r cycles, 1,320 flops in all, and rows 14 and 15 take 319 of them.
-Those two rows fit below the stack beside tile 7, in about 23 x 44 um.
+stack of four is 336 um tall. The west band is 7.56 um wide. It holds 1.08 um
+of rows cut at the SRAM, 2.16 um of hold-cell room and at least 3.2 um of
+feeder rows (rows 10 and 11 need 3.6 um at 46%), and 1.08 um of rows cut at
+the tile, snapped up to the tile grid. Row r of the row feeder has r + 1
+register stages of 8 bits, and the three tag lines add three flops a row.
+Rows 14 and 15 are the largest and sit below the SRAM stack beside tile 7.
 
 *South band.* The drain buffer and ring macros (``fakeram7_64x256``) are
-33.25 x 46.8 um. Their height plus about 7 um of rows for tile 7's drain
-registers and their delay cells gives the 54 um band.
+33.25 x 46.8 um. Their height, 1.08 um of cut rows and a strip of about 12 um
+for the output side make the 59.94 um band.
 
-*Die.* The width is 23 + 117 = 140 um and the height
-54 + 8 x 42 + 7 x 4 + 16 = 434 um. The die is about 140 x 434 um, 3.1 times
-as high as wide. That leaves 60,760 - 39,312 (tiles) - 3,276 (channels) -
-5,618 (input SRAMs) - 4,668 (64x256 macros) = 7,886 um2 for the top's cells,
-or 3,627 um2 at 46%. The top's 16,000 cells, about 7,000 of them flops
-(feeders 2,400, scale tables 1,024, drain registers about 1,000, stream
-buffers about 1,200), come to about 3,240 um2, and the SRAM hold cells add
-about 300 um2. That is about 45% against the planned 46%.
+*Die.* The width is the 1.08 um core margin, the SRAM column, the west band,
+the tile and the margin again, 1.08 + 16.72 + 7.56 + 137.16 + 1.08 = 163.6 um.
+The tile origin sits on a 1.728 um grid, which brings the die to 164.16 um.
+The height is 1.08 + 59.94 + 8 x 48.6 + 7 x 4.008 + 16.2 + 1.08 = 495.16 um,
+which the tile grid and the row height bring to 495.45 um. The die is
+164.16 x 495.45 um. The core less the tiles
+(53,328 um2), the channels (3,848 um2), the input SRAMs (5,618 um2) and the
+three 64x256 macros (4,668 um2) leaves 12,451 um2 for the top's cells. The
+top synthesizes to 32,273 cells (7,674 flops), whose 5,041 um2 fill 40.5% of
+it (run record "dot_engine: first placement with the tile abstract").
 
 Bit-slice placement
 ~~~~~~~~~~~~~~~~~~~
@@ -860,8 +975,13 @@ In each tile a script places the ``a_*``, ``b_*``, ``product``, ``acc`` and
 ``drain`` registers of each column bit by bit in a slice under that column's
 north and south pins, and global placement puts the multipliers and adders
 around them. At the top the feeder skew registers are placed the same way,
-against the tiles' west pins and tile 0's column pins. After routing, a report
-at each level shows that each scripted register lies inside its slice.
+against the tiles' west pins and tile 0's column pins. A register that
+synthesis merged with another is placed once, wherever the surviving copy
+belongs. In the tile these are the ``p_*`` tags of a PE, merged with the
+``a_*`` registers of the PE to its east, and at the top the first 15 stages
+of the two feeders' valid lines, which go to the column slices. After
+placement and again after routing, a report at each level shows that each
+scripted register lies inside its slice.
 
 Power
 -----
@@ -888,13 +1008,21 @@ Budgets
    * - budget
      - figure
    * - cells
-     - about 24,000 a tile and 16,000 at the top, 208,000 placed in all
-       (estimates). Hold cells are counted apart, about 2,000 a tile on the
-       656 north inputs and 3,000 to 4,000 on the 1,344 SRAM inputs.
+     - The original plan estimated about 24,000 a tile, 16,000 at the top
+       and 208,000 placed in all. At placement the tile has 28,685 and the
+       top 37,877, about 267,000 in all (run records "Tile synthesis settings
+       for 889 ps" and "dot_engine: first placement with the tile
+       abstract"). The top's synthesized 32,273 cells are just above the
+       32,000 that its limits plan, and well inside the 48,000 (1.5 times
+       the plan) that the size check allows. Hold cells are counted apart, those
+       of the tile under Hold between tiles, and 3,000 to 4,000 are expected
+       on the 1,344 SRAM inputs.
    * - clock
      - 889 ps at SS, 27 ps setup and 8 ps hold uncertainty, 5% OCV
    * - threshold voltage
-     - SLVT at most 32% of cells, LVT free
+     - SLVT at most 32% of cells, LVT free. Both levels are mapped to LVT and
+       SLVT only. At placement SLVT is 18.0% of the tile's cells and 17.4% of
+       the top's.
    * - west stream
      - 355 ps outside the engine on ``in_*``, as input delay on ``in_data``,
        ``in_valid`` and ``in_last`` and output delay on ``in_ready`` and
@@ -918,3 +1046,12 @@ and skew between adjacent tiles, the single-cycle 32-bit accumulate, and the
 compaction after the drain buffer read. The scaling lanes and the path from
 the input SRAMs to the feeders are pipelined as deep as they need, since
 latency costs no throughput there.
+
+The first top placement showed two more (run record "dot_engine: first
+placement with the tile abstract"). In functional timing ``scan_en`` has half
+a period to reach eight tiles and every top flop, and the tile's own view
+asks for it by 508.5 ps, which leaves too little for a tree across the die.
+This budget is open. Stage 14 of the valid line that synthesis shares between
+the feeders drives both tile 0's ``col_in_valid[14]`` at the north-east and
+``row_valid`` of row 14 at tile 7's west pins, so it sets the worst path of
+any placement that puts the flop at one end.

@@ -3,12 +3,12 @@ Auxerre-DOT verification plan
 
 We verify the engine at its ports against a reference model, in one
 self-checking top-level testbench with eleven runs, backed by unit benches for
-the tile and the two halves of the top. The sign-off command runs the bench on
-the RTL and the netlists and adds coverage, mutants, equivalence, timing and
-the layout checks. A few scripts of our own cover the targets that the command
-does not measure. The status column in each table says whether the item is
-written or still planned. No result is claimed here, and results go to the run
-records.
+the tile, the scaling lane and the two halves of the top. The sign-off command
+runs the bench on the RTL and the netlists and adds coverage, mutants,
+equivalence, timing and the layout checks. A few scripts of our own cover the
+targets that the command does not measure. The status column in each table says
+whether an item is planned, written or run, and with what result. Physical
+figures are in the run records.
 
 Reference model
 ---------------
@@ -19,8 +19,7 @@ specification describes, and writes the expected output beats and the number
 of dropped packets. It knows nothing of cycles, banks or slots. Its own tests
 are in ``tests/model/``, and ``tests/cases/`` holds the cases that it
 generates for the benches (scaling corner cases, and an input stream with its
-expected output and error count). The model, its tests and the case generator
-are written.
+expected output and error count). The model's 39 tests pass.
 
 Top-level testbench
 -------------------
@@ -41,7 +40,8 @@ run:
 
 A run passes when its last line is ``BENCH PASS``. The workload run prints
 ``FIGURE sample_interval_cycles``, which the top's limits hold to 400 cycles,
-and its activity is the one used for power and IR analysis.
+and its activity is the one used for power and IR analysis. All eleven runs
+pass on the RTL at 15 columns, in about 14 s of simulation together.
 
 .. list-table::
    :header-rows: 1
@@ -52,50 +52,51 @@ and its activity is the one used for power and IR analysis.
      - status
    * - test=workload
      - 27-vector samples back to back at full input rate, sink ready. The
-       interval between first beats must be 384 cycles at 15 or 16 columns.
-     - written
+       interval between first beats must be 384 cycles.
+     - passes
    * - test=n32
-     - the same with 32-vector samples, 384 cycles at 16 columns and 512 at
-       15
-     - written
+     - the same with 32-vector samples, which take four blocks at 15 columns
+       and must give 512 cycles
+     - passes
    * - test=counts
      - N = 2, 16, 17, 27 and 32 with new tags, the sequence 32, 2, 2 back to
        back, and two configurations in a row
-     - written
+     - passes
    * - test=malformed
      - every kind of malformed packet, samples cut short or run long by one
        beat and by many, configurations without ``in_last`` followed by beats
        that look like headers, then random malformed packets among good ones
        with gaps and stalls
-     - written
+     - passes
    * - test=stalls,seed=1 and test=stalls,seed=2
      - random traffic with random input gaps, random sink stalls and sink
        holds of up to 900 cycles
-     - written
+     - passes
    * - test=backpressure
      - ``out_ready`` held low for 2,000 cycles in the middle of a packet,
        with samples of 27, 32, 2 and 27 vectors queued
-     - written
+     - passes
    * - test=starve
      - the source pauses for up to 400 cycles at chosen beats of each sample
        and for up to 900 cycles between samples, so that the array idles
        between blocks of different samples
-     - written
+     - passes
    * - test=reset
      - reset of minimum length with both streams in mid-packet, at the
        header, middle, second-last and last input beat of samples of 27, 17,
        2 and 32 vectors, in the middle of an output packet, while full banks
        hold ``in_ready`` low, and twice one edge apart. A sample is offered in
-       the first cycle after each reset.
-     - written
+       the first cycle after each reset. Other beat positions are left out to
+       keep the bench within its time budget.
+     - passes
    * - test=reset_random
      - random values on every input from the first cycle, then seven resets
        of 8 to 40 edges at random points of random traffic
-     - written
+     - passes
    * - test=cases
      - scaling corner cases and the generated stream from ``tests/cases/``,
        checked against the model's expected output
-     - written
+     - passes
 
 Rules and findings
 ~~~~~~~~~~~~~~~~~~
@@ -136,6 +137,8 @@ Rules and findings
    * - minimum reset length, first beat after reset is a header, streams
        realign (finding 11)
      - test=reset, test=reset_random
+   * - every control output known after reset, ``out_last`` included
+     - four-state reset simulation
 
 The bench cannot look inside the engine. The arbitration orders of the drain
 buffer and the output ring are checked only through their effect at the
@@ -146,7 +149,7 @@ Unit benches
 ------------
 
 The unit benches in ``tb/unit/`` run under Verilator from their make
-fragments.
+fragments, outside the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -160,45 +163,56 @@ fragments.
        and the gated registers after idle cycles, against sums computed in
        the bench
      - written
+   * - scaling lane
+     - ``dot_scale_lane`` against an exact reference on random cases, and
+       against the model's scaling cases
+     - written
    * - input side
      - input interface and banks, from packets to bank contents, commits and
        errors
      - written
+   * - input side with the array
+     - input side, sequencer, feeders and the tile stack with a model of the
+       output side, checking sample descriptors, scale and dense copies and
+       every drain row
+     - written
    * - output side
      - drain buffer to output pins, driven as the sequencer would, with a
-       stand-in scaling lane
+       stand-in scaling lane, also in four-state simulation
      - written
-   * - scaling lane
-     - ``dot_scale_lane`` against the model's scaling cases
-     - planned
 
 Sign-off command
 ----------------
 
-CI runs ``signoff run --only lock,design,bench`` on every landing, mutants
-from the first landing whose bench passes, and coverage from RTL freeze. It
-also runs ``signoff run --early`` on each level, on its placed database or
-else its synthesized netlist. The full run, from a clean checkout to GDS, is
-``make signoff`` and runs outside CI.
+CI runs ``signoff run --only lock,design,bench,mutants`` on each level on
+every landing. It also runs ``signoff run --early`` on each level's placed
+database. The full run, from a clean checkout to GDS, is ``make signoff`` and
+runs outside CI.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 58 20
+   :widths: 22 48 30
 
    * - check
      - what it needs from us
      - status
-   * - bench, gatesim
-     - all eleven runs pass on the RTL, the synthesized netlist and the
-       final netlist, together under 40 seconds
-     - planned
+   * - bench
+     - all eleven runs pass on the RTL, together under 40 seconds
+     - passes in about 14 s
+   * - gatesim
+     - the same runs on the synthesized and the final netlists
+     - planned, not run
    * - coverage
      - 90% of lines and branches over all runs
-     - planned
+     - 99% of lines and branches in a trial run of the sign-off command. Not
+       yet a check of the committed configuration.
    * - mutants
      - 26 of 30 mutants caught over all modules, and 14 of 20 in control
        logic
-     - planned
+     - ``dot_tile`` passes both bars with 3 survivors. ``dot_engine`` catches
+       28 of 30 and passes both bars with 2 survivors. The run record
+       "Mutants at 15 columns" gives each survivor and why no test at the
+       ports can show it.
    * - equivalence, timing, layout, power, IR
      - each level routed. The top's IR run takes each tile instance's power
        from the tile's own routed run.
@@ -207,59 +221,68 @@ else its synthesized netlist. The full run, from a clean checkout to GDS, is
 Own scripts
 -----------
 
-These cover the targets that the command does not measure. Each one fails
-when it cannot run, and each is shown to fail once on a bad input before it is
-trusted. A miss stands in ``signoff/pending`` with its figure, under a key
-without a colon, until it is fixed.
+These cover the targets that the command does not measure. They are in
+``flow/own``, and the floorplan check is in ``flow/check``. Each one fails when
+it cannot run. Each script in ``flow/own`` was seen to fail once on a spoiled
+input (``make own-bad``), and the floorplan check has its own failure test
+(``make check-floorplan-bad``). A miss stands in ``signoff/pending`` with its
+figure, under a key without a colon, until it is fixed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 58 20
+   :widths: 22 50 28
 
    * - script
      - checks
      - status
    * - scan shift simulation
-     - On the final netlists in shift mode at 10 ns, a pattern shifted through
+     - On a level's netlist in shift mode at 10 ns, a pattern shifted through
        each of the 40 chains (four a tile, eight at the top) comes out at its
-       ``scan_out`` after the chain's length. SDFH stages invert, so the
-       expected value depends on the number of flops in the chain.
-     - planned
+       own ``scan_out`` after the chain's length. SDFH stages invert, so the
+       expected value depends on the number of flops and inverters on the
+       chain.
+     - On the placed tile it found the chains paired crosswise
+       (``scan_in[0]`` ending at ``scan_out[2]`` and so on). The stitching in
+       ``flow/lib/scan.tcl`` was fixed. Not yet run on the final netlists.
    * - four-state reset simulation
-     - Icarus, tile and top netlists from an unknown start, with ``rst_n``
-       low for 8 edges. No control output (``in_ready``, ``in_error``,
-       ``out_valid``, the tile's ``col_out_valid``) is unknown after EH.
-     - planned
+     - Icarus, the RTL of the tile and of the top with the SRAM models, from
+       an unknown start with ``rst_n`` low for 8 edges. No control output
+       (``in_ready``, ``in_error``, ``out_valid``, ``out_last``, and the
+       tile's ``col_out_valid`` and PE valids) is unknown after EH.
+     - passes at both levels since ``out_last`` is reset
    * - flat timing across the hierarchy
-     - OpenSTA on the final netlists and SPEF of both levels, linked flat,
-       at SS and FF in both modes. Reports the worst slack of each
-       tile-to-tile hop by tile pair, of the row feeder into the tiles, the
-       column feeder into tile 0 and tile 7 into the drain registers, and
-       fails on any negative slack.
-     - planned
+     - OpenSTA on the netlists and SPEF of both levels, linked flat, at SS
+       and FF in both modes. Reports the worst slack of each tile-to-tile hop
+       by tile pair, of the row feeder into the tiles, the column feeder into
+       tile 0 and tile 7 into the drain registers, and fails on any negative
+       slack.
+     - written. Not yet run on routed netlists.
    * - insertion and skew
-     - From the same session, insertion delay at most 595 ps to every flop
-       and SRAM clock pin at every corner, skew at most 100 ps across tiles
-       and top, adjacent tile clock pins within 15 ps with tile t+1 not later
-       than tile t, and the two rows of a column within 10 ps.
-     - planned
-   * - utilization
+     - From the same kind of session, insertion delay at most 595 ps to every
+       flop and SRAM clock pin at every corner, skew at most 100 ps across
+       tiles and top, adjacent tile clock pins within 15 ps with tile t+1 not
+       later than tile t, and the two rows of a column within 10 ps.
+     - written. Not yet run on routed netlists.
+   * - utilization and channels
      - standard-cell area over the core less macro and tile footprints and
-       channels, 58% in the tile and 46% at the top
-     - planned
-   * - channel widths
-     - gaps between adjacent tiles at most 10 um, 4 um planned, with no
-       standard cell inside
-     - planned
+       channels, 58% in the tile and 46% at the top, and gaps between
+       adjacent tiles at most 10 um (4 um planned) with no standard cell
+       inside
+     - written
    * - SLVT share
-     - SLVT cells at most 32% of the cells at each level after routing
-     - planned
+     - SLVT cells at most 32% of the cells at each level
+     - written
    * - floorplan check (CI)
      - On the placed design and the flow's settings: utilization, keep-outs,
        pin sides, macro orientation, scan chains and routing layers, as the
        specification, section Floorplan, gives them.
-     - planned
+     - runs in CI. It reports the top's utilization as a miss (see the
+       specification, section Floorplan).
    * - slice report
-     - after routing, each register placed by the slice scripts lies inside
-       its slice, at both levels
-     - planned
+     - after placement and after routing, each register placed by the slice
+       scripts lies inside its slice, at both levels
+     - runs at placement. At the top no traced register lies outside its
+       slice. Not yet run after routing.
+
+Gate-level simulation, routed flat timing, the clock figures after routing,
+IR analysis, DRC and LVS are planned and have not run.

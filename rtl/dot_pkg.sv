@@ -2,7 +2,7 @@ package dot_pkg;
 
   // array size
   // Only 15 and 16 columns keep a 27-vector sample to three blocks. 15 gives the
-  // placed cell count nearer the planned total (runs/columns.rst).
+  // placed cell count nearer the planned total (run record "Choosing COLUMNS").
   localparam int COLUMNS = 15;
   localparam int ROWS = 16;
   localparam int TILES = 8;
