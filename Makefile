@@ -12,7 +12,8 @@ YOSYS := yosys
 OPENROAD := openroad -no_init -no_splash -exit
 STAMP := python3 flow/lib/stamp.py
 
-.PHONY: all tile tile-synth tile-floorplan tile-place tile-views tile-slices clean-tile FORCE
+.PHONY: all tile tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final \
+  tile-gds tile-views tile-slices clean-tile FORCE
 
 all: tile
 
@@ -23,6 +24,7 @@ dot_tile_RTL := rtl/dot_pkg.sv rtl/dot_clock_gate.sv rtl/dot_pe.sv rtl/dot_tile.
 dot_tile_SETUP := flow/tile/setup.tcl
 dot_tile_FLOORPLAN := flow/tile/floorplan.tcl
 dot_tile_LEVEL_TCL := flow/tile/slices.tcl
+dot_tile_CLOCK_TCL := flow/tile/clock.tcl
 dot_tile_SDC := constraints/dot_tile_func.sdc constraints/dot_tile_common.sdc
 dot_tile_CHECK_SDC := constraints/dot_tile_shift.sdc
 
@@ -31,8 +33,13 @@ TILE := $(BUILD)/dot_tile
 tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-place: $(TILE)/3_place.odb $(TILE)/reports/check_sdc.txt
+tile-cts: $(TILE)/4_cts.odb
+tile-grt: $(TILE)/5_1_grt.odb
+tile-route: $(TILE)/5_route.odb
+tile-final: $(TILE)/6_final.odb
+tile-gds: $(TILE)/6_final.gds
 tile-views: $(TILE)/views/done
-tile: tile-place tile-views
+tile: tile-place tile-gds tile-views
 
 # Slice report of a later stage, e.g. make tile-slices STAGE=5_route
 tile-slices: $(TILE)/3_place.odb
@@ -79,8 +86,49 @@ $(BUILD)/%/reports/check_sdc.txt: $(BUILD)/%/hash/check_sdc
 	  $(LEVEL_ENV) CHECK_SDC=$$sdc $(OPENROAD) flow/lib/check_sdc.tcl > $(BUILD)/$*/logs/check_sdc.log; \
 	done
 
-$(BUILD)/%/hash/views: $(BUILD)/%/3_place.odb FORCE
-	@$(STAMP) $@ $< $($*_SETUP) flow/lib/views.tcl $($*_SDC) $(LIB_TCL)
+$(BUILD)/%/hash/4_cts: $(BUILD)/%/3_place.odb FORCE
+	@$(STAMP) $@ $< $($*_SETUP) flow/lib/cts.tcl $($*_LEVEL_TCL) $($*_CLOCK_TCL) $($*_SDC) $(LIB_TCL)
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/hash/4_cts
+	$(LEVEL_ENV) $(OPENROAD) flow/lib/cts.tcl > $(@D)/logs/4_cts.log
+	@head -3 $(@D)/reports/4_cts.rpt
+
+$(BUILD)/%/hash/5_1_grt: $(BUILD)/%/4_cts.odb FORCE
+	@$(STAMP) $@ $< $($*_SETUP) flow/lib/global_route.tcl $($*_SDC) $(LIB_TCL)
+
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/hash/5_1_grt
+	$(LEVEL_ENV) $(OPENROAD) flow/lib/global_route.tcl > $(@D)/logs/5_1_grt.log
+	@head -3 $(@D)/reports/5_1_grt.rpt
+
+$(BUILD)/%/hash/5_route: $(BUILD)/%/5_1_grt.odb FORCE
+	@$(STAMP) $@ $< $($*_SETUP) flow/lib/route.tcl $($*_SDC) $(LIB_TCL)
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/hash/5_route
+	$(LEVEL_ENV) $(OPENROAD) flow/lib/route.tcl > $(@D)/logs/5_route.log
+	@head -3 $(@D)/reports/5_route.rpt
+
+# The final stage also writes 6_final.def, 6_final.v and 6_final.spef.
+$(BUILD)/%/hash/6_final: $(BUILD)/%/5_route.odb FORCE
+	@$(STAMP) $@ $< $($*_SETUP) flow/lib/finish.tcl $($*_LEVEL_TCL) $($*_CLOCK_TCL) $($*_SDC) $(LIB_TCL)
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/hash/6_final
+	$(LEVEL_ENV) $(OPENROAD) flow/lib/finish.tcl > $(@D)/logs/6_final.log
+	@head -3 $(@D)/reports/6_final.rpt
+
+# The cell LEFs give the outlines that place flipped cells right. Their
+# layouts then come from the kit's GDS.
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_VTS := L R SL
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(KIT_VTS),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,$(KIT_VTS),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/lib/stream.py
+	klayout -zz -r flow/lib/stream.py -rd design=$* -rd def_file=$(@D)/6_final.def -rd gds_file=$@ \
+	  -rd tech_file=$(KIT)/KLayout/asap7.lyt -rd lef_files="$(KIT_LEFS)" \
+	  -rd cell_gds="$(KIT_GDS)" > $(@D)/logs/6_final_gds.log
+
+$(BUILD)/%/hash/views: $(BUILD)/%/6_final.odb FORCE
+	@$(STAMP) $@ $< $(BUILD)/$*/6_final.spef $($*_SETUP) flow/lib/views.tcl $($*_SDC) $(LIB_TCL)
 
 $(BUILD)/%/views/done: $(BUILD)/%/hash/views
 	@mkdir -p $(@D)
@@ -90,3 +138,42 @@ $(BUILD)/%/views/done: $(BUILD)/%/hash/views
 	touch $@
 
 FORCE:
+
+# Top level
+include flow/top/top.mk
+
+# Tests: every CI step, with a closing 'N passed, N failed' line
+.PHONY: test
+test:
+	bash tests/ci.sh
+
+# Own sign-off scripts
+include flow/own/own.mk
+
+# Early abstract of the placed tile, which CI uses to place the top
+# (make top-place TILE_VIEWS=build/dot_tile/abstract)
+.PHONY: tile-abstract
+tile-abstract: $(TILE)/abstract/done
+
+$(TILE)/hash/abstract: $(TILE)/3_place.odb FORCE
+	@$(STAMP) $@ $< $(dot_tile_SETUP) flow/tile/abstract.tcl $(dot_tile_SDC) $(LIB_TCL)
+
+$(TILE)/abstract/done: $(TILE)/hash/abstract
+	@mkdir -p $(@D)
+	for view in lef ss ff tt; do \
+	  BUILD_DIR=$(TILE) LEVEL_SETUP=$(dot_tile_SETUP) VIEW=$$view $(OPENROAD) flow/tile/abstract.tcl \
+	    > $(TILE)/logs/abstract_$$view.log; \
+	done
+	touch $@
+
+# Layout pictures for the run records and the README
+.PHONY: pictures
+PICTURE_TILE ?= $(TILE)/6_final.odb
+PICTURE_TOP ?= $(BUILD)/dot_engine/3_place.odb
+
+pictures:
+	@mkdir -p $(BUILD)/pictures runs/pictures
+	PICTURE_DB=$(PICTURE_TILE) PICTURE_BOXES=$(BUILD)/pictures/dot_tile.boxes $(OPENROAD) flow/lib/picture.tcl > $(BUILD)/pictures/dot_tile.log
+	python3 flow/lib/picture.py $(BUILD)/pictures/dot_tile.boxes runs/pictures/dot_tile_slices.png 900
+	PICTURE_DB=$(PICTURE_TOP) PICTURE_BOXES=$(BUILD)/pictures/dot_engine.boxes $(OPENROAD) flow/lib/picture.tcl > $(BUILD)/pictures/dot_engine.log
+	python3 flow/lib/picture.py $(BUILD)/pictures/dot_engine.boxes runs/pictures/dot_engine_place.png 240

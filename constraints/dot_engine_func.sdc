@@ -20,6 +20,10 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 
+# Functional mode never shifts, so the scan enable is held low. Its own path
+# to the SE pins and the tiles is timed in shift mode.
+set_case_analysis 0 [get_ports scan_en]
+
 # Port delays count from the mean clock arrival at the registers, so they
 # follow the tree once it is built.
 source /opt/signoff/sdc.tcl

@@ -4,10 +4,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Shift holds scan_en high for the whole mode, so only the scan paths and
-# the clock gates' test enables are timed.
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [get_ports {in_ready in_error scan_out[*]}]
@@ -27,7 +23,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# every port at 40% of the shift period
+# Every port carries 40% of the shift period outside. The scan enable has no
+# case analysis, so its path to every SE pin and tile is held to this budget.
 set inputs [get_ports {in_data[*] in_valid in_last out_ready rst_n scan_en scan_in[*]}]
 set outputs [all_outputs]
 set_input_delay {*}$outside -max 4000 $inputs

@@ -10,6 +10,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Functional mode never shifts, so the scan enable is held low. Its own timing
+# to the SE pins is checked in shift mode.
+set_case_analysis 0 [get_ports scan_en]
+
 source [file join [file dirname [info script]] dot_tile_common.sdc]
 
 # Every port carries half a period outside the tile, counted from the mean

@@ -10,12 +10,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Shift mode holds the scan enable high at every scan flop and clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
 source [file join [file dirname [info script]] dot_tile_common.sdc]
 
-# Ports carry 40% of the shift period outside the tile.
+# Ports carry 40% of the shift period outside the tile. The scan enable has no
+# case analysis, so its path to every SE pin is held to this budget as well.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

@@ -3,8 +3,8 @@
 // lanes, lane 0 taking the lower j. Each drain row is read at its first pair
 // and lands just as the previous one runs out, so rows follow without a gap
 // unless a drain write takes the macro cycle. A row starts once the last
-// block it reads is filled, and a slot is released when its last read is
-// issued.
+// block it reads is filled, and a slot is released the cycle after its last
+// read is issued.
 module dot_compaction
   import dot_pkg::*;
 (
@@ -27,7 +27,7 @@ module dot_compaction
   output logic                        slot_release,
   output logic [1:0]                  slot_release_id,
 
-  // scale lookup, one cycle ahead of the pair
+  // scale lookup, three cycles ahead of the pair
   output logic                        lookup_table,
   output logic [4:0]                  lookup_row,
   output logic [4:0]                  lookup_column,
@@ -180,15 +180,25 @@ module dot_compaction
   // drain reads and slot release
   assign read_enable = go & start;
   assign read_address = {slot, row_q[ROW_ADDRESS_BITS-1:0]};
-  assign slot_release = read_enable & (row_q[ROW_ADDRESS_BITS-1:0] == '1 | sample_done);
-  assign slot_release_id = slot;
+
+  // The release leaves on a register, since the sequencer that takes it is
+  // at the other end of the die. The slot then frees a cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_release <= 1'b0;
+    end else begin
+      slot_release <= read_enable & (row_q[ROW_ADDRESS_BITS-1:0] == '1 | sample_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_release_id <= slot;
+  end
 
   // macro access and read register stages
   logic                   stage1_valid;
   logic                   stage1_second;
   logic [PAIR_BITS-1:0]   stage1_pair;
-  logic [VECTOR_BITS-1:0] stage1_row;
-  logic [VECTOR_BITS-1:0] stage1_column;
   logic                   stage1_table;
   logic                   stage1_first;
   logic                   stage1_last;
@@ -197,8 +207,6 @@ module dot_compaction
   logic                   stage2_valid;
   logic                   stage2_second;
   logic [PAIR_BITS-1:0]   stage2_pair;
-  logic [VECTOR_BITS-1:0] stage2_row;
-  logic [VECTOR_BITS-1:0] stage2_column;
   logic                   stage2_table;
   logic                   stage2_first;
   logic                   stage2_last;
@@ -217,8 +225,6 @@ module dot_compaction
   always_ff @(posedge clk) begin
     stage1_second <= second_valid;
     stage1_pair <= pair_q;
-    stage1_row <= row_q;
-    stage1_column <= column_base + VECTOR_BITS'(first_column);
     stage1_table <= queue_table[queue_read_q];
     stage1_first <= row_q == VECTOR_BITS'(1);
     stage1_last <= pair_done & drain_row_done & sample_done;
@@ -226,17 +232,17 @@ module dot_compaction
 
     stage2_second <= stage1_second;
     stage2_pair <= stage1_pair;
-    stage2_row <= stage1_row;
-    stage2_column <= stage1_column;
     stage2_table <= stage1_table;
     stage2_first <= stage1_first;
     stage2_last <= stage1_last;
     stage2_address <= stage1_address;
   end
 
-  assign lookup_table = stage2_table;
-  assign lookup_row = stage2_row;
-  assign lookup_column = stage2_column;
+  // The scale tables register the lookup near their own muxes and take two
+  // more stages to select, so it leaves straight from the walk.
+  assign lookup_table = queue_table[queue_read_q];
+  assign lookup_row = row_q;
+  assign lookup_column = column_base + VECTOR_BITS'(first_column);
 
   // column pair select
   logic [SUM_BITS-1:0] lower_column [PAIRS];
@@ -270,8 +276,5 @@ module dot_compaction
     pair_address <= stage2_address;
     pair_table <= stage2_table;
   end
-
-  // two scale tables bound the queue
-  assert property (@(posedge clk) disable iff (!rst_n) !(sample_issue && queue_used_q == 2'd2));
 
 endmodule

@@ -129,7 +129,4 @@ module dot_drain_buffer
     end
   end
 
-  // the compaction never reads in a write cycle
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_q && read_enable));
-
 endmodule

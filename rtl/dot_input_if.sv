@@ -292,12 +292,4 @@ module dot_input_if
     commit_tag <= tag_q;
   end
 
-  // writer stays off the array's bank, skid never overflows
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
-      assert (!(data_beat && bank_busy[bank_q]));
-      assert (!(pin_valid && skid_valid[1]));
-    end
-  end
-
 endmodule

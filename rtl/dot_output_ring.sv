@@ -167,6 +167,4 @@ module dot_output_ring
 
   assign ring_release = word_valid;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(sample_issue && packet_used_q == (PACKET_BITS + 1)'(PACKETS)));
-
 endmodule

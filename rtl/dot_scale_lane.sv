@@ -110,34 +110,41 @@ module dot_scale_lane
   end
 
   // partial products
-  localparam int PARTIAL_BITS = MAGNITUDE_BITS + SIGNIFICAND_BITS;
+  localparam int NIBBLE_BITS = 4;
+  localparam int PARTIALS = 2 * SIGNIFICAND_BITS / NIBBLE_BITS;
+  localparam int PARTIAL_BITS = MAGNITUDE_BITS + NIBBLE_BITS;
 
-  // A single 22 x 16 multiply does not fit one cycle at SS, so we take two
-  // 22 x 8 products here and add them in the next stage.
+  // A 22 x 8 product still missed the period at SS, so we take four 22 x 4
+  // products here and add them in the next stage.
   logic                     partial_valid;
-  logic [PARTIAL_BITS-1:0]  partial_low;
-  logic [PARTIAL_BITS-1:0]  partial_high;
+  logic [PARTIAL_BITS-1:0]  partial [PARTIALS];
   logic [EXPONENT_BITS-1:0] partial_exponent;
   logic                     partial_sign;
   special_t                 partial_special;
 
   always_ff @(posedge clk) begin
-    partial_low <= decode_magnitude * decode_significand[SIGNIFICAND_BITS-1:0];
-    partial_high <= decode_magnitude * decode_significand[2*SIGNIFICAND_BITS-1:SIGNIFICAND_BITS];
+    for (int index = 0; index < PARTIALS; index++) begin
+      partial[index] <= decode_magnitude * decode_significand[index*NIBBLE_BITS +: NIBBLE_BITS];
+    end
     partial_exponent <= decode_exponent;
     partial_sign <= decode_sign;
     partial_special <= decode_special;
   end
 
-  // full product
+  // full product, added as a balanced tree
   logic                     multiply_valid;
   logic [FULL_BITS-1:0]     multiply_product;
   logic [EXPONENT_BITS-1:0] multiply_exponent;
   logic                     multiply_sign;
   special_t                 multiply_special;
+  logic [FULL_BITS-1:0]     low_sum;
+  logic [FULL_BITS-1:0]     high_sum;
+
+  assign low_sum = FULL_BITS'(partial[0]) + (FULL_BITS'(partial[1]) << NIBBLE_BITS);
+  assign high_sum = (FULL_BITS'(partial[2]) << (2 * NIBBLE_BITS)) + (FULL_BITS'(partial[3]) << (3 * NIBBLE_BITS));
 
   always_ff @(posedge clk) begin
-    multiply_product <= FULL_BITS'(partial_low) + {partial_high, SIGNIFICAND_BITS'(0)};
+    multiply_product <= low_sum + high_sum;
     multiply_exponent <= partial_exponent;
     multiply_sign <= partial_sign;
     multiply_special <= partial_special;

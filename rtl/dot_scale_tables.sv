@@ -1,9 +1,10 @@
 // Scale tables and the two scaling lanes. Each table holds the 32 BF16
 // scales of one sample and is loaded one 8-scale beat at a time. The
-// compaction looks up scale[i] and scale[j] a cycle ahead, so the scales
-// reach the lanes together with the pair. The pair's position tags ride a
-// delay line of the lanes' latency, and a table is released when the lanes
-// take the last pair of its sample.
+// compaction looks up scale[i] and scale[j] three cycles ahead. Each table
+// registers the indices, picks its scales, and the two picks are ORed, so the
+// scales reach the lanes together with the pair. The pair's position tags
+// ride a delay line of the lanes' latency, and a table is released when the
+// lanes take the last pair of its sample.
 module dot_scale_tables
   import dot_pkg::*;
 (
@@ -72,20 +73,50 @@ module dot_scale_tables
     end
   end
 
-  // lookup
-  logic [TABLE_BITS-1:0] lookup_data;
-  logic [4:0]            lookup_column1;
+  // Each table registers its own copy of the indices, which synthesis is
+  // told to keep, so no index bit has to reach both tables' muxes. Only the
+  // table that was looked up passes its scales on, and the table pick is an
+  // OR, because a select from one register to all 48 muxes was too slow.
+  logic [SCALE_BITS-1:0] row_pick [2];
+  logic [SCALE_BITS-1:0] column_pick [2];
+  logic [SCALE_BITS-1:0] next_pick [2];
+
+  for (genvar t = 0; t < 2; t++) begin : g_select
+    logic                  table_hit_q;
+    logic [4:0]            row_index_q;
+    logic [4:0]            column_index_q;
+    logic [4:0]            next_index_q;
+    logic [SCALE_BITS-1:0] row_scale_q;
+    logic [SCALE_BITS-1:0] column_scale_q;
+    logic [SCALE_BITS-1:0] next_scale_q;
+
+    always_ff @(posedge clk) begin
+      table_hit_q <= lookup_table == 1'(t);
+      row_index_q <= lookup_row;
+      column_index_q <= lookup_column;
+      next_index_q <= lookup_column + 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      row_scale_q <= table_hit_q ? table_data[t][row_index_q*SCALE_BITS +: SCALE_BITS] : '0;
+      column_scale_q <= table_hit_q ? table_data[t][column_index_q*SCALE_BITS +: SCALE_BITS] : '0;
+      next_scale_q <= table_hit_q ? table_data[t][next_index_q*SCALE_BITS +: SCALE_BITS] : '0;
+    end
+
+    assign row_pick[t] = row_scale_q;
+    assign column_pick[t] = column_scale_q;
+    assign next_pick[t] = next_scale_q;
+  end
+
+  // table pick
   logic [SCALE_BITS-1:0] scale_row_q;
   logic [SCALE_BITS-1:0] scale_column0_q;
   logic [SCALE_BITS-1:0] scale_column1_q;
 
-  assign lookup_data = table_data[lookup_table];
-  assign lookup_column1 = lookup_column + 1'b1;
-
   always_ff @(posedge clk) begin
-    scale_row_q <= lookup_data[lookup_row*SCALE_BITS +: SCALE_BITS];
-    scale_column0_q <= lookup_data[lookup_column*SCALE_BITS +: SCALE_BITS];
-    scale_column1_q <= lookup_data[lookup_column1*SCALE_BITS +: SCALE_BITS];
+    scale_row_q <= row_pick[0] | row_pick[1];
+    scale_column0_q <= column_pick[0] | column_pick[1];
+    scale_column1_q <= next_pick[0] | next_pick[1];
   end
 
   // lanes

@@ -20,7 +20,7 @@ the ports can show it.
 Survivors
 ---------
 
-``dot_engine`` 7: the test enable of one clock gate (``u_tile_5``, PE(0,3),
+``dot_engine`` 8: the test enable of one clock gate (``u_tile_5``, PE(0,3),
 product gate) stuck at 0. The RTL has no scan chains, so the test enable
 only opens gates, and in functional operation it is 0. The fault is caught
 on the netlist instead: with an SE pin held low, the gated flops behind it

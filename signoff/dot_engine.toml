@@ -3,6 +3,11 @@ include = "signoff/dot_engine.limits.toml"
 design = "design.json"
 patience = 4
 
+# The tile's final views; CI places the top against the placed tile's early
+# abstract instead (-D tile_views=build/dot_tile/abstract).
+[vars]
+tile_views = "build/dot_tile/views"
+
 [files]
 synth = "build/dot_engine/1_synth.v"
 odb = "build/dot_engine/6_final.odb"
@@ -29,9 +34,9 @@ model = ["macros/fakeram7_64x256.sv"]
 # the hardened tile
 [[macro]]
 name = "dot_tile"
-lef = "build/dot_tile/views/dot_tile.lef"
+lef = "$tile_views/dot_tile.lef"
 gds = "build/dot_tile/6_final.gds"
-lib = { slow = "build/dot_tile/views/dot_tile_ss.lib", fast = "build/dot_tile/views/dot_tile_ff.lib" }
+lib = { slow = "$tile_views/dot_tile_ss.lib", typical = "$tile_views/dot_tile_tt.lib", fast = "$tile_views/dot_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

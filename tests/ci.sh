@@ -42,11 +42,15 @@ mkdir -p build/ci build/signoff
 step model python3 -m unittest discover -s tests/model
 step function_dot_tile partial build/signoff/ci_dot_tile signoff/dot_tile.toml --only lock,design,bench,mutants
 step function_dot_engine partial build/signoff/ci_dot_engine signoff/dot_engine.toml --only lock,design,bench,mutants
-step flow_dot_tile make tile-place tile-views
+# The top is placed against the placed tile's early abstract, since routing
+# the tile would not fit in CI's time.
+abstract=build/dot_tile/abstract
+step flow_dot_tile make tile-place tile-abstract
 step early_dot_tile partial build/signoff/ci_dot_tile_early signoff/dot_tile.toml --early build/dot_tile/3_place.odb
-step flow_dot_engine make top-place
-step early_dot_engine partial build/signoff/ci_dot_engine_early signoff/dot_engine.toml --early build/dot_engine/3_place.odb
-step floorplan make check-floorplan
+step flow_dot_engine make top-place TILE_VIEWS=$abstract
+step early_dot_engine partial build/signoff/ci_dot_engine_early signoff/dot_engine.toml -D tile_views=$abstract \
+  --early build/dot_engine/3_place.odb
+step floorplan make check-floorplan TILE_VIEWS=$abstract
 
 echo
 if [ "$failed" -gt 0 ]; then

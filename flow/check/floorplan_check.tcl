@@ -307,7 +307,9 @@ if {$level eq "top"} {
 
 # Scan chains, traced from each scan_in port. From each net the next link
 # is the nearest scan input, tile scan_in or scan_out port behind buffers
-# and inverters, searched breadth first past the functional loads.
+# and inverters, searched breadth first past the functional loads. A flop
+# can drive a functional output as well (out_data), so only scan_out ports
+# end a chain.
 proc is_repeater {master} {
   return [expr {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]}]
 }
@@ -318,7 +320,7 @@ proc next_link {net} {
     set following {}
     foreach net $frontier {
       foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
           return [list port $bterm]
         }
       }

@@ -8,8 +8,16 @@ set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Results repeat exactly only at a fixed thread count.
-set_thread_count 6
+# Results repeat exactly only at a fixed thread count, 6 unless the level's
+# settings give their own.
+if {![info exists thread_count]} {
+  set thread_count 6
+}
+set_thread_count $thread_count
+
+if {![info exists released_cases]} {
+  set released_cases {}
+}
 
 set primary_tag [dict get $vt_suffix [lindex $synth_vts 0]]
 
@@ -21,7 +29,8 @@ suppress_message STA 1212
 
 # views at SS and FF
 proc read_views {{corners {ss ff}}} {
-  global tech_lef synth_vts extra_lefs extra_libs
+  global tech_lef synth_vts extra_lefs extra_libs loaded_corners
+  set loaded_corners $corners
   read_lef $tech_lef
   foreach file [cell_lefs $synth_vts] {
     read_lef $file
@@ -64,6 +73,23 @@ proc read_constraints {sdc} {
   if {$warnings} {
     utl::error FLW 2 "$sdc raised $warnings warnings"
   }
+  global sdc_file
+  if {$sdc eq $sdc_file} {
+    release_cases
+  }
+}
+
+# The flow lifts the functional SDC's case analysis on the ports in
+# released_cases (port, max input delay in ps), so that hold repair also sees
+# the paths that the held value turns off, the scan shift paths for example.
+proc release_cases {} {
+  global released_cases
+  set clock [get_property [lindex [all_clocks] 0] name]
+  foreach {name delay} $released_cases {
+    set port [get_ports $name]
+    unset_case_analysis $port
+    set_input_delay {*}[at_mean_arrival $clock] -max $delay $port
+  }
 }
 
 # wire RC and OCV
@@ -84,6 +110,36 @@ proc open_stage {odb sdc {corners {ss ff}}} {
   set_analysis
 }
 
+# Once the tree is built the port budgets count from its mean arrival, so the
+# SDC is read again after the parasitics are in.
+proc read_clocked_constraints {sdc} {
+  set ::clock_tree_built 1
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
+}
+
+proc hold_repair {margin} {
+  global hold_cells
+  set cells [get_lib_cells $hold_cells]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $cells
+}
+
+# Extraction, then the SDC again so that its port budgets see the extracted
+# tree. The SPEF is read last, because a load that the SDC sets afterwards is
+# timed wrongly until it is read again.
+proc extract_stage_parasitics {spef sdc} {
+  global rcx_rules loaded_corners
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef
+  read_clocked_constraints $sdc
+  foreach corner $loaded_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
 proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb
@@ -91,7 +147,8 @@ proc save_stage {name} {
 
 # cell counts by kind
 proc cell_kinds {} {
-  set counts [dict create flops 0 clock_gates 0 buffers 0 inverters 0 logic 0 taps 0 total 0]
+  set counts [dict create flops 0 clock_gates 0 clock_buffers 0 buffers 0 hold_cells 0 \
+    inverters 0 logic 0 taps 0 total 0]
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -101,7 +158,16 @@ proc cell_kinds {} {
       FILLER* - DECAP* { continue }
       DFF* - SDF* { set kind flops }
       ICG* { set kind clock_gates }
-      BUF* - HB* { set kind buffers }
+      BUF* - HB* {
+        # The resizer names its hold cells hold<n>.
+        if {[string match hold* [$inst getName]]} {
+          set kind hold_cells
+        } elseif {[[[$inst getFirstOutput] getNet] getSigType] eq "CLOCK"} {
+          set kind clock_buffers
+        } else {
+          set kind buffers
+        }
+      }
       INV* { set kind inverters }
       default { set kind logic }
     }

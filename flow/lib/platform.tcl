@@ -57,10 +57,17 @@ set dont_use_cells {
   ICG*_ASAP7*
 }
 
+# Delay cells for hold repair only. The list above bars them with the other
+# *xp* cells.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+set fill_cell_stems {FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_}
+
 set tap_cell_stem TAPCELL_ASAP7_75t_
 set tie_high_stem TIEHIx1_ASAP7_75t_
 set tie_low_stem TIELOx1_ASAP7_75t_
 set buffer_stem BUFx2_ASAP7_75t_
 
 set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
 set tracks_script $platform_dir/openRoad/make_tracks.tcl

@@ -5,6 +5,17 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/lib/platform.tcl
 source $::env(LEVEL_SETUP)
 
+proc count_cells {args} {
+  set text [tee -q -s result.string select -count {*}$args]
+  regexp {(\d+) objects} $text -> count
+  return $count
+}
+
+proc count_conflicts {} {
+  set text [tee -q -s result.string check]
+  return [regexp -all {multiple conflicting drivers} $text]
+}
+
 set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -33,19 +44,56 @@ foreach module $synth_blackboxes {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# Registers that hold equal values but serve far apart loads, such as reset
+# copies, would be merged into one flop by opt_merge. A keep on the RTL
+# signal does not reach the flop, so the cells that drive the listed
+# registers carry it instead.
+if {![info exists synth_keep_registers]} {
+  set synth_keep_registers {}
+}
+foreach pattern $synth_keep_registers {
+  set drivers [list w:$pattern %ci1 {c:*} %i]
+  set cells [count_cells {*}$drivers]
+  set registers [count_cells {*}$drivers {t:$*dff*} %i]
+  if {$cells == 0 || $cells != $registers} {
+    error "keep pattern $pattern selects $cells driving cells, $registers of them registers"
+  }
+  setattr -set keep 1 {*}$drivers
+}
+
+opt_clean
+opt_dff
+
+# A register assigned in two processes leaves two flops on one net, and the
+# rename below stops with an assertion on it. Equal drivers are merged
+# first, and any other conflict stops synthesis here.
+set conflicts [count_conflicts]
+if {$conflicts} {
+  log -stderr "Warning: $conflicts net bits have more than one driver, equal ones merged (see the log)"
+  opt_merge
+  set conflicts [count_conflicts]
+  if {$conflicts} {
+    error "$conflicts net bits have more than one driver"
+  }
+}
+
 # Flops are split to bits and named after their register bit before any
 # optimization, because a rename at the end takes whichever alias of the net
 # survived (often the next PE's input port). Placement looks the flops up as
 # g_row[r].g_col[c].u_pe.<register>[bit].
-opt_clean
-opt_dff
 simplemap {t:$*dff*} {t:$*dlatch*}
 yosys rename -wire -move-to-cell {t:$_*DFF*} {t:$_*DLATCH*}
+set kept_bits [count_cells a:keep {t:$_*DFF*} %i]
 
 # generic synthesis
 synth -flatten -top $design -run :fine {*}$synth_args
 synth -top $design -run fine: {*}$synth_args
 opt -purge
+
+# A flop that drives an output of its module sees only a private net name
+# before flattening and stays unnamed above. It takes the name of the net
+# that survived.
+yosys rename -wire -move-to-cell {t:$_*DFF*} {t:$_*DLATCH*}
 
 # flops
 dfflibmap -liberty [lindex [vt_libs $primary_vt SS] 0] {*}$dont_use_args
@@ -74,15 +122,35 @@ hilomap -singleton \
 insbuf -buf ${buffer_stem}$primary_tag A Y
 check -assert -mapped
 
+# Each kept register bit must still be a flop of its own.
+if {$kept_bits} {
+  set name_selection {}
+  foreach pattern $synth_keep_registers {
+    lappend name_selection c:$pattern*
+    if {[llength $name_selection] > 1} {
+      lappend name_selection %u
+    }
+  }
+  set kept_left [count_cells {*}$name_selection]
+  if {$kept_left != $kept_bits} {
+    error "$kept_bits kept register bits went into synthesis, $kept_left came out"
+  }
+  log "$kept_left kept register bits"
+}
+
+# The frontend leaves generate variables on black-box instances as
+# parameters, which the timer's netlist reader refuses.
+foreach module $synth_blackboxes {
+  set text [tee -q -s result.string dump t:$module]
+  foreach {- name} [regexp -all -inline -line {^\s+parameter \\(\S+)} $text] {
+    setparam -unset $name t:$module
+  }
+}
+
 tee -o $report_dir/1_synth_stat.txt stat {*}$liberty_args
 write_verilog -noexpr -noattr -nohex -nodec $build_dir/1_synth.v
 
 # cell counts by kind and Vt
-proc count_cells {args} {
-  set text [tee -q -s result.string select -count {*}$args]
-  regexp {(\d+) objects} $text -> count
-  return $count
-}
 set unnamed [count_cells t:DFF* t:SDF* %u {c:$*} %i]
 if {$unnamed} {
   log -stderr "Warning: $unnamed flops lost their register name"

@@ -3,7 +3,6 @@
 source [file join [file dirname [info script]] .. lib openroad.tcl]
 source $flow_dir/lib/floorplan.tcl
 source $flow_dir/lib/scan.tcl
-set_thread_count 4
 
 read_views
 read_verilog $build_dir/1_synth.v

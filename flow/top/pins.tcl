@@ -48,8 +48,10 @@ for {set tile 0} {$tile < 8} {incr tile} {
 }
 
 # Scan enable fans out to every flop of the die, so it enters at mid height,
-# level with the middle of tile 3, and the reset beside it.
-lassign [inst_box u_tile_3] - tile_bottom - tile_top
+# level with the middle of tile 4. The reset pin beside it puts the reset
+# pin register nearer to out_valid at the south edge than to in_ready at the
+# north end, as their budgets ask.
+lassign [inst_box u_tile_4] - tile_bottom - tile_top
 set middle [expr {($tile_bottom + $tile_top) / 2}]
 spread_pins {scan_en rst_n} west $middle [expr {$middle + 1}]
 

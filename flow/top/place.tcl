@@ -3,11 +3,46 @@
 source [file join [file dirname [info script]] .. lib openroad.tcl]
 source $flow_dir/lib/scan.tcl
 source $flow_dir/top/slices.tcl
-set_thread_count 4
 
 open_stage $build_dir/2_floorplan.odb $sdc_file
+foreach command $scan_enable_commands {
+  eval $command
+}
 
 place_feeder_registers
+
+# Places a cell FIRM on the free site nearest to a height in the west band,
+# clear of the hold-cell room, within 20 um of that height.
+proc place_in_west_band {inst target_y} {
+  global macro_row_halo
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set east [expr {[[[$block findInst u_tile_0] getBBox] xMin] - [to_dbu $macro_row_halo]}]
+  set west [west_limit $target_y [expr {$target_y + 1}]]
+  set box [list $west [expr {$target_y - [to_dbu 20]}] $east [expr {$target_y + [to_dbu 20]}]]
+  lassign [site_map] rows occupied orient_by_y
+  set width [[$inst getMaster] getWidth]
+  set site [nearest_site $occupied $rows $box [expr {($west + $east) / 2}] $target_y $width]
+  if {$site eq ""} {
+    utl::error FLW 84 "no free site for $name in the west band"
+  }
+  lassign $site x y
+  $inst setOrient [dict get $orient_by_y $y]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  utl::info FLW 85 [format "%s placed at %.2f %.2f um" $name [to_microns $x] [to_microns $y]]
+}
+
+proc port_y {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The pin register of rst_n feeds in_ready by the northern input SRAM and
+# out_valid at the south edge, 450 um apart, and the placer pulled it to the
+# north end. It goes beside the rst_n pin instead, which sits low enough to
+# give out_valid, with its 90 ps less of budget, the shorter wire.
+place_in_west_band [[ord::get_db_block] findInst reset_pin_q] [port_y rst_n]
 
 # High-fanout nets (scan enable, resets) get buffer trees instead of chains.
 set_max_fanout $max_fanout [current_design]
@@ -17,7 +52,11 @@ global_placement -timing_driven -routability_driven -density $place_density \
 
 # Top chains. The tiles' chains already run port to port, so only the top's
 # own flops are stitched here, in eight bands from the north, each chain
-# running east along the upper half of its band and back west below.
+# running east along the upper half of its band and back west below. The
+# ports sit below the SRAM stack, far from most bands, and the last flop of
+# a chain drives its scan_out in the functional mode too. Each chain
+# therefore starts and ends on the free flops nearest to its two ports, and
+# the long wires are scan links, which only shift times.
 proc stitch_top_chains {} {
   global top_chains
   set block [ord::get_db_block]
@@ -28,17 +67,30 @@ proc stitch_top_chains {} {
     lassign [$inst getLocation] x y
     lappend located [list $inst $x $y]
   }
-  set located [lsort -integer -decreasing -index 2 $located]
   set total [llength $located]
+
+  set ends {}
+  for {set chain 0} {$chain < $top_chains} {incr chain} {
+    set port [expr {$first + $chain}]
+    foreach name [list "scan_in\[$port\]" "scan_out\[$port\]"] {
+      set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+      set nearest [nearest_entry $located [$box xMin] [$box yMin]]
+      dict lappend ends $chain [lindex $located $nearest]
+      set located [lreplace $located $nearest $nearest]
+    }
+  }
+  set located [lsort -integer -decreasing -index 2 $located]
+  set count [llength $located]
 
   set lengths {}
   for {set chain 0} {$chain < $top_chains} {incr chain} {
-    set band [lrange $located [expr {$chain * $total / $top_chains}] \
-      [expr {($chain + 1) * $total / $top_chains - 1}]]
+    set band [lrange $located [expr {$chain * $count / $top_chains}] \
+      [expr {($chain + 1) * $count / $top_chains - 1}]]
     set middle [expr {[llength $band] / 2}]
-    set order [concat \
+    lassign [dict get $ends $chain] head tail
+    set order [concat [list $head] \
       [lsort -integer -increasing -index 1 [lrange $band 0 [expr {$middle - 1}]]] \
-      [lsort -integer -decreasing -index 1 [lrange $band $middle end]]]
+      [lsort -integer -decreasing -index 1 [lrange $band $middle end]] [list $tail]]
 
     set port [expr {$first + $chain}]
     set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
@@ -52,6 +104,22 @@ proc stitch_top_chains {} {
   }
   remove_dangling_ties
   utl::info FLW 80 "stitched $total flops into $top_chains chains of [join $lengths {, }]"
+}
+
+# index of the entry {inst x y} nearest to a point
+proc nearest_entry {located x y} {
+  set best 0
+  set best_distance inf
+  set index 0
+  foreach entry $located {
+    set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
 }
 
 stitch_top_chains

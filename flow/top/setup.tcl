@@ -14,9 +14,34 @@ set synth_blackbox_views [list \
   $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
   $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib]
 
+# Copies that synthesis would merge although they serve far apart loads:
+# the two feeders' valid lines (tile 0's north edge against every tile's
+# west edge), the reset copies, and each scale table's own lookup registers.
+set synth_keep_registers {
+  u_row_feeder.valid_q
+  u_column_feeder.valid_q
+  reset_input_q
+  reset_output_q
+  reset_tile_q
+  u_scale_tables.g_select*_index_q
+  u_scale_tables.g_select*table_hit_q
+}
+
 # constraints
 set sdc_file constraints/dot_engine_func.sdc
 set shift_sdc_file constraints/dot_engine_shift.sdc
+# The functional SDC holds scan_en low. The flow frees it with a small input
+# delay, so that hold repair also sees the shift paths.
+set released_cases {scan_en 100}
+
+# A tile asks for scan_en about 600 ps before the clock (its SE tree and its
+# clock latency), which no path from the port meets at 889 ps. The place
+# stage and its report therefore time scan_en as shift uses it, with setup
+# over the 10 ns shift period (11 cycles) and hold at the same edge.
+set scan_enable_commands {
+  {set_multicycle_path -setup 11 -from [get_ports scan_en]}
+  {set_multicycle_path -hold 10 -from [get_ports scan_en]}
+}
 
 # views beyond the kit, the tile's from its own run
 set tile_views build/dot_tile/views
@@ -32,6 +57,9 @@ set extra_lefs [list $sram_lef_dir/fakeram_256x128.lef $sram_lef_dir/fakeram7_64
 # corner reads a copy under another library name, since a session keeps
 # only the first library of a name.
 set sram_copy_dir build/dot_engine/views
+if {[info exists ::env(BUILD_DIR)]} {
+  set sram_copy_dir $::env(BUILD_DIR)/views
+}
 set extra_libs [dict create \
   ss [list $sram_lib_dir/fakeram_256x128.lib $sram_lib_dir/fakeram7_64x256.lib \
     $tile_views/dot_tile_ss.lib] \
@@ -43,8 +71,8 @@ set core_utilization 0.46
 set core_margin 1.08
 set macro_row_halo 1.08
 set tile_channel 4.0
-set north_band 16.2
-set south_band 59.94
+set north_band 13.5
+set south_band 54.0
 set west_band 7.56
 set compaction_band 16.2
 

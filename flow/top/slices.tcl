@@ -209,9 +209,9 @@ proc nearest_site {occupied rows box x y width} {
   return $best
 }
 
-# Places every traced register in its slice, FIRM, nearest to the pin it
-# feeds. Stage after stage steps away from the pin by one flop pitch.
-proc place_feeder_registers {} {
+# Rows as {y x0 x1 site}, the spans that placed cells take in each row, and
+# the orientation of each row.
+proc site_map {} {
   global row_height
   set block [ord::get_db_block]
   set rows {}
@@ -238,6 +238,16 @@ proc place_feeder_registers {} {
       }
     }
   }
+  return [list $rows $occupied $orient_by_y]
+}
+
+# Places every traced register in its slice, FIRM, nearest to the pin it
+# feeds. Stage after stage steps away from the pin by one flop pitch.
+proc place_feeder_registers {} {
+  global row_height
+  set block [ord::get_db_block]
+  lassign [site_map] rows occupied orient_by_y
+  set row_step [to_dbu $row_height]
 
   set placed 0
   set short {}

@@ -1,10 +1,12 @@
 # Cell counts and failing endpoints by unit of one stage (STAGE=3_place)
 
 source [file join [file dirname [info script]] .. lib openroad.tcl]
-set_thread_count 4
 
 set stage $::env(STAGE)
 open_stage $build_dir/$stage.odb $sdc_file
+foreach command $scan_enable_commands {
+  eval $command
+}
 estimate_parasitics -placement
 
 # Unit of a pin: the first level of its instance name, or the port.

@@ -4,55 +4,94 @@
 BUILD ?= build
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit
+STAMP ?= python3 flow/lib/stamp.py
+FLOW_HOME ?= /opt/orfs/flow
+
+# The tile's views come from its own run in the main build, also when the
+# top is built elsewhere.
+TILE_VIEWS ?= build/dot_tile/views
 
 TOP := $(BUILD)/dot_engine
-TOP_RTL := rtl/dot_pkg.sv $(filter-out rtl/dot_pkg.sv,$(wildcard rtl/*.sv))
-TOP_ENV = BUILD_DIR=$(TOP) LEVEL_SETUP=flow/top/setup.tcl
+TOP_RTL := rtl/dot_pkg.sv $(filter-out rtl/dot_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_SETUP := flow/top/setup.tcl
+TOP_ENV = BUILD_DIR=$(TOP) LEVEL_SETUP=$(TOP_SETUP) TILE_VIEWS=$(TILE_VIEWS)
 TOP_LIB_TCL := flow/lib/platform.tcl flow/lib/openroad.tcl flow/lib/scan.tcl flow/lib/floorplan.tcl
-TOP_TILE_VIEWS := $(BUILD)/dot_tile/views/dot_tile.lef $(BUILD)/dot_tile/views/dot_tile_ss.lib \
-  $(BUILD)/dot_tile/views/dot_tile_ff.lib
-TOP_SRAM_COPIES := $(TOP)/views/fakeram_256x128_ff.lib $(TOP)/views/fakeram7_64x256_ff.lib
+TOP_SDC := constraints/dot_engine_func.sdc
+TOP_SHIFT_SDC := constraints/dot_engine_shift.sdc
+TOP_TILE_VIEWS := $(TILE_VIEWS)/dot_tile.lef $(TILE_VIEWS)/dot_tile_ss.lib $(TILE_VIEWS)/dot_tile_ff.lib
+SRAM_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SRAMS := fakeram_256x128 fakeram7_64x256
+TOP_SRAM_COPIES := $(foreach sram,$(SRAMS),$(TOP)/views/$(sram)_ff.lib)
 
-.PHONY: top-synth top-floorplan top-place top-report check-floorplan check-floorplan-bad
+.PHONY: top-synth top-floorplan top-place top-report top-tile-tt check-floorplan check-floorplan-bad
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb $(TOP)/reports/check_sdc.txt
 top-report: $(TOP)/reports/3_place_setup_groups.rpt
+top-tile-tt: build/dot_tile/views/dot_tile_tt.lib
 
-# The black-boxed tile leaves synthesis with its generate variables as
-# parameters, which the timer's netlist reader refuses, so they are dropped.
-$(TOP)/1_synth.v: $(TOP_RTL) flow/top/setup.tcl flow/lib/synth.tcl flow/lib/platform.tcl
+# Each stage depends on a stamp that changes only with the content of its
+# inputs, as for the tile.
+$(TOP)/hash/1_synth: FORCE
+	@$(STAMP) $@ $(TOP_RTL) $(TOP_SETUP) flow/lib/synth.tcl flow/lib/platform.tcl
+
+$(TOP)/1_synth.v: $(TOP)/hash/1_synth
 	@mkdir -p $(@D)/logs
 	$(TOP_ENV) RTL_FILES="$(TOP_RTL)" $(YOSYS) -c flow/lib/synth.tcl > $(@D)/logs/1_synth.log
-	perl -0pi -e 's/dot_tile #\(.*?\)\s+(u_tile_\d+)/dot_tile $$1/gs' $@
 	@cat $(@D)/reports/1_synth_cells.txt
 
 # fast-corner copies of the SRAMs' only view, under library names of their own
-$(TOP)/views/%_ff.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
-	@mkdir -p $(@D)
-	sed '1s/library($*)/library($*_ff)/' $< > $@
+$(TOP)/hash/%_ff: FORCE
+	@$(STAMP) $@ $(SRAM_LIB_DIR)/$*.lib
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TOP_TILE_VIEWS) $(TOP_SRAM_COPIES) $(TOP_LIB_TCL) \
-    flow/top/setup.tcl flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pins.tcl flow/top/pdn.tcl \
-    constraints/dot_engine_func.sdc
-	@mkdir -p $(@D)/logs
+$(TOP)/views/%_ff.lib: $(TOP)/hash/%_ff
+	@mkdir -p $(@D)
+	sed '1s/library($*)/library($*_ff)/' $(SRAM_LIB_DIR)/$*.lib > $@
+
+$(TOP)/hash/2_floorplan: $(TOP)/1_synth.v $(TOP_SRAM_COPIES) FORCE
+	@$(STAMP) $@ $(TOP)/1_synth.v $(TOP_SRAM_COPIES) $(TOP_TILE_VIEWS) $(TOP_SETUP) $(TOP_SDC) \
+	  $(TOP_LIB_TCL) flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pins.tcl flow/top/pdn.tcl
+
+$(TOP)/2_floorplan.odb: $(TOP)/hash/2_floorplan
 	$(TOP_ENV) $(OPENROAD) flow/top/floorplan.tcl > $(@D)/logs/2_floorplan.log
 	@head -3 $(@D)/reports/2_floorplan.rpt
 
-$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/top/place.tcl flow/top/slices.tcl
+$(TOP)/hash/3_place: $(TOP)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SRAM_COPIES) $(TOP_TILE_VIEWS) $(TOP_SETUP) $(TOP_SDC) $(TOP_LIB_TCL) \
+	  flow/top/place.tcl flow/top/slices.tcl
+
+$(TOP)/3_place.odb: $(TOP)/hash/3_place
 	$(TOP_ENV) $(OPENROAD) flow/top/place.tcl > $(@D)/logs/3_place.log
 	@head -3 $(@D)/reports/3_place.rpt
 
 # the shift mode's SDC, read on the placed top with every warning fatal
-$(TOP)/reports/check_sdc.txt: $(TOP)/3_place.odb constraints/dot_engine_shift.sdc
-	rm -f $@
-	$(TOP_ENV) CHECK_SDC=constraints/dot_engine_shift.sdc $(OPENROAD) flow/lib/check_sdc.tcl \
-	  > $(TOP)/logs/check_sdc.log
+$(TOP)/hash/check_sdc: $(TOP)/3_place.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SHIFT_SDC) $(TOP_SETUP) $(TOP_LIB_TCL) flow/lib/check_sdc.tcl
 
-$(TOP)/reports/3_place_setup_groups.rpt: $(TOP)/3_place.odb flow/top/stage_report.tcl
+$(TOP)/reports/check_sdc.txt: $(TOP)/hash/check_sdc
+	rm -f $@
+	$(TOP_ENV) CHECK_SDC=$(TOP_SHIFT_SDC) $(OPENROAD) flow/lib/check_sdc.tcl > $(TOP)/logs/check_sdc.log
+
+$(TOP)/hash/stage_report: $(TOP)/3_place.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SETUP) $(TOP_SDC) $(TOP_LIB_TCL) flow/top/stage_report.tcl
+
+$(TOP)/reports/3_place_setup_groups.rpt: $(TOP)/hash/stage_report
 	$(TOP_ENV) STAGE=3_place $(OPENROAD) flow/top/stage_report.tcl > $(TOP)/logs/stage_report.log
 	@head -12 $@
+
+# Typical view of the tile for sign-off, from the tile's final database as
+# its slow and fast views are, and beside them.
+TILE_BUILD := build/dot_tile
+
+$(TOP)/hash/tile_tt: FORCE
+	@$(STAMP) $@ $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef flow/tile/setup.tcl \
+	  constraints/dot_tile_func.sdc constraints/dot_tile_common.sdc $(TOP_LIB_TCL) flow/top/tile_views_tt.tcl
+
+$(TILE_BUILD)/views/dot_tile_tt.lib: $(TOP)/hash/tile_tt
+	@mkdir -p $(TOP)/logs
+	BUILD_DIR=$(TILE_BUILD) LEVEL_SETUP=flow/tile/setup.tcl VIEW_DIR=$(@D) \
+	  $(OPENROAD) flow/top/tile_views_tt.tcl > $(TOP)/logs/tile_views_tt.log
 
 # floorplan and scan targets of both levels, on their placed databases;
 # both levels print their figures before a miss fails the target

@@ -1,0 +1,29 @@
+# Detailed route stage of any level
+source [file join [file dirname [info script]] openroad.tcl]
+
+open_stage $build_dir/5_1_grt.odb $sdc_file
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+utl::teeStringBegin
+detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
+set log [utl::teeStringEnd]
+set counts [regexp -all -inline -line {Number of violations = (\d+)} $log]
+if {![llength $counts]} {
+  utl::error FLW 80 "no violation count found in the router's log"
+}
+set markers [lindex $counts end]
+
+# stage checks
+# A failed route is kept under its own name for a look or a patch, since
+# make deletes the target of a rule that fails.
+check_antennas -report_file $report_dir/5_route_antennas.rpt
+if {![design_is_routed] || $markers} {
+  write_db $build_dir/5_route_failed.odb
+  utl::error FLW 81 "$markers routing violations or unrouted nets, see $report_dir/5_route_drc.rpt"
+}
+save_stage 5_route
+
+# Extraction drops the router's patches from the session, so it comes after
+# the save.
+extract_stage_parasitics $build_dir/5_route.spef $sdc_file
+report_stage 5_route

@@ -1,0 +1,17 @@
+name,figure,value
+dot_tile,bench_cycles,8193
+dot_tile,bench_output_packets,20
+dot_tile,bench_sample_interval_cycles,384
+dot_tile,bench_sample_interval_n32_cycles,512
+dot_tile,cell_area_um2,4100.65
+dot_tile,core_area_um2,6466.52
+dot_tile,die_area_um2,6665.98
+dot_tile,excepted_endpoints,0
+dot_tile,exceptions,1
+dot_tile,hold_slack_ns,0.005753
+dot_tile,period_ns,0.889
+dot_tile,power_mw,16.69
+dot_tile,setup_slack_ns,0.024669
+dot_tile,synth_cells,27486
+dot_tile,timed_endpoints,16878
+dot_tile,wire_length_um,119803
