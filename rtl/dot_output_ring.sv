@@ -109,14 +109,6 @@ module dot_output_ring
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      word_q <= '0;
-    end else if (read_enable) begin
-      word_q <= read_last ? '0 : word_q + 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
       word_written_q <= '0;
     end else begin
       if (packer_write) begin

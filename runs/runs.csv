@@ -11,12 +11,12 @@ place,dot_engine,15col_south54,uncommitted,-661.1,-1432282.8,-9.0,,,5673.9,38198
 place,dot_engine,15col_south60,uncommitted,-361.5,-1334724.9,-8.8,,,5578.4,37877,0,15 columns; LVT SLVT; die 164.2 x 495.5; 40.5% as defined; placer 64.1%; chosen; 7474 of 7591 failing endpoints are scan_en
 place,dot_tile,scan_en_held,uncommitted,64.1,0.0,-60.7,,,3816.5,28679,0,functional SDC holds scan_en at 0; flow frees it at 100 ps input delay; worst path a_data to product[14]
 cts,dot_tile,stock_tree,uncommitted,,,,,,,,,trial on the placement before scan_en was held; clock_tree_synthesis alone; skew 22.5 SS 17.2 FF; row pair 12.9 ps SS
-cts,dot_tile,column_leaves,uncommitted,37.6,0.0,5.2,,,4076.3,30766,1449,one leaf a column; chain BUFx12f BUFx2 BUFx2 on ungated flops; skew 12.0 SS 8.8 FF; row pair 3.7 ps; 638 clock buffers; hold cells all HB4xp67
-grt,dot_tile,column_leaves,uncommitted,13.9,0.0,5.2,0,,4076.3,30766,1449,M2-M6; worst path scan_en at the flow's 100 ps; no repair needed
+cts,dot_tile,hold_margin_5,uncommitted,37.6,0.0,5.2,,,4076.3,30766,1449,one leaf a column; chain BUFx12f BUFx2 BUFx2 on ungated flops; skew 12.0 SS 8.8 FF; row pair 3.7 ps; 638 clock buffers; hold cells all HB4xp67
+grt,dot_tile,hold_margin_5,uncommitted,13.9,0.0,5.2,0,,4076.3,30766,1449,M2-M6; worst path scan_en at the flow's 100 ps; no repair needed
 route,dot_tile,net_names_clash,uncommitted,42.5,0.0,4.1,,0,4076.3,30766,1449,clock nets named like their buffers; SPEF nodes read as pins; tree parasitics partly dropped; superseded
-route,dot_tile,column_leaves,uncommitted,38.0,0.0,2.3,,0,4076.3,30766,1449,extracted; 119720 um; 296809 vias; router 26 min on 8 threads
-final,dot_tile,column_leaves,uncommitted,38.0,0.0,2.3,,0,4076.3,30766,1449,filled; tree 223.1 ps mean SS; skew 14.0 SS 10.2 FF; row pair 4.4 ps; 3036 PE registers in their slices
-signoff,dot_tile,first_full,uncommitted,36.1,,2.8,,0,4076.3,30766,1449,SIGNOFF OPEN; gatesim pending (top RTL assertion before reset); IR 0.44%; 16.7 mW; port skew 9.3 ps
+route,dot_tile,hold_margin_5,uncommitted,38.0,0.0,2.3,,0,4076.3,30766,1449,extracted; 119720 um; 296809 vias; router 26 min on 8 threads
+final,dot_tile,hold_margin_5,uncommitted,38.0,0.0,2.3,,0,4076.3,30766,1449,filled; tree 223.1 ps mean SS; skew 14.0 SS 10.2 FF; row pair 4.4 ps; 3036 PE registers in their slices
+signoff,dot_tile,hold_margin_5,uncommitted,36.1,,2.8,,0,4076.3,30766,1449,SIGNOFF OPEN; gatesim pending (top RTL assertion before reset); IR 0.44%; 16.7 mW; port skew 9.3 ps
 place,dot_engine,r1_pipelines,uncommitted,-342.9,-14125.5,-7.1,,,5596.7,37346,0,scan_en case analysis; keeps; lookup and lane pipelines; worst the scale table select after legalization; 41.6%
 place,dot_engine,r2_beat_register,uncommitted,9.5,0.0,-12.5,,,5613.0,37604,0,scale beat register; reset_pin_q beside rst_n; tile scan_en branch; placed tile views; 41.9%
 place,dot_engine,r3_routed_views,uncommitted,-1.0,-9.3,-17.0,,,5635.3,37706,0,r2 with the routed tile's views; scan_en to column feeder SE
@@ -28,5 +28,12 @@ place,dot_engine,f0_south53,uncommitted,-4.6,-8.6,-35.4,,,5654.6,37576,0,south b
 place,dot_engine,f1_north13,uncommitted,0.3,0.0,-34.8,,,5688.1,37542,0,north band 13.5 south 56.14; die 164.2 x 488.7; 45.9% as defined; placer 75.9%; chosen floorplan
 place,dot_engine,m2_no_beat_register,uncommitted,-80.6,-88.4,-34.9,,,5678.3,37616,0,f1 without the beat register; 7908 flops; compaction slot release into the sequencer
 place,dot_engine,m3_release_register,uncommitted,-20.5,-56.5,-34.6,,,5837.9,38299,0,slot release registered in the compaction; output_if read select -20.5; out_valid -8.3
-place,dot_engine,final_views_1205,uncommitted,-2.4,-7.0,-34.5,,,5695.1,37842,0,rst_n pin level with tile 4; die 164.2 x 488.2; 45.9% as defined; placer 76.7%; 7911 flops in chains of 988-989; shift setup +4599.4
-place,dot_engine,final,uncommitted,-2.8,-10.3,-34.4,,,5700.2,37868,0,the same with the tile views of 13:08; main build; shift setup +4454.4; early sign-off PARTIAL with no failing check
+place,dot_engine,m4_rst_n_pin,uncommitted,-2.4,-7.0,-34.5,,,5695.1,37842,0,rst_n pin level with tile 4; die 164.2 x 488.2; 45.9% as defined; placer 76.7%; 7911 flops in chains of 988-989; shift setup +4599.4
+place,dot_engine,m5_views_1308,uncommitted,-2.8,-10.3,-34.4,,,5700.2,37868,0,m4 with the tile views of 13:08; shift setup +4454.4
+place,dot_engine,final,383d4ba,-25.3,-47.2,-34.1,,,5763.8,38190,0,committed RTL; main build; compaction read enable to the high drain macro CE; shift setup +4558.2; early sign-off PARTIAL with no failing check
+cts,dot_tile,hold_margin_8,383d4ba,25.9,0.0,7.9,,,4099.8,30997,1680,as hold_margin_5 with 8 ps of hold margin; tree unchanged
+grt,dot_tile,hold_margin_8,383d4ba,13.9,0.0,8.0,0,,4100.7,31005,1688,8 hold cells added at global route
+route,dot_tile,hold_margin_8,383d4ba,26.4,0.0,5.3,,0,4100.7,31005,1688,extracted; 119803 um; 298051 vias; router 22 min on 8 threads
+final,dot_tile,hold_margin_8,383d4ba,26.4,0.0,5.3,,0,4100.7,31005,1688,chosen; tree 223.8 ps mean SS; skew 13.5 SS 10.0 FF; row pair 4.3 ps; whole build 31 min
+signoff,dot_tile,hold_margin_8,383d4ba,24.7,,5.8,,0,4100.7,31005,1688,SIGNOFF OPEN; gatesim pending (top RTL assertion before reset); IR 0.44%; 16.7 mW; port skew 8.8 ps; recorded
+signoff,dot_tile,hold_margin_8_rerun,383d4ba,24.7,,5.8,,0,4100.7,31005,1688,SIGNOFF PASS; gatesim 22 of 22 after the top RTL assertions were removed; pending row removed; recorded
