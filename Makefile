@@ -156,13 +156,13 @@ include flow/own/own.mk
 tile-abstract: $(TILE)/abstract/done
 
 $(TILE)/hash/abstract: $(TILE)/3_place.odb FORCE
-	@$(STAMP) $@ $< $(dot_tile_SETUP) flow/tile/abstract.tcl $(dot_tile_SDC) $(LIB_TCL)
+	@$(STAMP) $@ $< $(dot_tile_SETUP) flow/lib/views.tcl $(dot_tile_SDC) $(LIB_TCL)
 
 $(TILE)/abstract/done: $(TILE)/hash/abstract
 	@mkdir -p $(@D)
 	for view in lef ss ff tt; do \
-	  BUILD_DIR=$(TILE) LEVEL_SETUP=$(dot_tile_SETUP) VIEW=$$view $(OPENROAD) flow/tile/abstract.tcl \
-	    > $(TILE)/logs/abstract_$$view.log; \
+	  BUILD_DIR=$(TILE) LEVEL_SETUP=$(dot_tile_SETUP) VIEW=$$view VIEW_STAGE=3_place VIEW_FOLDER=abstract \
+	    $(OPENROAD) flow/lib/views.tcl > $(TILE)/logs/abstract_$$view.log; \
 	done
 	touch $@
 

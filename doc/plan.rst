@@ -968,6 +968,12 @@ three 64x256 macros (4,668 um2) leaves 12,451 um2 for the top's cells. The
 top synthesizes to 32,273 cells (7,674 flops), whose 5,041 um2 fill 40.5% of
 it (run record "dot_engine: first placement with the tile abstract").
 
+That first floorplan left the top short of its 46%. The final floorplan
+narrows the north band to 13.5 um and sets the south band from the 46%
+target, at 55.56 um, so the die becomes 164.16 x 488.16 um and the top's
+cells fill 45.9% of what is left (run records "dot_engine: floorplan
+utilization" and "dot_engine: final placement").
+
 Bit-slice placement
 ~~~~~~~~~~~~~~~~~~~
 
@@ -978,8 +984,9 @@ around them. At the top the feeder skew registers are placed the same way,
 against the tiles' west pins and tile 0's column pins. A register that
 synthesis merged with another is placed once, wherever the surviving copy
 belongs. In the tile these are the ``p_*`` tags of a PE, merged with the
-``a_*`` registers of the PE to its east, and at the top the first 15 stages
-of the two feeders' valid lines, which go to the column slices. After
+``a_*`` registers of the PE to its east. At the top, synthesis keeps the two
+feeders' valid lines, the reset copies and the scale lookup copies apart,
+because a merged flop would serve both ends of the die. After
 placement and again after routing, a report at each level shows that each
 scripted register lies inside its slice.
 
