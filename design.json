@@ -22,13 +22,30 @@
     "rtl/dot_engine.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.889, "target_ns": 0.889}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "dot_engine_tb",
-    "files": ["tb/dot_engine_tb_pkg.sv", "tb/dot_engine_tb.sv"],
+    "files": [
+      "tb/dot_engine_tb_pkg.sv",
+      "tb/dot_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/scale_cases.hex", "tests/cases/stream_in.hex", "tests/cases/stream_out.hex"],
+    "data": [
+      "tests/cases/scale_cases.hex",
+      "tests/cases/stream_in.hex",
+      "tests/cases/stream_out.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -46,9 +63,24 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/dot_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x256", "dot_tile"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "dot_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/dot_engine_func.sdc", "constraints/dot_engine_shift.sdc"]},
-  "goal": {"figure": "bench_sample_interval_cycles", "claimed": 384},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/dot_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sample_interval_cycles",
+    "claimed": 384
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

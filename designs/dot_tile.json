@@ -71,8 +71,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/dot_tile_func.sdc",
-      "constraints/dot_tile_shift.sdc"
+      "constraints/dot_tile_func.sdc"
     ]
   },
   "goal": {

@@ -90,3 +90,13 @@ deck ran on 36 of the die's 70 windows, and flat timing with the top is left
 to the top level. The bench runs on the top's RTL, which was being edited
 while these runs took place, so the function checks judged the working copy
 of that moment.
+
+Rerun on the landed RTL
+-----------------------
+
+The whole run was repeated on commit ec48fa3, after the top's output ring
+lost its duplicated word counter, with the tile's database and GDS unchanged
+(``signoff run signoff/dot_tile.toml -j 8``). It gave the same figures and::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dot_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults

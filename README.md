@@ -28,7 +28,7 @@ unchanged since), the top's from its final placement at 383d4ba.
 |---|---|---|---|---|
 | tile setup at SS, 5% OCV, extracted | 889 ps | +24.7 ps slack | met | Tile sign-off: first whole run |
 | tile hold at FF | 0 ps | +5.8 ps slack | met | Tile sign-off: first whole run |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (26 checks) | met | Tile sign-off: first whole run |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks, rerun at ec48fa3) | met | Tile sign-off: first whole run |
 | top setup at SS, placed, ideal clocks | within about 5% (-45 ps) at placement | -25.3 ps (6 endpoints) | met for placement | dot_engine: final placement |
 | top hold at FF, placed, ideal clocks | 0 ps | -34.1 ps (repair comes after the clock tree) | open | dot_engine: final placement |
 | top sign-off | SIGNOFF PASS | not run: no clock tree or routing yet | open | |
