@@ -876,13 +876,13 @@ leaves on the south.
        the input interface beside tiles 0 to 2, rows 0 to 13 of the row
        feeder and room for hold cells in front of the SRAM pins. Rows 14 and
        15 of the row feeder below the stack, beside tile 7
-     - 16.72 um of SRAM and a 7.56 um band
+     - 16.72 um of SRAM and an 18.49 um band
    * - south band
      - the output ring at the west end, then the two drain buffer macros
        facing each other with the compaction between them. The scale tables,
        lanes, packer and output interface in the gaps and the strip above
        the macros, and beyond it below the SRAM stack
-     - 59.94 um high
+     - 55.56 um high
 
 .. list-table::
    :header-rows: 1
@@ -911,14 +911,11 @@ estimates. The compaction's 16-to-2 select reaches across both drain buffer
 macros' read pins (12.3 um of each inner edge) and the channel between them.
 
 Utilization is the level's standard-cell area over its core less the macro and
-tile footprints and the channels. The targets are 58% in the tile and 46% at
-the top. The tile meets its target. The top falls short of it (see Derived
-sizes), and this is open. Its die is set by the tile stack, the SRAM column and
-the feeder bands, and only the south band is free to shrink. A 54 um band would
-give 44.0%, but the placer then sees 72.5% of the rows in use and timing got
-worse on every count, so the band stays at 59.94 um (run record "dot_engine:
-south band height"). The floorplan check reports the top's utilization as a
-miss until the target is revised.
+tile footprints and the channels, counted on the placed netlist. The targets
+are 58% in the tile and 46% at the top. The tile meets its target. The top
+misses it, at 30.8%, because its west band had to be widened for routing (see
+Derived sizes). Its die is set by the tile stack, the SRAM column and the
+feeder bands.
 
 Derived sizes
 ~~~~~~~~~~~~~
@@ -946,33 +943,35 @@ At 46% that is 111 um2, or 12.2 um of height over a 9.07 um slice, and
 2.1 um of rows cut above tile 0 bring the band to 16.2 um.
 
 *West column.* The input SRAM (``fakeram_256x128``) is 16.72 x 84 um, and the
-stack of four is 336 um tall. The west band is 7.56 um wide. It holds 1.08 um
-of rows cut at the SRAM, 2.16 um of hold-cell room and at least 3.2 um of
-feeder rows (rows 10 and 11 need 3.6 um at 46%), and 1.08 um of rows cut at
-the tile, snapped up to the tile grid. Row r of the row feeder has r + 1
-register stages of 8 bits, and the three tag lines add three flops a row.
-Rows 14 and 15 are the largest and sit below the SRAM stack beside tile 7.
+stack of four is 336 um tall. Row r of the row feeder has r + 1 register
+stages of 8 bits, and the three tag lines add three flops a row. Rows 14 and
+15 are the largest and sit below the SRAM stack beside tile 7. By area the
+west band needs 7.56 um (1.08 um of rows cut at the SRAM, 2.16 um of
+hold-cell room, at least 3.2 um of feeder rows and 1.08 um of rows cut at the
+tile). By routing it needs more: about 1,100 nets run north and south beside
+the SRAMs and tiles, which block every layer up to M4 and M6, and at 7.56 um
+global routing failed with 241,735 overflows. The band is therefore
+17.28 um, 18.49 um on the tile grid (run record "dot_engine: global route").
 
 *South band.* The drain buffer and ring macros (``fakeram7_64x256``) are
-33.25 x 46.8 um. Their height, 1.08 um of cut rows and a strip of about 12 um
-for the output side make the 59.94 um band.
+33.25 x 46.8 um. Their height, 1.08 um of cut rows and a strip of about 8 um
+for tile 7's drain registers, their hold cells and the output side make the
+55.56 um band.
 
 *Die.* The width is the 1.08 um core margin, the SRAM column, the west band,
-the tile and the margin again, 1.08 + 16.72 + 7.56 + 137.16 + 1.08 = 163.6 um.
-The tile origin sits on a 1.728 um grid, which brings the die to 164.16 um.
-The height is 1.08 + 59.94 + 8 x 48.6 + 7 x 4.008 + 16.2 + 1.08 = 495.16 um,
-which the tile grid and the row height bring to 495.45 um. The die is
-164.16 x 495.45 um. The core less the tiles
-(53,328 um2), the channels (3,848 um2), the input SRAMs (5,618 um2) and the
-three 64x256 macros (4,668 um2) leaves 12,451 um2 for the top's cells. The
-top synthesizes to 32,273 cells (7,674 flops), whose 5,041 um2 fill 40.5% of
-it (run record "dot_engine: first placement with the tile abstract").
+the tile and the margin again, 1.08 + 16.72 + 17.28 + 137.16 + 1.08 =
+173.32 um, which the 1.728 um tile grid brings to 174.528 um. The height is
+1.08 + 55.56 + 8 x 48.6 + 7 x 4.008 + 16.2 + 1.08 = 490.8 um, which the tile
+grid and the row height bring to 490.860 um. The die is 174.528 x 490.860 um
+(run record "dot_engine: global route"). The top synthesizes to 32,273 cells,
+whose 5,168 um2, with every flop counted as its scan flop, fill 30.8% of the core less the
+tiles, channels and SRAMs.
 
-That first floorplan left the top short of its 46%. The final floorplan
-narrows the north band to 13.5 um and sets the south band from the 46%
-target, at 55.56 um, so the die becomes 164.16 x 488.16 um and the top's
-cells fill 45.9% of what is left (run records "dot_engine: floorplan
-utilization" and "dot_engine: final placement").
+The earlier floorplans are in the run records: 164.16 x 495.45 um at 40.5%
+("dot_engine: first placement with the tile abstract"), then
+164.16 x 488.16 um at 45.9% with a 13.5 um north band and a 7.56 um west
+band ("dot_engine: floorplan utilization", "dot_engine: final placement"),
+which placed but could not be routed.
 
 Bit-slice placement
 ~~~~~~~~~~~~~~~~~~~

@@ -43,3 +43,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis"
+
+# The packer's closing flush serves COLUMNS = 16 only.
+[[coverage.exclude]]
+module = "dot_output_packer"
+text = ["if (flush_q) begin"]
+reason = "only N = 2 and N = 31 put the last result in lane 0, and at 15 columns both end on an unpaired value, so no sample ends with a spill"

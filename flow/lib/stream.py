@@ -34,6 +34,25 @@ for cell in layout.each_cell():
 for path in cell_gds.split():
     layout.read(path)
 
+# A hardened block comes from its own GDS. Its library cells are emptied
+# first, since they are already there, and its vias are renamed, since the
+# DEF's vias of the same name can differ.
+for path in globals().get("macro_gds", "").split():
+    block = pya.Layout()
+    block.read(path)
+    top_name = block.top_cell().name
+    for cell in block.each_cell():
+        if cell.name.startswith("VIA"):
+            cell.name = f"{top_name}_{cell.name}"
+        elif cell.cell_index() != block.top_cell().cell_index():
+            cell.clear()
+    staged = f"{gds_file}.{top_name}.gds"
+    block.write(staged)
+    layout.read(staged)
+
+# Black boxes (macros with no layout) stay empty.
+black_boxes = set(globals().get("black_boxes", "").split())
+
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(design).copy_tree(top)
@@ -42,7 +61,7 @@ errors = []
 for cell in result.each_cell():
     if cell.name == design:
         continue
-    if cell.is_empty():
+    if cell.is_empty() and cell.name not in black_boxes:
         errors.append(f"{cell.name} has no layout")
     if cell.parent_cells() == 0:
         errors.append(f"{cell.name} is not placed")

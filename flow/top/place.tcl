@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. lib openroad.tcl]
 source $flow_dir/lib/scan.tcl
 source $flow_dir/top/slices.tcl
+source $flow_dir/top/checks.tcl
 
 open_stage $build_dir/2_floorplan.odb $sdc_file
 foreach command $scan_enable_commands {
@@ -135,36 +136,6 @@ detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
-
-# Every endpoint is timed except the macro inputs tied off by the design
-# (tile 0's drain_in and the spare write bits of the high drain macro).
-proc check_top_constrained {} {
-  utl::teeStringBegin
-  check_setup -verbose
-  set log [utl::teeStringEnd]
-  if {[string trim $log] ne ""} {
-    utl::error FLW 81 "check_setup is not clean"
-  }
-  set open {}
-  set tied 0
-  foreach endpoint [concat [all_outputs] [all_registers -data_pins] [get_pins -quiet */ENA]] {
-    if {[get_property $endpoint slack_max] ne "INF" && [get_property $endpoint slack_min] ne "INF"} {
-      continue
-    }
-    set name [get_full_name $endpoint]
-    set iterm [[ord::get_db_block] findITerm $name]
-    set driver [expr {$iterm eq "NULL" ? "" : [driver_of [$iterm getNet]]}]
-    if {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
-      incr tied
-    } else {
-      lappend open $name
-    }
-  }
-  if {[llength $open]} {
-    utl::error FLW 82 "[llength $open] endpoints unconstrained, first [lindex $open 0]"
-  }
-  utl::info FLW 83 "every endpoint constrained but $tied tied-off macro inputs"
-}
 
 check_macros
 check_vt_limits

@@ -71,9 +71,9 @@ set core_utilization 0.46
 set core_margin 1.08
 set macro_row_halo 1.08
 set tile_channel 4.0
-set north_band 13.5
-set south_band 54.0
-set west_band 7.56
+set north_band 16.2
+set south_band 55.56
+set west_band 17.28
 set compaction_band 16.2
 
 # Room for five hold cells on every SRAM input, in front of its pins. The
@@ -94,3 +94,36 @@ set supply_pin_layer M9
 
 # The tiles' chains go straight to ports, the top stitches its own.
 set top_chains 8
+
+# clock tree
+# The tile's pins are clocked ahead of the top's flops by the tile's own
+# insertion, which its final tree report gives.
+set tile_tree_report build/dot_tile/reports/6_final_tree.rpt
+if {[info exists ::env(TILE_TREE_REPORT)]} {
+  set tile_tree_report $::env(TILE_TREE_REPORT)
+}
+set clock_wire_layer M6
+set clock_buffer BUFx12f_ASAP7_75t_L
+set top_trunk_buffer BUFx24_ASAP7_75t_L
+set top_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set top_delay_buffer BUFx4_ASAP7_75t_L
+# The tile branch runs up the west band, between the hold-cell room of the
+# SRAM column and the tiles' west edge.
+set tile_branch_x 23.0
+set top_trunk_step 120.0
+set hold_margin 5
+
+# routing
+# Signals and the tree stay at or below M7, and M1 is left to the cells.
+set thread_count 8
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustment 0.15
+set top_leaf_size 16
+set top_leaf_buffer BUFx8_ASAP7_75t_L
+set top_trim_step 25.0
+# tree nodes by depth from the leaves, and a repeater every 60 um of branch
+set top_node_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set top_repeater_pitch 60.0
+set top_gate_cell ICGx3_ASAP7_75t_L
+set top_gated_leaf_size 32

@@ -10,6 +10,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # The tile's views come from its own run in the main build, also when the
 # top is built elsewhere.
 TILE_VIEWS ?= build/dot_tile/views
+TILE_BUILD := build/dot_tile
 
 TOP := $(BUILD)/dot_engine
 TOP_RTL := rtl/dot_pkg.sv $(filter-out rtl/dot_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -23,11 +24,17 @@ SRAM_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SRAMS := fakeram_256x128 fakeram7_64x256
 TOP_SRAM_COPIES := $(foreach sram,$(SRAMS),$(TOP)/views/$(sram)_ff.lib)
 
-.PHONY: top-synth top-floorplan top-place top-report top-tile-tt check-floorplan check-floorplan-bad
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top top-report top-tile-tt check-floorplan check-floorplan-bad
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb $(TOP)/reports/check_sdc.txt
+top-cts: $(TOP)/4_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
+top: top-place top-gds
 top-report: $(TOP)/reports/3_place_setup_groups.rpt
 top-tile-tt: build/dot_tile/views/dot_tile_tt.lib
 
@@ -59,11 +66,59 @@ $(TOP)/2_floorplan.odb: $(TOP)/hash/2_floorplan
 
 $(TOP)/hash/3_place: $(TOP)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SRAM_COPIES) $(TOP_TILE_VIEWS) $(TOP_SETUP) $(TOP_SDC) $(TOP_LIB_TCL) \
-	  flow/top/place.tcl flow/top/slices.tcl
+	  flow/top/place.tcl flow/top/slices.tcl flow/top/checks.tcl
 
 $(TOP)/3_place.odb: $(TOP)/hash/3_place
 	$(TOP_ENV) $(OPENROAD) flow/top/place.tcl > $(@D)/logs/3_place.log
 	@head -3 $(@D)/reports/3_place.rpt
+
+# The tree balances the tile's pins against the tile's own insertion, which
+# its final tree report gives.
+TILE_TREE_REPORT ?= build/dot_tile/reports/6_final_tree.rpt
+TOP_CTS_TCL := flow/top/cts.tcl flow/top/clock.tcl flow/tile/clock.tcl flow/top/slices.tcl flow/top/checks.tcl
+
+$(TOP)/hash/4_cts: $(TOP)/3_place.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SRAM_COPIES) $(TOP_TILE_VIEWS) $(TILE_TREE_REPORT) $(TOP_SETUP) $(TOP_SDC) \
+	  $(TOP_LIB_TCL) $(TOP_CTS_TCL)
+
+$(TOP)/4_cts.odb: $(TOP)/hash/4_cts
+	$(TOP_ENV) TILE_TREE_REPORT=$(TILE_TREE_REPORT) $(OPENROAD) flow/top/cts.tcl > $(@D)/logs/4_cts.log
+	@head -3 $(@D)/reports/4_cts.rpt
+	@cat $(@D)/reports/4_cts_tree.rpt
+
+$(TOP)/hash/5_1_grt: $(TOP)/4_cts.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SRAM_COPIES) $(TOP_TILE_VIEWS) $(TOP_SETUP) $(TOP_SDC) $(TOP_LIB_TCL) \
+	  flow/top/global_route.tcl flow/top/slices.tcl flow/top/checks.tcl
+
+$(TOP)/5_1_grt.odb: $(TOP)/hash/5_1_grt
+	$(TOP_ENV) $(OPENROAD) flow/top/global_route.tcl > $(@D)/logs/5_1_grt.log
+	@head -3 $(@D)/reports/5_1_grt.rpt
+
+$(TOP)/hash/5_route: $(TOP)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SRAM_COPIES) $(TOP_TILE_VIEWS) $(TOP_SETUP) $(TOP_SDC) $(TOP_LIB_TCL) \
+	  flow/lib/route.tcl
+
+$(TOP)/5_route.odb: $(TOP)/hash/5_route
+	$(TOP_ENV) $(OPENROAD) flow/lib/route.tcl > $(@D)/logs/5_route.log
+	@head -3 $(@D)/reports/5_route.rpt
+
+$(TOP)/hash/6_final: $(TOP)/5_route.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SRAM_COPIES) $(TOP_TILE_VIEWS) $(TILE_TREE_REPORT) $(TOP_SETUP) $(TOP_SDC) \
+	  $(TOP_LIB_TCL) $(TOP_CTS_TCL) flow/top/finish.tcl
+
+$(TOP)/6_final.odb: $(TOP)/hash/6_final
+	$(TOP_ENV) TILE_TREE_REPORT=$(TILE_TREE_REPORT) $(OPENROAD) flow/top/finish.tcl > $(@D)/logs/6_final.log
+	@head -3 $(@D)/reports/6_final.rpt
+	@cat $(@D)/reports/6_final_tree.rpt
+
+# The tile comes from its own GDS, and the SRAMs, which have no layout,
+# stay empty.
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TILE_BUILD)/6_final.gds flow/lib/stream.py
+	klayout -zz -r flow/lib/stream.py -rd design=dot_engine -rd def_file=$(@D)/6_final.def -rd gds_file=$@ \
+	  -rd tech_file=$(KIT)/KLayout/asap7.lyt \
+	  -rd lef_files="$(KIT_LEFS) $(foreach sram,$(SRAMS),$(FLOW_HOME)/platforms/asap7/lef/$(sram).lef) $(TILE_VIEWS)/dot_tile.lef" \
+	  -rd cell_gds="$(KIT_GDS)" -rd macro_gds=$(TILE_BUILD)/6_final.gds -rd black_boxes="$(SRAMS)" \
+	  > $(@D)/logs/6_final_gds.log
 
 # the shift mode's SDC, read on the placed top with every warning fatal
 $(TOP)/hash/check_sdc: $(TOP)/3_place.odb FORCE
@@ -82,8 +137,6 @@ $(TOP)/reports/3_place_setup_groups.rpt: $(TOP)/hash/stage_report
 
 # Typical view of the tile for sign-off, from the tile's final database as
 # its slow and fast views are, and beside them.
-TILE_BUILD := build/dot_tile
-
 $(TOP)/hash/tile_tt: FORCE
 	@$(STAMP) $@ $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef flow/tile/setup.tcl \
 	  constraints/dot_tile_func.sdc constraints/dot_tile_common.sdc $(TOP_LIB_TCL) flow/top/tile_views_tt.tcl

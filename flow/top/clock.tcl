@@ -1,0 +1,572 @@
+# dot_engine clock tree: a fast branch to the tiles' clock pins and a
+# delayed, balanced branch to the top's own registers
+
+# Each tile carries its own tree, about 224 ps at SS from its clock pin to
+# its flops, so its pin must see the clock that much earlier than the top's
+# flops. From a root buffer beside the south-west clk pin the clock takes
+# two branches:
+#  - the tile branch: a trunk of repeaters up the west band, then a
+#    balanced binary tree whose leaves each feed two tiles' clock pins, so
+#    all eight pins see the clock within a few ps;
+#  - the register branch: the tree builder's tree over the top's flops and
+#    clock gates, behind a chain of buffers whose length sets the top's flops
+#    level with the tiles' flops.
+# The SRAMs' clock pins are taken off the net for the tree builder, which
+# would clock them on a macro tree of their own, and each is hung on the
+# register tree afterwards, beside the leaf buffer nearest to it.
+
+# the tile's own insertion delay by corner, from its final tree report
+# A clock buffer at a point moved out of any macro, which the legalizer
+# could not reach
+proc top_buffer {name pins x y cell} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] / double($dbu) - 1.0}]
+    set right [expr {[$box xMax] / double($dbu) + 1.0}]
+    set bottom [expr {[$box yMin] / double($dbu) - 1.0}]
+    set top [expr {[$box yMax] / double($dbu) + 1.0}]
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+        [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+  }
+  return [add_clock_buffer $name $pins $x $y $cell]
+}
+
+proc tile_tree_latency {report} {
+  if {![file exists $report]} {
+    utl::error FLW 90 "no tile tree report $report"
+  }
+  set latency {}
+  foreach line [split [read [open $report]] "\n"] {
+    if {[regexp {^(ss|ff)\s+\d+\s+[-\d.]+\s+([-\d.]+)\s} $line -> corner mean]} {
+      dict set latency $corner $mean
+    }
+  }
+  foreach corner {ss ff} {
+    if {![dict exists $latency $corner]} {
+      utl::error FLW 91 "no $corner mean in $report"
+    }
+  }
+  return $latency
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+}
+
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# clock sinks on the clk net by kind: tile pins, SRAM pins, the rest
+proc clock_sinks {} {
+  set sinks [dict create tile {} sram {} register {}]
+  foreach iterm [[[ord::get_db_block] findNet clk] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq "dot_tile"} {
+      dict lappend sinks tile $iterm
+    } elseif {[$master isBlock]} {
+      dict lappend sinks sram $iterm
+    } else {
+      dict lappend sinks register $iterm
+    }
+  }
+  return $sinks
+}
+
+# Arrivals by corner of one set of pins: min, mean and max in ps
+proc arrival_summary {latencies names} {
+  set summary {}
+  foreach corner {ss ff} {
+    set values {}
+    foreach name $names {
+      if {![dict exists $latencies $name]} {
+        utl::error FLW 92 "no clock arrival at $name"
+      }
+      lappend values [expr {1e12 * [dict get $latencies $name $corner]}]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set summary $corner [list [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+  }
+  return $summary
+}
+
+# Clock arrivals at every register clock pin, by full name
+proc clock_latencies {} {
+  set found [dict get [::clock_arrival::latencies] clk]
+  set latencies {}
+  dict for {pin corners} $found {
+    dict set latencies [get_full_name $pin] $corners
+  }
+  return $latencies
+}
+
+# tile pins, their flops (pin plus the tile's own tree) and the top's flops
+proc clock_balance {tile_latency} {
+  global top_tile_pins top_register_pins
+  set latencies [clock_latencies]
+  set pins [arrival_summary $latencies $top_tile_pins]
+  set registers [arrival_summary $latencies $top_register_pins]
+  set balance {}
+  foreach corner {ss ff} {
+    set tile_mean [expr {[lindex [dict get $pins $corner] 1] + [dict get $tile_latency $corner]}]
+    dict set balance $corner [list [lindex [dict get $pins $corner] 1] $tile_mean \
+      [lindex [dict get $registers $corner] 1]]
+  }
+  return $balance
+}
+
+# Means and medians: each node splits its sinks in four by the medians of
+# their longer and then their shorter spread, and a buffer at the centre of
+# its children drives them. Every leaf sits at the same depth. The last node
+# drives its gates itself and its flops through a leaf buffer, which can
+# then be delayed to match the gated branches. Returns {x y input_pin}.
+proc add_register_node {entries depth index {prefix clock_}} {
+  global clock_buffer top_leaf_buffer top_node_buffers
+  if {$depth == 0} {
+    set flops {}
+    set gates {}
+    foreach entry $entries {
+      if {[get_property [lindex $entry 2] is_register_clock]} {
+        lappend flops $entry
+      } else {
+        lappend gates $entry
+      }
+    }
+    set pins [lmap entry $gates {lindex $entry 2}]
+    if {[llength $flops]} {
+      lassign [centre_of $flops] x y
+      lappend pins [top_buffer ${prefix}leaf_flops_$index [lmap entry $flops {lindex $entry 2}] \
+        $x $y $top_leaf_buffer]
+    }
+    lassign [centre_of $entries] x y
+    set input [top_buffer ${prefix}node_0_$index $pins $x $y [lindex $top_node_buffers 0]]
+    return [list $x $y $input]
+  }
+  set children {}
+  set part 0
+  foreach half [split_by_median $entries] {
+    foreach quarter [split_by_median $half] {
+      if {[llength $quarter]} {
+        lappend children [add_register_node $quarter [expr {$depth - 1}] [expr {4 * $index + $part}] $prefix]
+      }
+      incr part
+    }
+  }
+  lassign [centre_of $children] x y
+  set cell [lindex $top_node_buffers [expr {min($depth, [llength $top_node_buffers] - 1)}]]
+  set pins {}
+  foreach child $children {
+    lassign $child child_x child_y pin
+    lappend pins [add_repeaters $pin $x $y $child_x $child_y $cell]
+  }
+  set input [top_buffer ${prefix}node_${depth}_$index $pins $x $y $cell]
+  return [list $x $y $input]
+}
+
+# Repeaters on a branch longer than the repeater pitch, from the child back
+# towards its parent; returns the pin that the parent drives.
+proc add_repeaters {pin x y child_x child_y cell} {
+  global top_repeater_pitch
+  set length [expr {abs($child_x - $x) + abs($child_y - $y)}]
+  set count [expr {int($length / $top_repeater_pitch)}]
+  for {set step $count} {$step > 0} {incr step -1} {
+    set fraction [expr {double($step) / ($count + 1)}]
+    set pin [top_buffer clock_repeater_$::clock_repeaters [list $pin] \
+      [expr {$x + ($child_x - $x) * $fraction}] [expr {$y + ($child_y - $y) * $fraction}] $cell]
+    incr ::clock_repeaters
+  }
+  return $pin
+}
+set clock_repeaters 0
+
+# Each clock gate goes to the middle of the registers that it clocks, so
+# that its own branch stays short, since the placer puts it by its enable
+# logic. The gate from synthesis (x1) drives a long branch slowly, so it is
+# also sized up.
+proc place_gates_by_loads {} {
+  global top_gate_cell
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $top_gate_cell]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set points {}
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend points [iterm_centre $iterm]
+      }
+    }
+    if {![llength $points]} {
+      continue
+    }
+    lassign [centre_of $points] x y
+    $inst swapMaster $master
+    $inst setLocation [to_dbu $x] [to_dbu $y]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  detailed_placement
+  utl::info FLW 97 "$moved clock gates moved to their registers"
+}
+
+proc centre_of {entries} {
+  set xs [lmap entry $entries {lindex $entry 0}]
+  set ys [lmap entry $entries {lindex $entry 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+proc split_by_median {entries} {
+  if {[llength $entries] < 2} {
+    return [list $entries {}]
+  }
+  set xs [lmap entry $entries {lindex $entry 0}]
+  set ys [lmap entry $entries {lindex $entry 1}]
+  set x_spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_spread [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$x_spread >= $y_spread ? 0 : 1}]
+  set sorted [lsort -real -index $axis $entries]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+# registers that a leaf buffer clocks, through gates and their buffers
+proc leaf_registers {inst} {
+  set registers {}
+  set nets [list [[$inst getFirstOutput] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match ICG* $master] || [string match BUF* $master]} {
+        set output [$load getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers "[$load getName]/CLK"
+      }
+    }
+  }
+  return $registers
+}
+
+# Leaves whose registers see the clock early get delay buffers at their
+# input, as many whole steps as the gap to the leaf at the 90th percentile
+# holds at SS. The later tenth is left as it is, so that a few far leaves
+# do not delay all the others.
+set clock_trims 0
+proc trim_leaves {} {
+  global top_delay_buffer top_trim_step
+  set block [ord::get_db_block]
+  set latencies [clock_latencies]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clock_*leaf_flops_* [$inst getName]]} {
+      continue
+    }
+    set values {}
+    foreach name [leaf_registers $inst] {
+      set name [string map {\\ {}} $name]
+      if {[dict exists $latencies $name]} {
+        lappend values [expr {1e12 * [dict get $latencies $name ss]}]
+      }
+    }
+    if {[llength $values]} {
+      lappend leaves [list $inst [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+    }
+  }
+  set leaves [lsort -real -index 1 $leaves]
+  set latest [lindex $leaves [expr {int(0.9 * ([llength $leaves] - 1))}] 1]
+  foreach leaf [lrange $leaves end-4 end] {
+    utl::info FLW 99 [format "late leaf %s at %.1f ps" [[lindex $leaf 0] getName] [lindex $leaf 1]]
+  }
+  set added 0
+  foreach leaf $leaves {
+    lassign $leaf inst mean
+    set count [expr {max(0, int(($latest - $mean) / $top_trim_step))}]
+    lassign [inst_centre $inst] x y
+    set pin [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] 0]
+    for {set stage 0} {$stage < $count} {incr stage} {
+      while {[$block findInst clock_trim_$::clock_trims] ne "NULL"} {
+        incr ::clock_trims
+      }
+      set pin [top_buffer clock_trim_$::clock_trims [list $pin] $x $y $top_delay_buffer]
+      incr added
+    }
+  }
+  utl::info FLW 96 [format "%d trim buffers in front of %d leaves, latest leaf %.1f ps at SS" \
+    $added [llength $leaves] $latest]
+}
+
+# Each gate gets a tree of its own over its registers, built as the main
+# one is, with the gate at its root.
+proc buffer_top_gated_clocks {} {
+  global top_gated_leaf_size
+  set block [ord::get_db_block]
+  set serial 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set entries {}
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend entries [concat [iterm_centre $iterm] [list [sta_pin $iterm]]]
+      }
+    }
+    add_register_node $entries [tree_depth [llength $entries] $top_gated_leaf_size] 0 \
+      clock_gate${serial}_
+    incr serial
+  }
+  utl::info FLW 98 "$serial gated trees built"
+}
+
+proc build_top_clock_tree {} {
+  global top_tile_pins top_register_pins tile_tree_report tile_branch_x top_leaf_size \
+    top_trunk_buffer top_trunk_step top_delay_buffer
+  set block [ord::get_db_block]
+  set tile_latency [tile_tree_latency $tile_tree_report]
+  set sinks [clock_sinks]
+  set top_tile_pins [lmap iterm [dict get $sinks tile] {get_full_name [sta_pin $iterm]}]
+
+  # registers on clk and behind the gates
+  set top_register_pins {}
+  set flops {}
+  set gates {}
+  foreach iterm [dict get $sinks register] {
+    set pin [sta_pin $iterm]
+    if {[get_property $pin is_register_clock]} {
+      lappend top_register_pins [get_full_name $pin]
+      lappend flops $iterm
+    } else {
+      lappend gates $iterm
+    }
+  }
+  foreach pin [get_pins -hierarchical */GCLK] {
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+      if {[get_property $load is_register_clock]} {
+        lappend top_register_pins [get_full_name $load]
+      }
+    }
+  }
+
+  # root buffer beside the clk pin
+  foreach iterm [concat [dict get $sinks tile] [dict get $sinks sram]] {
+    $iterm disconnect
+  }
+  set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set root_x [expr {[$pin_box xMax] / [[ord::get_db_tech] getDbUnitsPerMicron] + 1.0}]
+  set root_y [expr {[$pin_box yMax] / [[ord::get_db_tech] getDbUnitsPerMicron] + 2.0}]
+  set pins [lmap iterm [concat $flops $gates] {sta_pin $iterm}]
+  top_buffer clock_root $pins $root_x $root_y $top_trunk_buffer
+  set root_net [$block findNet clock_root_net]
+
+  # Register branch: a tree over the gates and one over the plain flops,
+  # below a register root at their middle. Each gate then gets a tree of
+  # its own, and the flops' tree is delayed as a whole to match the gated
+  # flops, which see the gate and its tree as well.
+  place_gates_by_loads
+  set gate_entries [lmap iterm $gates {concat [iterm_centre $iterm] [list [sta_pin $iterm]]}]
+  set flop_entries [lmap iterm $flops {concat [iterm_centre $iterm] [list [sta_pin $iterm]]}]
+  set gate_top [add_register_node $gate_entries [tree_depth [llength $gate_entries] $top_leaf_size] 0 \
+    clock_gates_]
+  set flop_top [add_register_node $flop_entries [tree_depth [llength $flop_entries] $top_leaf_size] 0]
+  buffer_top_gated_clocks
+  lassign [centre_of [list $gate_top $flop_top]] register_x register_y
+  set register_root [top_buffer clock_register_root \
+    [list [lindex $gate_top 2] [lindex $flop_top 2]] $register_x $register_y $top_trunk_buffer]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  set flop_pin [lindex $flop_top 2]
+  set count 0
+  while {$count < 40} {
+    set latencies [clock_latencies]
+    set plain [lindex [dict get [arrival_summary $latencies [lmap iterm $flops {get_full_name [sta_pin $iterm]}]] ss] 1]
+    set all [lindex [dict get [arrival_summary $latencies $top_register_pins] ss] 1]
+    set gated [expr {(double([llength $top_register_pins]) * $all - [llength $flops] * $plain) / \
+      ([llength $top_register_pins] - [llength $flops])}]
+    utl::info FLW 100 [format "%d flop tree delays: plain flops %.1f, gated flops %.1f ps at SS" \
+      $count $plain $gated]
+    if {$plain + 10.0 >= $gated} {
+      break
+    }
+    set flop_pin [top_buffer clock_flop_delay_$count [list $flop_pin] [lindex $flop_top 0] \
+      [lindex $flop_top 1] $top_delay_buffer]
+    incr count
+  }
+  trim_leaves
+  trim_leaves
+
+  # tile branch: binary tree over the pins in y order, leaves first
+  foreach iterm [dict get $sinks tile] {
+    $iterm connect $root_net
+  }
+  set entries [lsort -real -index 0 [lmap iterm [dict get $sinks tile] {
+    list [lindex [iterm_centre $iterm] 1] [sta_pin $iterm]
+  }]]
+  set level 3
+  while {[llength $entries] > 1} {
+    set next {}
+    foreach {lower upper} $entries {
+      set y [expr {([lindex $lower 0] + [lindex $upper 0]) / 2}]
+      set index [llength $next]
+      set input [top_buffer clock_tile_${level}_$index \
+        [list [lindex $lower 1] [lindex $upper 1]] $tile_branch_x $y $top_trunk_buffer]
+      lappend next [list $y $input]
+    }
+    set entries $next
+    incr level -1
+  }
+  # trunk of repeaters from the root up to the tree's first buffer
+  set trunk_pin [lindex $entries 0 1]
+  set trunk_y [lindex $entries 0 0]
+  set stage 0
+  for {set y [expr {$trunk_y - $top_trunk_step}]} {$y > $root_y + $top_trunk_step / 2} \
+    {set y [expr {$y - $top_trunk_step}]} {
+    set trunk_pin [top_buffer clock_tile_trunk_$stage [list $trunk_pin] $tile_branch_x $y \
+      $top_trunk_buffer]
+    incr stage
+  }
+
+  # Delay in front of the earlier branch until the tiles' flops and the
+  # top's come level at SS: a buffer is added while the gap is more than
+  # half of what the last one closed.
+  set count 0
+  set step inf
+  set register_pin $register_root
+  while {1} {
+    set balance [clock_balance $tile_latency]
+    lassign [dict get $balance ss] pin_mean tile_mean register_mean
+    set gap [expr {$tile_mean - $register_mean}]
+    utl::info FLW 94 [format "%d delay buffers: tile pins %.1f, tile flops %.1f, top flops %.1f ps at SS" \
+      $count $pin_mean $tile_mean $register_mean]
+    if {$count > 0} {
+      set step [expr {abs($last_gap - $gap)}]
+    }
+    if {($count > 0 && abs($gap) < $step / 2) || $count >= 40} {
+      break
+    }
+    set last_gap $gap
+    if {$gap > 0} {
+      set register_pin [top_buffer clock_delay_$count [list $register_pin] $register_x \
+        $register_y $top_delay_buffer]
+    } else {
+      set trunk_pin [top_buffer clock_delay_$count [list $trunk_pin] $root_x \
+        [expr {$root_y + 3.0}] $top_delay_buffer]
+    }
+    incr count
+  }
+  return $balance
+}
+
+proc tree_depth {count leaf_size} {
+  set depth 0
+  while {$count > $leaf_size * (4 ** $depth)} {
+    incr depth
+  }
+  return $depth
+}
+
+# SRAM clock pins on the register tree, each behind a copy of the leaf
+# buffer nearest to it, driven from that leaf's own input
+proc hang_srams_on_tree {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match clock_leaf_flops_* [$inst getName]]} {
+      lappend leaves $inst
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "dot_tile"} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    lassign [iterm_centre $iterm] x y
+    set best ""
+    set best_distance inf
+    foreach leaf $leaves {
+      lassign [inst_centre $leaf] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    set input [lindex [lmap term [$best getITerms] {
+      expr {[$term isInputSignal] ? $term : [continue]}
+    }] 0]
+    $iterm connect [$input getNet]
+    set name clock_sram_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+    top_buffer $name [list [sta_pin $iterm]] $x [expr {$y - 1.0}] [[$best getMaster] getName]
+    utl::info FLW 95 [format "%s clocked beside %s, %.1f um away" [$inst getName] [$best getName] $best_distance]
+  }
+}
+
+# Register and macro clock arrivals at SS and FF by group
+proc report_top_clock_tree {file} {
+  global tile_tree_report
+  set tile_latency [tile_tree_latency $tile_tree_report]
+  set latencies [clock_latencies]
+  set groups [dict create tile_pins {} srams {} top_flops {}]
+  dict for {name corners} $latencies {
+    set cell [get_cells -of_objects [get_pins $name]]
+    set master [get_property $cell ref_name]
+    if {$master eq "dot_tile"} {
+      dict lappend groups tile_pins $name
+    } elseif {[string match fakeram* $master]} {
+      dict lappend groups srams $name
+    } else {
+      dict lappend groups top_flops $name
+    }
+  }
+  set stream [open $file w]
+  puts $stream [format "%-8s %-12s %7s %9s %9s %9s" corner group sinks min_ps mean_ps max_ps]
+  foreach corner {ss ff} {
+    dict for {group names} $groups {
+      lassign [dict get [arrival_summary $latencies $names] $corner] low mean high
+      puts $stream [format "%-8s %-12s %7d %9.1f %9.1f %9.1f" $corner $group [llength $names] $low $mean $high]
+    }
+    lassign [dict get [arrival_summary $latencies [dict get $groups tile_pins]] $corner] low mean high
+    set own [dict get $tile_latency $corner]
+    puts $stream [format "%-8s %-12s %7s %9.1f %9.1f %9.1f" $corner tile_flops "" \
+      [expr {$low + $own}] [expr {$mean + $own}] [expr {$high + $own}]]
+  }
+  puts $stream ""
+  puts $stream "tile_flops: tile pin arrival plus the tile's own mean insertion (ss [dict get $tile_latency ss], ff [dict get $tile_latency ff] ps)"
+  puts $stream "tile pins, north to south:"
+  foreach corner {ss ff} {
+    set line "$corner"
+    for {set tile 0} {$tile < 8} {incr tile} {
+      append line [format " %7.1f" [expr {1e12 * [dict get $latencies u_tile_$tile/clk $corner]}]]
+    }
+    puts $stream $line
+  }
+  close $stream
+}
