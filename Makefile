@@ -170,6 +170,7 @@ $(TILE)/abstract/done: $(TILE)/hash/abstract
 .PHONY: pictures
 PICTURE_TILE ?= $(TILE)/6_final.odb
 PICTURE_TOP ?= $(BUILD)/dot_engine/3_place.odb
+PICTURE_TOP_FINAL ?= $(BUILD)/dot_engine/6_final.odb
 
 pictures:
 	@mkdir -p $(BUILD)/pictures runs/pictures
@@ -177,3 +178,5 @@ pictures:
 	python3 flow/lib/picture.py $(BUILD)/pictures/dot_tile.boxes runs/pictures/dot_tile_slices.png 900
 	PICTURE_DB=$(PICTURE_TOP) PICTURE_BOXES=$(BUILD)/pictures/dot_engine.boxes $(OPENROAD) flow/lib/picture.tcl > $(BUILD)/pictures/dot_engine.log
 	python3 flow/lib/picture.py $(BUILD)/pictures/dot_engine.boxes runs/pictures/dot_engine_place.png 240
+	PICTURE_DB=$(PICTURE_TOP_FINAL) PICTURE_BOXES=$(BUILD)/pictures/dot_engine_final.boxes $(OPENROAD) flow/lib/picture.tcl > $(BUILD)/pictures/dot_engine_final.log
+	python3 flow/lib/picture.py $(BUILD)/pictures/dot_engine_final.boxes runs/pictures/dot_engine.png 240

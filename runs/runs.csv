@@ -37,3 +37,11 @@ route,dot_tile,hold_margin_8,383d4ba,26.4,0.0,5.3,,0,4100.7,31005,1688,extracted
 final,dot_tile,hold_margin_8,383d4ba,26.4,0.0,5.3,,0,4100.7,31005,1688,chosen; tree 223.8 ps mean SS; skew 13.5 SS 10.0 FF; row pair 4.3 ps; whole build 31 min
 signoff,dot_tile,hold_margin_8,383d4ba,24.7,,5.8,,0,4100.7,31005,1688,SIGNOFF OPEN; gatesim pending (top RTL assertion before reset); IR 0.44%; 16.7 mW; port skew 8.8 ps; recorded
 signoff,dot_tile,hold_margin_8_rerun,383d4ba,24.7,,5.8,,0,4100.7,31005,1688,SIGNOFF PASS; gatesim 22 of 22 after the top RTL assertions were removed; pending row removed; recorded
+cts,dot_engine,north_band_13.5,uncommitted,,,,,,,,,"scripted tree; legalization after hold repair failed on 190 cells in the north-east corner (DPL-0036)"
+grt,dot_engine,west_band_7.56,uncommitted,,,,241735,,,,,"stopped; vertical overflow beside the SRAM column and over the tiles' west end"
+place,dot_engine,west_band_17.28,f893aeb,-0.4,-0.4,-34.0,,,5167.8,31687,0,"die 174.528 x 490.860; 30.8% as defined"
+cts,dot_engine,west_band_17.28,f893aeb,-33.6,-91.1,1.5,,,,39321,5068,"own tree; top flops 568.5-680.0 ps SS; tile flops 593.3 ps; 1342 padding buffers"
+grt,dot_engine,west_band_17.28,f893aeb,-20.9,-54.5,-5.4,3,,,40512,6142,"3 congested gcells after 20 rounds, none after repair"
+route,dot_engine,west_band_17.28,f893aeb,,,,,3,,40512,6142,"M4 spacing at the lowest read pin of each stacked input SRAM; router 19 min on 8 threads"
+final,dot_engine,west_band_17.28,f893aeb,-28.4,-153.0,-19.8,,3,6542.0,40512,6142,"extracted; top flops 623.7-749.7 ps SS; 39.0% with tree and hold cells"
+signoff,dot_engine,west_band_17.28,f893aeb,-28.4,,-8.4,,3,6542.0,40512,6142,"SIGNOFF FAIL: electrical, slack, clocks, routing, ir, record; 24 checks pass"

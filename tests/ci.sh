@@ -6,6 +6,14 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=()
+known=()
+
+# steps listed as known misses, with their reasons
+declare -A misses
+while read -r name reason; do
+  [[ -z $name || $name == \#* ]] && continue
+  misses[$name]=$reason
+done < tests/known_misses.txt
 
 step() {
   local name=$1
@@ -14,8 +22,18 @@ step() {
   local start=$SECONDS
   echo "== $name"
   if "$@" > "$log" 2>&1; then
+    if [[ -v misses[$name] ]]; then
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "   FAIL: passes but is listed in tests/known_misses.txt ($((SECONDS - start)) s)"
+      return
+    fi
     passed=$((passed + 1))
     echo "   pass ($((SECONDS - start)) s)"
+  elif [[ -v misses[$name] ]]; then
+    known+=("$name")
+    echo "   known miss: ${misses[$name]} ($((SECONDS - start)) s), last lines of $log:"
+    tail -12 "$log" | sed 's/^/   | /'
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -40,8 +58,8 @@ partial() {
 mkdir -p build/ci build/signoff
 
 step model python3 -m unittest discover -s tests/model
-step function_dot_tile partial build/signoff/ci_dot_tile signoff/dot_tile.toml --only lock,design,bench,mutants
-step function_dot_engine partial build/signoff/ci_dot_engine signoff/dot_engine.toml --only lock,design,bench,mutants
+step function_dot_tile partial build/signoff/ci_dot_tile signoff/dot_tile.toml --only lock,design,bench,mutants,coverage
+step function_dot_engine partial build/signoff/ci_dot_engine signoff/dot_engine.toml --only lock,design,bench,mutants,coverage
 # The top is placed against the placed tile's early abstract, since routing
 # the tile would not fit in CI's time.
 abstract=build/dot_tile/abstract
@@ -55,6 +73,9 @@ step floorplan make check-floorplan TILE_VIEWS=$abstract
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
+fi
+if [ "${#known[@]}" -gt 0 ]; then
+  echo "known misses, failing as listed: ${known[*]}"
 fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -18,6 +18,8 @@ palette = [
     (r"u_drain_buffer|u_compaction", (200, 50, 50)),
     (r"u_scale_tables", (150, 100, 40)),
     (r"u_output", (120, 60, 180)),
+    (r"^clock_", (0, 170, 0)),
+    (r"^hold\d", (235, 200, 0)),
     (r"g_col\\?\[(\d+)\\?\]", None),
 ]
 column_colours = [(220, 90, 60), (60, 140, 200)]

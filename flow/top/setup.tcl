@@ -105,7 +105,6 @@ if {[info exists ::env(TILE_TREE_REPORT)]} {
 set clock_wire_layer M6
 set clock_buffer BUFx12f_ASAP7_75t_L
 set top_trunk_buffer BUFx24_ASAP7_75t_L
-set top_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set top_delay_buffer BUFx4_ASAP7_75t_L
 # The tile branch runs up the west band, between the hold-cell room of the
 # SRAM column and the tiles' west edge.

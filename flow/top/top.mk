@@ -24,7 +24,7 @@ SRAM_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SRAMS := fakeram_256x128 fakeram7_64x256
 TOP_SRAM_COPIES := $(foreach sram,$(SRAMS),$(TOP)/views/$(sram)_ff.lib)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top top-report top-tile-tt check-floorplan check-floorplan-bad
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds top top-report top-tile-tt check-floorplan check-floorplan-bad
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -32,6 +32,7 @@ top-place: $(TOP)/3_place.odb $(TOP)/reports/check_sdc.txt
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
+top-eco: $(TOP)/5_2_eco.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 top: top-place top-gds
@@ -96,13 +97,21 @@ $(TOP)/5_1_grt.odb: $(TOP)/hash/5_1_grt
 
 $(TOP)/hash/5_route: $(TOP)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SRAM_COPIES) $(TOP_TILE_VIEWS) $(TOP_SETUP) $(TOP_SDC) $(TOP_LIB_TCL) \
-	  flow/lib/route.tcl
+	  flow/top/route.tcl
 
 $(TOP)/5_route.odb: $(TOP)/hash/5_route
-	$(TOP_ENV) $(OPENROAD) flow/lib/route.tcl > $(@D)/logs/5_route.log
+	$(TOP_ENV) $(OPENROAD) flow/top/route.tcl > $(@D)/logs/5_route.log
 	@head -3 $(@D)/reports/5_route.rpt
 
-$(TOP)/hash/6_final: $(TOP)/5_route.odb FORCE
+$(TOP)/hash/5_2_eco: $(TOP)/5_route.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SRAM_COPIES) $(TOP_TILE_VIEWS) $(TOP_SETUP) $(TOP_SDC) $(TOP_LIB_TCL) \
+	  $(TOP_CTS_TCL) flow/top/eco.tcl
+
+$(TOP)/5_2_eco.odb: $(TOP)/hash/5_2_eco
+	$(TOP_ENV) $(OPENROAD) flow/top/eco.tcl > $(@D)/logs/5_2_eco.log
+	@head -3 $(@D)/reports/5_2_eco.rpt
+
+$(TOP)/hash/6_final: $(TOP)/5_2_eco.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SRAM_COPIES) $(TOP_TILE_VIEWS) $(TILE_TREE_REPORT) $(TOP_SETUP) $(TOP_SDC) \
 	  $(TOP_LIB_TCL) $(TOP_CTS_TCL) flow/top/finish.tcl
 

@@ -1,0 +1,35 @@
+# dot_engine detailed route
+
+source [file join [file dirname [info script]] .. lib openroad.tcl]
+
+open_stage $build_dir/5_1_grt.odb $sdc_file
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+utl::teeStringBegin
+detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
+set log [utl::teeStringEnd]
+set counts [regexp -all -inline -line {Number of violations = (\d+)} $log]
+if {![llength $counts]} {
+  utl::error FLW 80 "no violation count found in the router's log"
+}
+set markers [lindex $counts end]
+
+# stage checks
+# The router leaves three spacing markers at the lowest read pin of each
+# input SRAM above another; routing those nets again from their guides
+# gives the same three. The database is kept so that the later stages and
+# sign-off run, and sign-off's routing check reports the markers.
+check_antennas -report_file $report_dir/5_route_antennas.rpt
+if {![design_is_routed]} {
+  write_db $build_dir/5_route_failed.odb
+  utl::error FLW 81 "unrouted nets, see $report_dir/5_route_drc.rpt"
+}
+if {$markers} {
+  utl::warn FLW 82 "$markers routing violations kept, see $report_dir/5_route_drc.rpt"
+}
+save_stage 5_route
+
+# Extraction drops the router's patches from the session, so it comes after
+# the save.
+extract_stage_parasitics $build_dir/5_route.spef $sdc_file
+report_stage 5_route
