@@ -45,3 +45,6 @@ grt,dot_engine,west_band_17.28,f893aeb,-20.9,-54.5,-5.4,3,,,40512,6142,"3 conges
 route,dot_engine,west_band_17.28,f893aeb,,,,,3,,40512,6142,"M4 spacing at the lowest read pin of each stacked input SRAM; router 19 min on 8 threads"
 final,dot_engine,west_band_17.28,f893aeb,-28.4,-153.0,-19.8,,3,6542.0,40512,6142,"extracted; top flops 623.7-749.7 ps SS; 39.0% with tree and hold cells"
 signoff,dot_engine,west_band_17.28,f893aeb,-28.4,,-8.4,,3,6542.0,40512,6142,"SIGNOFF FAIL: electrical, slack, clocks, routing, ir, record; 24 checks pass"
+eco,dot_engine,west_band_17.28,0170d19,-11.5,-19.2,-18.1,,3,,40930,6498,"32 scan_out buffers, one clock leaf buffer, 186 hold cells; rerouted from guides; flow's own report"
+final,dot_engine,west_band_17.28,0170d19,-146.7,-1482.5,-75.9,,3,6542.0,40930,6498,"flow's final report reads the SDC before the SPEF and counts port budgets from an 829 ps clock; sign-off reads -15.2 and -18.1"
+signoff,dot_engine,west_band_17.28,0170d19,-15.2,,-18.1,,3,,40930,6498,"SIGNOFF FAIL: electrical (9 pins), slack, clocks (69.3 ps), routing (3), ir (2.51%); recorded"

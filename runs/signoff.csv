@@ -1,4 +1,20 @@
 name,figure,value
+dot_engine,bench_cycles,8193
+dot_engine,bench_output_packets,20
+dot_engine,bench_sample_interval_cycles,384
+dot_engine,bench_sample_interval_n32_cycles,512
+dot_engine,cell_area_um2,6585.36
+dot_engine,core_area_um2,84236.2
+dot_engine,die_area_um2,85668.8
+dot_engine,excepted_endpoints,0
+dot_engine,exceptions,1
+dot_engine,hold_slack_ns,-0.018079
+dot_engine,period_ns,0.889
+dot_engine,power_mw,223.467
+dot_engine,setup_slack_ns,-0.01516
+dot_engine,synth_cells,32808
+dot_engine,timed_endpoints,52663
+dot_engine,wire_length_um,561999
 dot_tile,bench_cycles,8193
 dot_tile,bench_output_packets,20
 dot_tile,bench_sample_interval_cycles,384

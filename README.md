@@ -11,61 +11,84 @@ eight identical tiles of two rows by 15 columns (`dot_tile`) under a top
 (`dot_engine`) that holds the input SRAMs, the feeders, the drain buffer, the
 compaction, the scaling lanes and the output ring.
 
-<img src="runs/pictures/dot_engine_place.png" width="160" alt="dot_engine placed"> <img src="runs/pictures/dot_tile_slices.png" width="420" alt="dot_tile, cells by column slice">
+<img src="runs/pictures/dot_engine.png" width="170" alt="dot_engine routed"> <img src="runs/pictures/dot_tile_slices.png" width="420" alt="dot_tile, cells by column slice">
 
-The placed top (left: tiles in blue, SRAMs in grey, row feeders in orange,
-column feeder in magenta) and the routed tile (right: cells of even and odd
-columns in red and blue, in their bit slices) are drawn by `make pictures`
-with `flow/lib/picture.tcl` and `flow/lib/picture.py`.
+The routed top (left: tiles in blue, SRAMs in grey, row feeders in orange,
+column feeder in magenta, clock tree in green, hold cells in yellow) and the
+routed tile (right: cells of even and odd columns in red and blue, in their
+bit slices) are drawn by `make pictures` with `flow/lib/picture.tcl` and
+`flow/lib/picture.py`.
 
 ## Targets and results
 
 Each figure names the run record in `runs/` that made it. The tile figures
 come from the build of commit 383d4ba (the tile's RTL and scripts are
-unchanged since), the top's from its final placement at 383d4ba.
+unchanged since). The top's come from the build of commit 0170d19, whose
+sign-off run is recorded in `runs/signoff.csv`.
 
 | target | limit | measured | status | run record |
 |---|---|---|---|---|
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks, rerun at ec48fa3) | met | Tile sign-off: first whole run |
 | tile setup at SS, 5% OCV, extracted | 889 ps | +24.7 ps slack | met | Tile sign-off: first whole run |
 | tile hold at FF | 0 ps | +5.8 ps slack | met | Tile sign-off: first whole run |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks, rerun at ec48fa3) | met | Tile sign-off: first whole run |
-| top setup at SS, placed, ideal clocks | within about 5% (-45 ps) at placement | -25.3 ps (6 endpoints) | met for placement | dot_engine: final placement |
-| top hold at FF, placed, ideal clocks | 0 ps | -34.1 ps (repair comes after the clock tree) | open | dot_engine: final placement |
-| top sign-off | SIGNOFF PASS | not run: no clock tree or routing yet | open | |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on electrical, slack, clocks, routing and ir; every other check passes | open | dot_engine: first whole sign-off runs |
+| top setup at SS, extracted | 889 ps | -15.2 ps (6 endpoints) | missed | dot_engine: first whole sign-off runs |
+| top hold at FF, extracted | 0 ps | -18.1 ps (1 endpoint) | missed | dot_engine: first whole sign-off runs |
+| flat timing, both levels, func and shift, SS and FF | 0 ps | func: setup -3.0 ps at SS, hold -18.1 ps at FF; shift at SS: +4,605.8 ps and +2.2 ps | missed | own-timing-top |
+| tile-to-tile hop slack, flat | 0 ps | hold at least 203.7 ps on every hop at SS | met | own-timing-top |
 | sample interval at N = 27 | 400 cycles | 384 cycles | met | bench run test=workload |
-| tile insertion delay | 595 ps | 223.8 ps mean at SS | met in the tile | Tile route |
-| tile skew | 100 ps | 13.5 ps at SS, row pair 4.3 ps | met in the tile | Tile route |
-| insertion and skew across tiles and top | 595 ps, 100 ps | not built | open | |
+| insertion delay, flat, every flop and SRAM pin | 595 ps | 789.6 ps at SS, 547.8 ps at FF | missed | dot_engine: clock tree |
+| skew across tiles and top, flat | 100 ps | 177.5 ps at SS, 145.6 ps at FF | missed | dot_engine: clock tree |
+| adjacent tile clock pins, tile t+1 never later | 0 to -15 ps | tile 2 +5.9 ps after tile 1; three pairs level within 0.1 ps | missed on 3 of 7 pairs at SS | dot_engine: clock tree |
+| tile insertion and skew | 595 ps, 100 ps | 236.1 ps, 14.5 ps at SS (flat in the tile) | met | own-clock-tile |
+| clock pin slew at TT (sign-off) | 60 ps | 69.3 ps on 20 of 7,911 pins | missed | dot_engine: first whole sign-off runs |
+| routing markers | 0 | tile 0, top 3 | top missed | dot_engine: first whole sign-off runs |
 | static IR drop, tile share | 1% | 0.44% | met | Tile sign-off: first whole run |
-| static IR drop, top share | 2% | not run | open | |
-| SLVT share | 32% of cells | 18.0% tile, 17.8% top | met so far | Tile synthesis settings; dot_engine: placed timing |
-| utilization, tile | 58% | 57.7% as defined | met | Tile synthesis settings |
-| utilization, top | 46% | 45.9% as defined | met at placement | dot_engine: final placement |
-| plain channels between tiles | 10 um | 4.0 um, empty | met | dot_engine: floorplan utilization |
-| cells placed | about 208,000 (estimate) | 8 x 31,005 + 38,190 = 286,230 | planned size corrected | Choosing COLUMNS |
-| tile DRC and LVS | clean | clean (DRC on 36 of 70 windows, as the tool samples) | met | Tile sign-off: first whole run |
-| bit-slice report | clean after routing | tile clean (3,036 registers); top clean at placement | tile met, top open | Tile route; dot_engine: final placement |
+| static IR drop, top share | 2% | 2.51% VDD, 2.50% VSS | missed | dot_engine: first whole sign-off runs |
+| SLVT share | 32% of cells | 16.5% tile, 14.8% top | met | own-vt-tile, own-vt-top |
+| utilization, tile | 58% | 57.3% synthesized, 59.0% placed, 63.4% final | met at the floorplan | RTL freeze |
+| utilization, top | 46% | 30.5% synthesized, 32.5% placed, 39.0% final | missed | dot_engine: global route |
+| plain channels between tiles | 10 um | 4.0 um, empty | met | own-utilization-top |
+| scan chains, shift simulation on the final netlists | every chain passes | 40 chains of the top, 4 of the tile, all pass | met | own-scan-top, own-scan-tile |
+| four-state reset simulation | no unknown control output | pass at both levels | met | own-xprop-tile, own-xprop-top |
+| coverage, lines and branches | 90% | 100% and 100% at both levels | met | Coverage |
+| mutants | 26 of 30, 14 of 20 control | tile 30 and 17, top 29 and 20 | met | Coverage |
+| DRC and LVS | clean | clean at both levels | met | dot_engine: first whole sign-off runs |
+| cells placed | about 208,000 (estimate) | 8 x 31,005 + 40,930 = 289,970 | planned size corrected | Choosing COLUMNS |
 
-The design is **not signed off**: the tile passes its sign-off, the top has
-not been through a clock tree, routing or sign-off yet.
+The design is **not signed off**: the tile passes its sign-off, and the top
+fails it on the items listed in `signoff/pending` and below. The RTL is
+frozen at ec48fa3 (run record "RTL freeze").
 
 ## What is open
 
-- The top's clock tree (trunk from the south-west pin, balanced tree to the
-  eight tile pins allowing for each tile's own latency, branches for the
-  bands), hold repair, routing, GDS and its sign-off run.
-- Flat timing across the hierarchy, the clock report across tiles and top,
-  the scan shift simulation of the top with the final tile netlists and the
-  top's IR drop, all of which need the routed top.
+- Top timing and clocks: the insertion delay and skew miss their targets,
+  because the clock pin sits at the south-west corner and the farthest flops
+  are 640 um of wire away at the north-east corner, and the gated branches
+  add three levels that the plain flops are padded to match. The scripted
+  tree and its figures are in the run record "dot_engine: clock tree".
+- The flow's own final report reads -146.7 ps of setup and -75.9 ps of hold
+  where sign-off reads -15.2 ps and -18.1 ps, because it counts the port
+  budgets from a different clock arrival (run record "dot_engine: first
+  whole sign-off runs"). The ECO's clock buffer also made the drain buffer's
+  far flops the latest sinks (789.6 ps).
+- Three M4 spacing markers, one at the lowest read pin of each input SRAM
+  that sits on another. A gap between the stacked SRAMs is the planned fix.
+- Static IR drop at the top is 2.5% on each rail against 2%, with the
+  supplies fed only at their eight M9 pin shapes.
+- The top's utilization is 30.5% against 46%, since the west band was
+  widened for routing. Moving the scale tables or the input banks' read
+  muxes nearer their loads could win some of it back.
+- The tile's utilization after its tree and hold cells is 63.4%, which our
+  own check (58% +/- 5) reports as a miss at the final stage.
 - The placement flow times `scan_en` as shift does (a multicycle of 11
-  periods for setup, 10 for hold) in its own session only, because the
-  routed tile needs the pin about 600 ps before the edge. Sign-off times
+  periods for setup, 10 for hold) in its own session only. Sign-off times
   `scan_en` in the shift mode at 10 ns; the budget split of `scan_en`
   between tile and top is still to be settled.
-- Results of the top's global placement move by about 25 ps between runs
-  with almost no change (the placer reverts to an earlier iteration).
-- The mutant survivors of both levels are explained in the record "Mutants
-  at 15 columns"; the tool's equivalence step crashed on the top.
+- CI lists the floorplan step as a known miss (`tests/known_misses.txt`)
+  while the top's utilization misses its target.
+- The mutant survivors of both levels are explained in the records "Mutants
+  at 15 columns" and "Coverage".
 
 ## Layout of the repository
 
@@ -97,12 +120,17 @@ GNU make, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
 | `make test` | the test command: every CI step, closing with `N passed, N failed` |
 | `make tile` | the tile from RTL to GDS and its views |
 | `make top-place` | the top through placement |
+| `make top` | the top from RTL to GDS (needs `make tile` first) |
 | `make own` | our own sign-off scripts |
 | `make pictures` | the layout pictures in `runs/pictures/` |
 | `signoff run signoff/dot_tile.toml` | the tile's sign-off |
+| `signoff run signoff/dot_engine.toml` | the top's sign-off |
 
-`make test` runs the model tests, `signoff run --only lock,design,bench,mutants`
+`make test` runs the model tests, `signoff run --only lock,design,bench,mutants,coverage`
 at both levels, the tile through placement, `signoff run --early` on the
 placed tile and the placed top, the top through placement against the placed
 tile's abstract (`make tile-abstract`), and the floorplan check of both
-levels. On this machine it took 14 minutes from a clean checkout.
+levels. A step named in `tests/known_misses.txt` fails as listed without
+failing CI, and fails CI once it passes. On this machine the steps took
+14 minutes from a clean checkout before coverage was added, which adds about
+three minutes.
