@@ -73,3 +73,8 @@ macro_mw.fakeram7_64x256 = 4.0
 [[goal]]
 figure = "bench_sample_interval_cycles"
 max = 400
+
+# outline at RTL freeze: 46% of the core less tiles, channels and SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 80200
