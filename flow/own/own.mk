@@ -31,12 +31,15 @@ OWN_TOP_EXPORTED := $(if $(filter $(OWN_TOP_EXPORT).v,$(OWN_TOP_NETLIST)),own-ex
 .PHONY: own own-tile own-top own-export-tile own-export-top own-cts-sample own-bad \
   own-scan-tile own-scan-top own-xprop-tile own-xprop-top own-vt-tile own-vt-top \
   own-utilization-tile own-utilization-top own-clock-tile own-clock-top \
-  own-timing-tile own-timing-top \
-  own-bad-scan own-bad-xprop own-bad-vt own-bad-utilization own-bad-clock own-bad-timing own-bad-missing
+  own-timing-tile own-timing-top own-slices-tile own-slices-top own-slices-picture \
+  own-bad-scan own-bad-xprop own-bad-vt own-bad-utilization own-bad-clock own-bad-timing own-bad-missing \
+  own-bad-slices
 
 own: own-tile own-top
-own-tile: own-scan-tile own-xprop-tile own-vt-tile own-utilization-tile own-clock-tile own-timing-tile
-own-top: own-scan-top own-xprop-top own-vt-top own-utilization-top own-clock-top own-timing-top
+own-tile: own-scan-tile own-xprop-tile own-vt-tile own-utilization-tile own-clock-tile own-timing-tile \
+  own-slices-tile
+own-top: own-scan-top own-xprop-top own-vt-top own-utilization-top own-clock-top own-timing-top \
+  own-slices-top
 
 # Export
 # The databases get no rule here, so that a check never starts a flow
@@ -136,6 +139,37 @@ own-timing-top: $(OWN_TOP_EXPORTED) $(OWN_TILE_EXPORTED)
 	done; \
 	exit $$status
 
+# Bit slices
+# The specification asks for the slice report after routing, so these
+# targets read the final databases unless OWN_SLICE_STAGE names another
+# stage. Registers are expected by their names in the synthesized netlists.
+# The top's slices also take three settings, which the report measures
+# against the database before it uses them.
+OWN_SLICE_STAGE ?= 6_final
+OWN_SLICE_TILE_DB ?= build/dot_tile/$(OWN_SLICE_STAGE).odb
+OWN_SLICE_TOP_DB ?= build/dot_engine/$(OWN_SLICE_STAGE).odb
+OWN_TILE_SYNTH ?= build/dot_tile/1_synth.v
+OWN_TOP_SYNTH ?= build/dot_engine/1_synth.v
+OWN_TOP_SETUP ?= flow/top/setup.tcl
+
+own-slices-tile:
+	$(OWN_RUN) $(OWN_REPORTS)/slices_tile.txt env OWN_DB=$(OWN_SLICE_TILE_DB) OWN_SYNTH_NETLIST=$(OWN_TILE_SYNTH) \
+	  $(OWN_OPENROAD) flow/tile/slice_report.tcl
+
+own-slices-top:
+	$(OWN_RUN) $(OWN_REPORTS)/slices_top.txt env OWN_DB=$(OWN_SLICE_TOP_DB) OWN_SYNTH_NETLIST=$(OWN_TOP_SYNTH) \
+	  OWN_SETUP=$(OWN_TOP_SETUP) $(OWN_OPENROAD) flow/top/slice_report.tcl
+
+# The top's feeder slices drawn over its database, with the registers that
+# the last slice report lists outside their slice in red
+own-slices-picture:
+	@test -f $(OWN_REPORTS)/slices_top.txt || { echo "missing $(OWN_REPORTS)/slices_top.txt"; exit 2; }
+	mkdir -p $(OWN_BUILD)/slices runs/pictures
+	PICTURE_DB=$(OWN_SLICE_TOP_DB) PICTURE_BOXES=$(OWN_BUILD)/slices/dot_engine.boxes \
+	  $(OWN_OPENROAD) flow/lib/picture.tcl > $(OWN_BUILD)/slices/picture.log
+	python3 flow/own/slice_picture.py $(OWN_BUILD)/slices/dot_engine.boxes $(OWN_REPORTS)/slices_top.txt \
+	  runs/pictures/dot_engine_slices.png 400
+
 # A stock clock tree on a copy of the placed tile, as data for the clock
 # report until the flow builds its own tree. The failure tests build it
 # when it is missing, and own-cts-sample builds it again.
@@ -163,7 +197,8 @@ $(OWN_SAMPLE)/dot_tile.spef:
 # the spoiling must change.
 OWN_BAD := $(OWN_BUILD)/bad
 
-own-bad: own-bad-scan own-bad-xprop own-bad-vt own-bad-utilization own-bad-clock own-bad-timing own-bad-missing
+own-bad: own-bad-scan own-bad-xprop own-bad-vt own-bad-utilization own-bad-clock own-bad-timing own-bad-missing \
+  own-bad-slices
 
 own-bad-scan: $(OWN_TILE_EXPORTED)
 	mkdir -p $(OWN_BAD)
@@ -220,3 +255,27 @@ own-bad-missing: $(OWN_SAMPLE)/dot_tile.spef
 	$(OWN_RUN) --expect-error $(OWN_REPORTS)/bad_missing_clock.txt env OWN_DESIGN=dot_tile OWN_CORNER=ss \
 	  OWN_NETLIST=$(OWN_SAMPLE)/dot_tile.v OWN_SPEF=$(OWN_BAD)/none.spef \
 	  OWN_SDC=constraints/dot_tile_func.sdc $(OWN_STA) flow/own/clock_report.tcl
+
+# One register moved 20 um east on a copy of each level's database must be
+# listed as a miss, and a database that does not exist or is no database
+# must stop the report.
+OWN_BAD_TILE_REGISTER := g_row[0].g_col[3].u_pe.acc[5]
+OWN_BAD_TOP_REGISTER := u_row_feeder.valid_q[4]
+OWN_LISTED = awk -v name='$(1)' '$$1 == name && $$NF == "MISS" { found = 1 } END { exit !found }' $(2)
+
+own-bad-slices:
+	mkdir -p $(OWN_BAD)
+	OWN_DB=$(OWN_SLICE_TILE_DB) OWN_SPOIL=slice OWN_SPOIL_REGISTER='$(OWN_BAD_TILE_REGISTER)' \
+	  OWN_OUT=$(OWN_BAD)/slice_tile.odb $(OWN_OPENROAD) flow/own/spoil.tcl > $(OWN_BAD)/spoil_slice_tile.log 2>&1
+	$(OWN_RUN) --expect-miss $(OWN_REPORTS)/bad_slices_tile.txt env OWN_DB=$(OWN_BAD)/slice_tile.odb \
+	  OWN_SYNTH_NETLIST=$(OWN_TILE_SYNTH) $(OWN_OPENROAD) flow/tile/slice_report.tcl
+	$(call OWN_LISTED,$(OWN_BAD_TILE_REGISTER),$(OWN_REPORTS)/bad_slices_tile.txt)
+	OWN_DB=$(OWN_SLICE_TOP_DB) OWN_SPOIL=slice OWN_SPOIL_REGISTER='$(OWN_BAD_TOP_REGISTER)' \
+	  OWN_OUT=$(OWN_BAD)/slice_top.odb $(OWN_OPENROAD) flow/own/spoil.tcl > $(OWN_BAD)/spoil_slice_top.log 2>&1
+	$(OWN_RUN) --expect-miss $(OWN_REPORTS)/bad_slices_top.txt env OWN_DB=$(OWN_BAD)/slice_top.odb \
+	  OWN_SYNTH_NETLIST=$(OWN_TOP_SYNTH) OWN_SETUP=$(OWN_TOP_SETUP) $(OWN_OPENROAD) flow/top/slice_report.tcl
+	$(call OWN_LISTED,$(OWN_BAD_TOP_REGISTER),$(OWN_REPORTS)/bad_slices_top.txt)
+	$(OWN_RUN) --expect-error $(OWN_REPORTS)/bad_missing_slices_tile.txt env OWN_DB=$(OWN_BAD)/none.odb \
+	  OWN_SYNTH_NETLIST=$(OWN_TILE_SYNTH) $(OWN_OPENROAD) flow/tile/slice_report.tcl
+	$(OWN_RUN) --expect-error $(OWN_REPORTS)/bad_missing_slices_top.txt env OWN_DB=$(OWN_TOP_SYNTH) \
+	  OWN_SYNTH_NETLIST=$(OWN_TOP_SYNTH) OWN_SETUP=$(OWN_TOP_SETUP) $(OWN_OPENROAD) flow/top/slice_report.tcl

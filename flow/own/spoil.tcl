@@ -35,6 +35,25 @@ switch $::env(OWN_SPOIL) {
       }
     }
   }
+  slice {
+    # the register OWN_SPOIL_REGISTER moved 20 um east, past its slice
+    set wanted $::env(OWN_SPOIL_REGISTER)
+    set register ""
+    foreach inst [$block getInsts] {
+      if {[string map {\\ {}} [$inst getName]] eq $wanted} {
+        set register $inst
+        break
+      }
+    }
+    if {$register eq ""} {
+      puts "no register $wanted"
+      exit 2
+    }
+    $register setPlacementStatus PLACED
+    lassign [$register getLocation] x y
+    $register setLocation [expr {$x + 20 * $dbu}] $y
+    puts "moved $wanted 20 um east"
+  }
   default {
     puts "unknown spoil $::env(OWN_SPOIL)"
     exit 2
