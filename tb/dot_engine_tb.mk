@@ -10,6 +10,10 @@ BENCH_RTL ?= rtl/dot_pkg.sv \
 	tb/unit/cells/ICGx1_ASAP7_75t_L.sv
 BENCH_SOURCES := tb/dot_engine_tb_pkg.sv tb/dot_engine_tb.sv
 
+# The checker binds into RTL modules only. A flat netlist holds none of them,
+# so there it elaborates to nothing.
+BENCH_CHECKS ?= tb/dot_engine_invariants.sv
+
 BENCH_RUNS := \
 	"+test=workload" \
 	"+test=n32" \
@@ -27,11 +31,11 @@ BENCH_RUNS := \
 
 dot_engine_tb: $(BENCH_DIR)/dot_engine_tb
 
-$(BENCH_DIR)/dot_engine_tb: $(BENCH_RTL) $(BENCH_SOURCES)
+$(BENCH_DIR)/dot_engine_tb: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_CHECKS)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal --build-jobs $(BENCH_JOBS) \
 		--top-module dot_engine_tb -Mdir $(BENCH_DIR)/obj -o ../dot_engine_tb \
-		$(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+		$(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_CHECKS) > $(BENCH_DIR)/build.log 2>&1 \
 		|| (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
 # A run passes when its last line of its own is BENCH PASS. The lines that

@@ -289,6 +289,9 @@ module dot_back_tb;
     return (last_row + COLUMNS - 1) / COLUMNS;
   endfunction
 
+  // planted fault, +fault=NAME after the invariant that must catch it
+  string fault = "";
+
   // sequencer model
   int cycle;
   int next_sample;
@@ -373,7 +376,7 @@ module dot_back_tb;
       // sample issue with its first block, later blocks back to back
       sample_issue <= 1'b0;
       if (blocks_left == 0 && next_sample < total_samples && dense_left == 0 && scale_left == 0
-          && !table_busy[table_next] && ring_free >= packet_words(sample_vectors[next_sample])
+          && !table_busy[table_next] && (ring_free >= packet_words(sample_vectors[next_sample]) || fault == "packet_queue_full")
           && slots_free > 0 && cycle >= array_free) begin
         sample_issue <= 1'b1;
         sample_count <= COUNT_BITS'(sample_vectors[next_sample]);
@@ -575,6 +578,32 @@ module dot_back_tb;
     $display("model: %0d lane cases checked", cases);
   endtask
 
+  // forced faults
+  initial begin
+    @(posedge rst_n);
+
+    case (fault)
+      "", "packet_queue_full": ;
+
+      // compaction reads without looking at the drain writes
+      "drain_write_read": force u_compaction.write_busy = 1'b0;
+
+      // three samples issued back to back, one more than the scale tables hold
+      "scale_queue_full": begin
+        repeat (20) @(posedge clk);
+        force sample_issue = 1'b1;
+        repeat (3) @(posedge clk);
+        release sample_issue;
+      end
+
+      default: begin
+        $display("ERROR unknown fault %s", fault);
+        $display("FAIL");
+        $finish;
+      end
+    endcase
+  end
+
   // scenarios
   initial begin
     string test;
@@ -584,6 +613,7 @@ module dot_back_tb;
     int counts [$];
 
     if (!$value$plusargs("test=%s", test)) test = "mixed";
+    void'($value$plusargs("fault=%s", fault));
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     $display("test %s seed %0d", test, seed);
@@ -612,6 +642,13 @@ module dot_back_tb;
       $display("ERROR unknown test %s", test);
       $display("FAIL");
       $finish;
+    end
+
+    // The sink holds every packet while the sequencer ignores the ring space.
+    if (fault == "packet_queue_full") begin
+      ready_mode = 2;
+      stall_from = 0;
+      stall_length = 1 << 30;
     end
 
     total_samples = counts.size();

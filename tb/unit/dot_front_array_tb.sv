@@ -546,6 +546,53 @@ module dot_front_array_tb;
     end
   endtask
 
+  // Planted faults (+fault=NAME), each named after the invariant that must
+  // catch it. The checker stops the run at the first one that fires.
+  string fault = "";
+
+  initial begin
+    void'($value$plusargs("fault=%s", fault));
+    @(posedge rst_n);
+
+    case (fault)
+      "": ;
+
+      // copy reads sent to the bank that a block is reading
+      "copy_block_bank": begin
+        do @(negedge clk); while (!(u_sequencer.copy_read != 2'b00 && u_sequencer.block_read));
+        force u_sequencer.copy_bank = u_sequencer.block_bank;
+      end
+
+      // bank ownership ignored once the array holds both banks
+      "input_bank_busy": begin
+        do @(negedge clk); while (u_input_if.bank_busy != 2'b11);
+        force u_input_if.bank_free = 1'b1;
+      end
+
+      // in_ready stuck high while the parser waits for a bank
+      "skid_overflow": begin
+        do @(negedge clk); while (!u_input_if.header_wait);
+        force u_input_if.ready_q = 1'b1;
+      end
+
+      // output side releases a slot and a ring word that were never taken
+      "drain_slots_range": begin
+        repeat (20) @(negedge clk);
+        slot_release_at.push_front(cycle);
+      end
+
+      "ring_words_range": begin
+        repeat (20) @(negedge clk);
+        ring_release_at.push_front(cycle);
+      end
+
+      default: begin
+        fail($sformatf("unknown fault %s", fault));
+        $finish;
+      end
+    endcase
+  end
+
   int seed = 1;
 
   initial begin

@@ -7,9 +7,10 @@ FRONT_VERILATOR = verilator --binary --timing --assert -j $(FRONT_JOBS) -Wall -W
 
 FRONT_RTL = rtl/dot_pkg.sv tb/unit/cells/ICGx1_ASAP7_75t_L.sv macros/fakeram_256x128.sv rtl/dot_clock_gate.sv \
 	rtl/dot_sram_256x128.sv rtl/dot_input_if.sv rtl/dot_input_banks.sv
-FRONT_SOURCES = $(FRONT_RTL) tb/unit/dot_front_tb.sv
+FRONT_CHECKS ?= tb/dot_engine_invariants.sv
+FRONT_SOURCES = $(FRONT_RTL) tb/unit/dot_front_tb.sv $(FRONT_CHECKS)
 FRONT_ARRAY_SOURCES = $(FRONT_RTL) rtl/dot_block_sequencer.sv rtl/dot_row_feeder.sv rtl/dot_column_feeder.sv \
-	rtl/dot_pe.sv rtl/dot_tile.sv tb/unit/dot_front_array_tb.sv
+	rtl/dot_pe.sv rtl/dot_tile.sv tb/unit/dot_front_array_tb.sv $(FRONT_CHECKS)
 
 .PHONY: unit-front unit-front-input unit-front-array
 
@@ -29,3 +30,15 @@ unit-front-input: $(FRONT_BUILD)/input/sim
 unit-front-array: $(FRONT_BUILD)/array/sim
 	$(FRONT_BUILD)/array/sim +seed=$(FRONT_SEED) | tee $(FRONT_BUILD)/array.log
 	grep -q '^PASS' $(FRONT_BUILD)/array.log
+
+# Planted faults: a run passes only if the first invariant to fire is the
+# one that its fault is named after.
+FRONT_FAULTS = copy_block_bank input_bank_busy skid_overflow drain_slots_range ring_words_range
+
+.PHONY: unit-front-faults $(addprefix unit-front-fault-,$(FRONT_FAULTS))
+
+unit-front-faults: $(addprefix unit-front-fault-,$(FRONT_FAULTS))
+
+$(addprefix unit-front-fault-,$(FRONT_FAULTS)): unit-front-fault-%: $(FRONT_BUILD)/array/sim
+	$(FRONT_BUILD)/array/sim +seed=$(FRONT_SEED) +fault=$* > $(FRONT_BUILD)/fault_$*.log 2>&1 || true
+	grep -m1 'Assertion failed' $(FRONT_BUILD)/fault_$*.log | grep 'invariant $*:'
