@@ -51,7 +51,18 @@ band is sized by routing (see the plan's Derived sizes).
      - 30.5% (synthesized), 32.5% placed
      - 46%
 
-Known weaknesses found at the freeze and not changed: at 15 columns the
-output packer's flush arm (``flush_q``) is never taken, because no sample
-size ends on a spilled pair. The arm is needed at 16 columns, and its flop
-and gates stay in the design.
+Known weakness found at the freeze: at 15 columns the output packer's flush
+arm (``flush_q``) is never taken, because no sample size ends on a spilled
+pair.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - the packer's flush register is built only where ``COLUMNS`` is not 15
+     - synthesis kept the unreachable flush (run record "The packer's
+       closing flush in the netlist")
