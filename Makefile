@@ -180,3 +180,31 @@ pictures:
 	python3 flow/lib/picture.py $(BUILD)/pictures/dot_engine.boxes runs/pictures/dot_engine_place.png 240
 	PICTURE_DB=$(PICTURE_TOP_FINAL) PICTURE_BOXES=$(BUILD)/pictures/dot_engine_final.boxes $(OPENROAD) flow/lib/picture.tcl > $(BUILD)/pictures/dot_engine_final.log
 	python3 flow/lib/picture.py $(BUILD)/pictures/dot_engine_final.boxes runs/pictures/dot_engine.png 240
+include flow/handoff.mk
+
+# Sign-off of both levels from the committed scripts. Every stage that is
+# out of date is rebuilt first, the ECO stages included. Then the sign-off
+# command and our own scripts run on the final databases, each to its end,
+# and the target fails if any of them did or if a verdict is not SIGNOFF
+# PASS (SIGNOFF OPEN exits 0 while pending items stand).
+SIGNOFF_JOBS ?= 8
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+OWN_FINAL := OWN_STAGE=6_final \
+  OWN_TILE_NETLIST=$(TILE)/6_final.v OWN_TILE_SPEF=$(TILE)/6_final.spef \
+  OWN_TOP_NETLIST=$(BUILD)/dot_engine/6_final.v OWN_TOP_SPEF=$(BUILD)/dot_engine/6_final.spef
+
+.PHONY: signoff signoff-checks
+signoff:
+	$(MAKE) tile
+	$(MAKE) top top-tile-tt
+	$(MAKE) signoff-checks
+
+signoff-checks:
+	@mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	for level in dot_tile dot_engine; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(SIGNOFF_LOGS)/$$level.log || status=1; \
+	  tail -n 1 $(SIGNOFF_LOGS)/$$level.log | grep -q "SIGNOFF PASS" || { echo "$$level: not SIGNOFF PASS"; status=1; }; \
+	done; \
+	$(MAKE) -k own $(OWN_FINAL) 2>&1 | tee $(SIGNOFF_LOGS)/own.log || status=1; \
+	exit $$status
