@@ -181,3 +181,89 @@ gives the status of each.
      - Fixed. ``COLUMNS`` is restricted to 15 or 16 and is 15 (run record
        "Choosing COLUMNS"). Bench run test=workload measures 384 cycles at
        N = 27.
+
+Review of the second top floorplan
+----------------------------------
+
+The change put to review narrowed the top to meet the die area goal: tile
+channels from 4.0 to 1.08 um, the west band from 17.28 to 13.3 um, the
+scale tables' registers placed by script below the SRAM stack, a 1.08 um
+gap between stacked input SRAMs, M8 straps at half the M9 pitch, and tile
+clock pins ordered by moving each node of the tile branch towards its
+southern child. The review was given the specification, the plan and the
+change only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 30 8 24 16
+
+   * -
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The narrower die still misses the top's 46% utilization.
+     - The free core of the proposed die is 13,621 um2, so the 5,168 um2 of
+       synthesized cells fill 37.9%. 46% needs at most 11,235 um2, a band of
+       about 8.2 um, near the 7.56 um that overflowed.
+     - high
+     - None in this change. The utilization stays listed as a miss with its
+       cause (the band is sized by routing).
+     - Floorplan check in CI, run record "dot_engine: floorplan for the die
+       area goal"
+   * - F2
+     - A deliberate spread of the tile pins moves the top-to-tile boundaries.
+     - With tile 7 35 to 56 ps ahead of tile 0 and the top balanced to their
+       mean, tile 7's drain outputs reach the top's drain registers up to
+       28 ps earlier against the top's clock, more than the 9 ps of hold
+       that the plan leaves there at FF.
+     - medium
+     - The spread is kept to the leaves' own lead (about 4.7 ps a step,
+       33 ps in all) and the top is balanced to the tiles' mean, so each end
+       moves by about 16 ps. Hold repair of the clock tree and global route
+       stages covers the boundary registers.
+     - Hold at FF in sign-off and in flat timing after routing
+   * - F3
+     - 5 to 8 ps a step leaves little room for routing noise.
+     - Routing moved three balanced pairs by up to 5.9 ps. A 5 ps step plus
+       a 5.9 ps late shift breaks the rule that tile t+1 is never later.
+     - medium
+     - The rule is kept, since it is the specification's. Each level's lead
+       is measured and set from the estimated delays of the placed tree,
+       not assumed, and the routed order is measured.
+     - Own clock report of the routed top (adjacent tile pairs)
+   * - F4
+     - Moving every node by the same amount does not order the pins.
+     - Adjacent tiles differ by d1, d2 - d1 and d3 - d2 - d1, so equal moves
+       give d2 = d3 = 0 and tiles 2, 4 and 6 later than tiles 1, 3 and 5.
+     - low
+     - Each level is set on its own, leaves first, to the leads of the
+       levels below plus one leaf step.
+     - Clock tree stage log (FLW-0101, FLW-0102)
+   * - F5
+     - The zone below the SRAM stack is too small for the scale tables.
+     - The tables and lanes need about 1,259 um2 with their logic, and rows
+       14 and 15 of the row feeder take 171 um2 of the same 2,100 um2.
+     - medium
+     - Placing the scale tables by script was dropped. Below the stack it
+       broke timing (the lanes' loop with the compaction, -741 ps), and
+       beside the southern SRAMs it congested the band.
+     - Run record "dot_engine: floorplan for the die area goal"
+   * - F6
+     - The M8 change is not shown to reach the 2% share.
+     - A 2.51% drop must fall by 20%, which halving the M8 pitch gives only
+       if M8 and M7 carry 41% of it.
+     - low
+     - Kept as a first step. The drop is measured by sign-off on the routed
+       top.
+     - Sign-off IR of the top
+   * - F7
+     - No area is left if the 13.3 um band does not route.
+     - One more tile-grid step of band gives 80,509 um2, over the goal.
+     - low
+     - Global route was run on each floorplan before it was adopted. The
+       13.3 and 14.9 um bands overflowed, and the band went back to
+       17.28 um, which misses the die area goal.
+     - Run record "dot_engine: floorplan for the die area goal"

@@ -58,6 +58,10 @@ partial() {
 mkdir -p build/ci build/signoff
 
 step model python3 -m unittest discover -s tests/model
+# The design invariants are bound into the benches that the sign-off bench
+# cannot hold, so they run here, with each one fired once on a planted fault.
+step invariants bash -c "make -f tb/dot_engine_tb.mk dot_engine_tb_run \
+  && make -f tb/unit/dot_front_unit.mk unit-front-faults && make -f tb/unit/dot_back_unit.mk unit-back-faults"
 step function_dot_tile partial build/signoff/ci_dot_tile signoff/dot_tile.toml --only lock,design,bench,mutants,coverage
 step function_dot_engine partial build/signoff/ci_dot_engine signoff/dot_engine.toml --only lock,design,bench,mutants,coverage
 # The top is placed against the placed tile's early abstract, since routing
@@ -66,6 +70,7 @@ abstract=build/dot_tile/abstract
 step flow_dot_tile make tile-place tile-abstract
 step early_dot_tile partial build/signoff/ci_dot_tile_early signoff/dot_tile.toml --early build/dot_tile/3_place.odb
 step flow_dot_engine make top-place TILE_VIEWS=$abstract
+step packer_flush python3 tests/packer_flush.py build/dot_engine/1_synth.v
 step early_dot_engine partial build/signoff/ci_dot_engine_early signoff/dot_engine.toml -D tile_views=$abstract \
   --early build/dot_engine/3_place.odb
 step floorplan make check-floorplan TILE_VIEWS=$abstract

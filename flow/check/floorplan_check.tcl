@@ -81,7 +81,9 @@ set chain_count_target [dict get {tile 4 top 8} $level]
 set chain_limit 1000
 set top_layer_target [dict get {tile M6 top M7} $level]
 set supply_layer_target [dict get {tile M6 top M9} $level]
-set channel_range {4.0 10.0}
+# A channel carries only the hops' straight M5 wires, so it needs no more
+# than the spacing of the pins on either side.
+set channel_range {1.0 10.0}
 set hold_cells_a_pin 5
 
 # settings of the level's flow

@@ -127,13 +127,18 @@ proc hold_repair {margin} {
 }
 
 # Extraction, then the SDC again so that its port budgets see the extracted
-# tree. The SPEF is read last, because a load that the SDC sets afterwards is
-# timed wrongly until it is read again.
+# tree. The port budgets count from the register nearest the mean arrival,
+# which the SDC picks from the parasitics that are loaded, so the SPEF is
+# read at each corner before it. It is read again after it, because a load
+# that the SDC sets is timed wrongly until then.
 proc extract_stage_parasitics {spef sdc} {
   global rcx_rules loaded_corners
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $spef
+  foreach corner $loaded_corners {
+    read_spef -corner $corner $spef
+  }
   read_clocked_constraints $sdc
   foreach corner $loaded_corners {
     read_spef -corner $corner $spef

@@ -346,9 +346,92 @@ proc buffer_top_gated_clocks {} {
   utl::info FLW 98 "$serial gated trees built"
 }
 
+# clock arrival at SS of each tile pin, by instance name, in ps
+proc tile_pin_arrivals {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "dot_tile"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/clk]
+    set vertex [lindex [$pin vertices] 0]
+    set found [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
+    dict set arrivals [$inst getName] [expr {1e12 * [dict get $found clk ss]}]
+  }
+  return $arrivals
+}
+
+# Lead of each node's southern subtree over its northern one, averaged over
+# a level's nodes. A subtree is timed at its southernmost tile pin.
+proc level_lead {arrivals nodes} {
+  set total 0.0
+  foreach node $nodes {
+    lassign $node - - - lower upper
+    set total [expr {$total + [dict get $arrivals $upper] - [dict get $arrivals $lower]}]
+  }
+  return [expr {$total / [llength $nodes]}]
+}
+
+# A node between its two children, the given fraction of the way north
+proc move_node {name fraction lower upper} {
+  set block [ord::get_db_block]
+  set low [lindex [inst_centre [$block findInst $lower]] 1]
+  set high [lindex [inst_centre [$block findInst $upper]] 1]
+  set inst [$block findInst $name]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set y [expr {int(round(($low + $fraction * ($high - $low)) * $dbu)) - [[$inst getMaster] getHeight] / 2}]
+  $inst setLocation [lindex [$inst getLocation] 0] $y
+}
+
+# Level by level from the leaves, each level's nodes move together between
+# their children until the level's lead reaches its share. Adjacent tiles
+# on either side of a node differ by its lead less the leads below it, so
+# each level's share is the leads below it plus the one of the leaves,
+# whose nodes can lead by less than a step when they reach their children.
+proc order_tile_pins {levels step} {
+  set share $step
+  set below 0.0
+  set leaf_lead $step
+  set level 1
+  foreach nodes $levels {
+    set low 0.0
+    set high 1.0
+    for {set round 0} {$round < 9} {incr round} {
+      set fraction [expr {($low + $high) / 2}]
+      foreach node $nodes {
+        lassign $node name lower upper
+        move_node $name $fraction $lower $upper
+      }
+      set lead [level_lead [tile_pin_arrivals] $nodes]
+      if {$lead > $share} {
+        set low $fraction
+      } else {
+        set high $fraction
+      }
+    }
+    utl::info FLW 101 [format "tile tree level %d: nodes at %.2f of the way north, lead %.1f ps for %.1f" \
+      $level $fraction $lead $share]
+    if {$level == 1} {
+      set leaf_lead [expr {min($step, $lead)}]
+    }
+    set below [expr {$below + $lead}]
+    set share [expr {$below + $leaf_lead}]
+    incr level
+  }
+  set arrivals [tile_pin_arrivals]
+  set names [lsort -dictionary [dict keys $arrivals]]
+  set line {}
+  foreach name $names {
+    lappend line [format "%s %.1f" $name [dict get $arrivals $name]]
+  }
+  utl::info FLW 102 "tile pins at SS: [join $line {, }] ps"
+}
+
 proc build_top_clock_tree {} {
   global top_tile_pins top_register_pins tile_tree_report tile_branch_x top_leaf_size \
-    top_trunk_buffer top_trunk_step top_delay_buffer
+    top_tile_order_step top_tile_early_leaf top_trunk_buffer top_trunk_step top_delay_buffer
   set block [ord::get_db_block]
   set tile_latency [tile_tree_latency $tile_tree_report]
   set sinks [clock_sinks]
@@ -423,25 +506,44 @@ proc build_top_clock_tree {} {
   trim_leaves
   trim_leaves
 
-  # tile branch: binary tree over the pins in y order, leaves first
+  # Tile branch: a leaf buffer beside each tile pin, then a binary tree over
+  # the leaves in y order. Tile t+1 must see the clock no later than tile t
+  # and at most 15 ps before it, and routing moved a balanced tree's pins by
+  # up to 6 ps either way. So every pin should lead the one north of it by
+  # about 7.5 ps. The wire alone gives a pair no more than about 4.6 ps, so
+  # the southern tile of each pair gets a smaller leaf buffer, which is the
+  # faster one on a single pin. Each node is then set between its children
+  # until its level leads by its share.
   foreach iterm [dict get $sinks tile] {
     $iterm connect $root_net
   }
-  set entries [lsort -real -index 0 [lmap iterm [dict get $sinks tile] {
-    list [lindex [iterm_centre $iterm] 1] [sta_pin $iterm]
-  }]]
-  set level 3
+  set entries {}
+  foreach iterm [lsort -command {apply {{a b} {
+    expr {[lindex [iterm_centre $a] 1] < [lindex [iterm_centre $b] 1] ? -1 : 1}}}} [dict get $sinks tile]] {
+    set y [lindex [iterm_centre $iterm] 1]
+    set tile [[$iterm getInst] getName]
+    set leaf clock_tile_leaf_[string range $tile 7 end]
+    set cell [expr {[llength $entries] % 2 ? $top_trunk_buffer : $top_tile_early_leaf}]
+    set input [top_buffer $leaf [list [sta_pin $iterm]] $tile_branch_x $y $cell]
+    lappend entries [list $y $input [list $tile] $leaf]
+  }
+  set levels {}
+  set level 1
   while {[llength $entries] > 1} {
     set next {}
+    set nodes {}
     foreach {lower upper} $entries {
       set y [expr {([lindex $lower 0] + [lindex $upper 0]) / 2}]
       set index [llength $next]
-      set input [top_buffer clock_tile_${level}_$index \
-        [list [lindex $lower 1] [lindex $upper 1]] $tile_branch_x $y $top_trunk_buffer]
-      lappend next [list $y $input]
+      set name clock_tile_${level}_$index
+      set input [top_buffer $name [list [lindex $lower 1] [lindex $upper 1]] $tile_branch_x $y \
+        $top_trunk_buffer]
+      lappend nodes [list $name [lindex $lower 3] [lindex $upper 3] [lindex $lower 2 0] [lindex $upper 2 0]]
+      lappend next [list $y $input [concat [lindex $lower 2] [lindex $upper 2]] $name]
     }
+    lappend levels $nodes
     set entries $next
-    incr level -1
+    incr level
   }
   # trunk of repeaters from the root up to the tree's first buffer
   set trunk_pin [lindex $entries 0 1]
@@ -453,6 +555,9 @@ proc build_top_clock_tree {} {
       $top_trunk_buffer]
     incr stage
   }
+
+  set_propagated_clock [all_clocks]
+  order_tile_pins $levels $top_tile_order_step
 
   # Delay in front of the earlier branch until the tiles' flops and the
   # top's come level at SS: a buffer is added while the gap is more than

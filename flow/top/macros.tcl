@@ -61,13 +61,20 @@ for {set tile 0} {$tile < 7} {incr tile} {
   create_blockage -region [list $tile_x $y0 [expr {$tile_x + $tile_width}] $y1]
 }
 
-# input SRAMs, stacked down the west edge from the north, pins to the east
-set input_srams [instances_of fakeram_256x128]
+# Input SRAMs, stacked down the west edge from the north, pins to the east.
+# Each half of the block register muxes one group's two banks, so a group's
+# banks sit next to each other and their read data meets between them.
+proc group_then_bank {a b} {
+  regexp {g_bank\\?\[(\d)\\?\].*g_group\\?\[(\d)\\?\]} $a - bank_a group_a
+  regexp {g_bank\\?\[(\d)\\?\].*g_group\\?\[(\d)\\?\]} $b - bank_b group_b
+  return [expr {$group_a != $group_b ? $group_a - $group_b : $bank_a - $bank_b}]
+}
+set input_srams [lsort -command group_then_bank [instances_of fakeram_256x128]]
 set y [expr {floor(($core_y1 - $input_sram_height) / 0.048) * 0.048}]
 foreach name $input_srams {
   place_fixed $name $core_x0 $y MY
   reserve_pin_room $name $input_sram_halo
-  set y [expr {$y - $input_sram_height}]
+  set y [expr {$y - $input_sram_height - $input_sram_gap}]
 }
 
 # South band. The drain buffer's two macros face each other under tile 7

@@ -58,16 +58,34 @@ global_placement -timing_driven -routability_driven -density $place_density \
 # a chain drives its scan_out in the functional mode too. Each chain
 # therefore starts and ends on the free flops nearest to its two ports, and
 # the long wires are scan links, which only shift times.
+#
+# A scan link between flops on different branches of the tree needs hold
+# cells for the skew between them, so the registers of one clock gate run
+# one after another, in the order of the gate's middle. Flops on the free
+# clock keep their own place in the order.
 proc stitch_top_chains {} {
   global top_chains
   set block [ord::get_db_block]
   set first [expr {[llength [get_ports {scan_in[*]}]] - $top_chains}]
 
   set located {}
+  set members {}
   foreach inst [scan_flops] {
     lassign [$inst getLocation] x y
-    lappend located [list $inst $x $y]
+    set group [clock_gate_of $inst]
+    lappend located [list $inst $x $y $group]
+    if {$group ne ""} {
+      dict lappend members $group $x
+    }
   }
+  set gate_x {}
+  dict for {group xs} $members {
+    dict set gate_x $group [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  }
+  set located [lmap entry $located {
+    lassign $entry inst x y group
+    list $inst $x $y [expr {$group eq "" ? $x : [dict get $gate_x $group]}] $group
+  }]
   set total [llength $located]
 
   set ends {}
@@ -90,8 +108,8 @@ proc stitch_top_chains {} {
     set middle [expr {[llength $band] / 2}]
     lassign [dict get $ends $chain] head tail
     set order [concat [list $head] \
-      [lsort -integer -increasing -index 1 [lrange $band 0 [expr {$middle - 1}]]] \
-      [lsort -integer -decreasing -index 1 [lrange $band $middle end]] [list $tail]]
+      [lsort -command gate_order [lrange $band 0 [expr {$middle - 1}]]] \
+      [lreverse [lsort -command gate_order [lrange $band $middle end]]] [list $tail]]
 
     set port [expr {$first + $chain}]
     set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
@@ -105,6 +123,31 @@ proc stitch_top_chains {} {
   }
   remove_dangling_ties
   utl::info FLW 80 "stitched $total flops into $top_chains chains of [join $lengths {, }]"
+}
+
+# the clock gate that drives a flop's clock pin, or nothing on the free clock
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+# by the middle of the flop's gate (its own x on the free clock), its gate
+# and its own x, all from the west
+proc gate_order {a b} {
+  lassign $a - x_a - key_a group_a
+  lassign $b - x_b - key_b group_b
+  if {$key_a != $key_b} {
+    return [expr {$key_a < $key_b ? -1 : 1}]
+  }
+  if {$group_a ne $group_b} {
+    return [string compare $group_a $group_b]
+  }
+  return [expr {$x_a < $x_b ? -1 : ($x_a > $x_b ? 1 : 0)}]
 }
 
 # index of the entry {inst x y} nearest to a point

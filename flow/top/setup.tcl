@@ -70,7 +70,7 @@ set extra_libs [dict create \
 set core_utilization 0.46
 set core_margin 1.08
 set macro_row_halo 1.08
-set tile_channel 4.0
+set tile_channel 1.08
 set north_band 16.2
 set south_band 55.56
 set west_band 17.28
@@ -80,6 +80,10 @@ set compaction_band 16.2
 # 256x128 inputs are spread along the whole edge, the 64x256 write pins
 # crowd into 27 um of it.
 set input_sram_halo 2.16
+
+# Stacked input SRAMs abut with their lowest read pins next to the macro
+# below, which gives an M4 spacing marker at each, so the stack is spaced.
+set input_sram_gap 1.08
 set output_sram_halo 6.48
 
 # placement
@@ -110,19 +114,25 @@ set top_delay_buffer BUFx4_ASAP7_75t_L
 # SRAM column and the tiles' west edge.
 set tile_branch_x 23.0
 set top_trunk_step 120.0
+# lead of each tile pin over the one north of it at SS, and the leaf
+# buffer of the earlier tile of each pair
+set top_tile_order_step 7.5
+set top_tile_early_leaf BUFx12f_ASAP7_75t_L
 set hold_margin 5
 
 # routing
-# Signals and the tree stay at or below M7, and M1 is left to the cells.
+# Signals stay at or below M7, and M1 is left to the cells. The tree is
+# routed on M6 and M7, whose RC it was built with, so that its routed
+# arrivals stay near the estimated ones.
 set thread_count 8
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
 set layer_adjustment 0.15
 set top_leaf_size 16
-set top_leaf_buffer BUFx8_ASAP7_75t_L
+set top_leaf_buffer BUFx12f_ASAP7_75t_L
 set top_trim_step 25.0
 # tree nodes by depth from the leaves, and a repeater every 60 um of branch
 set top_node_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set top_repeater_pitch 60.0
 set top_gate_cell ICGx3_ASAP7_75t_L
-set top_gated_leaf_size 32
+set top_gated_leaf_size 24

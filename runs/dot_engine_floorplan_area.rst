@@ -1,0 +1,160 @@
+dot_engine: floorplan for the die area goal
+===========================================
+
+The limits carry an outline goal for the top, at most 80,200 um2, from the
+46% floorplan of the RTL freeze. The die of the first routed top was
+174.528 x 490.860 um (85,668 um2), because the west band had been widened
+from 7.56 to 17.28 um after global routing overflowed there (run record
+"dot_engine: global route"). This record covers the floorplans tried to
+win that area back. Each was built through placement and given five rounds
+of global routing (four threads, no clock tree yet), against the same
+rounds on the placed database of 0170d19.
+
+Where the band's wires go
+-------------------------
+
+We counted the placed nets whose pins lie on both sides of y = 300 um and
+traced each through its repeaters to its source and its first register.
+Of about 1,100 such nets at 0170d19:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets across y = 300 um
+     - count
+   * - input SRAM read data
+     - 256 to 281
+   * - SRAM write data and address
+     - 138
+   * - scale tables (loads, table registers, picks)
+     - about 250
+   * - dense copy into the sequencer
+     - 78 to 128
+   * - row feeder
+     - about 100
+   * - control, scan enable, resets
+     - the rest
+
+Most of these cross because of what the block must do. Every SRAM feeds a
+byte of each row, the rows sit at every height of the stack, the column
+feeder sits at the north end and the write data comes from the north. The
+scale tables are different: the placer spread their 1,100 registers from
+y = 150 to 470 um between the sequencer's scale register and the lanes in
+the south band.
+
+Two causes could be removed. Each half of the block register muxes one
+group's two banks, and the stack had put them 168 um apart (bank 0 group 0,
+bank 0 group 1, bank 1 group 0, bank 1 group 1 from the north). And the
+4 um channels between tiles held no cells at all, so 20 um of height could
+go.
+
+Floorplans tried
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - band (um)
+     - channels (um)
+     - other change
+     - die (um)
+     - area (um2)
+     - overflow after 5 rounds
+     - placed setup (ps)
+   * - 0170d19
+     - 17.28
+     - 4.0
+     - 
+     - 174.528 x 490.860
+     - 85,668
+     - 29
+     - 
+   * - A
+     - 13.3
+     - 1.08
+     - 
+     - 169.344 x 470.880
+     - 79,741
+     - 23,496
+     - -3.5
+   * - A2
+     - 13.3
+     - 1.08
+     - scale table registers held below the SRAM stack
+     - 169.344 x 470.880
+     - 79,741
+     - 21,936
+     - -741.4
+   * - B
+     - 13.3
+     - 1.08
+     - group's banks next to each other
+     - 169.344 x 470.880
+     - 79,741
+     - 17,807
+     - -2.0
+   * - C
+     - 14.9
+     - 1.08
+     - as B, south band 53.64 um
+     - 171.072 x 468.720
+     - 80,185
+     - 4,877 (9,127 after 20)
+     - -7.1
+   * - C2
+     - 14.9
+     - 1.08
+     - as C, table registers held beside the southern SRAMs
+     - 171.072 x 468.720
+     - 80,185
+     - 130,285
+     - -13.3
+   * - D
+     - 17.28
+     - 1.08
+     - as B
+     - 174.528 x 470.880
+     - 82,182
+     - 0
+     - -1.6
+   * - D2
+     - 17.28
+     - 1.08
+     - banks in the old order
+     - 174.528 x 470.880
+     - 82,182
+     - 1
+     - -1.4
+
+Narrowing the band takes routing resource away faster than area: the tiles
+and SRAMs block M1 to M6 and M1 to M4, so 6,000 um2 less die was 27% less
+M3 track. In A and B the overflow lay at y = 250 to 350 um across the band
+and the SRAM column, and over the west end of the tiles, where only M7 is
+free and the 1.08 um channels give no way onto it. Holding the scale tables
+below the stack (A2) did not lower the overflow and broke timing: the lanes
+and the compaction form one loop, and a path from ``u_compaction.row_q``
+crossed the south band three times in one cycle. Holding them beside the
+southern SRAMs (C2) packed their 32-to-1 muxes into the band and made it
+much worse. Putting a group's two banks next to each other lowered the
+demand by 5% (D against D2) and the overflow by a quarter (B against A).
+
+C is the only floorplan under 80,200 um2 that came near, and it still had
+thousands of overflows after 20 rounds. D routes, so the top is built on D:
+the band stays at 17.28 um, the channels are 1.08 um, the banks of each
+group sit together, and a 1.08 um gap parts the stacked input SRAMs. The die
+is 174.528 x 470.880 um, 82,182 um2, which misses the goal by 2.5%, and the
+synthesized cells fill 32.1% of the free core.
+
+What limits it
+--------------
+
+The band carries about 1,000 wires north and south at its busiest height,
+and with the tiles blocking M1 to M6 only the band and the SRAM column can
+carry them. The goal would need the band narrower by two tile-grid steps
+(3.5 um), or a tile abstract that leaves room to route over the tiles below
+M7. Neither was tried. The die area goal stays in ``signoff/pending`` with
+the figure of D.
+
+Not checked: the probes ran five rounds of global routing without the clock
+tree, so the routed figures of D are those of the full build.
