@@ -731,11 +731,15 @@ There is one functional clock, ``clk``. In scan shift the same pin runs at
 
 The clock pin is at the south-west corner, where the chip's spine ends. A
 trunk runs north between the input SRAMs and the tile stack to the middle of
-the stack and splits there into a balanced tree to the eight tile clock pins.
-These sit at the same place on the west edge of each tile. The west, north
-and south bands each get their own balanced branch. A tile's internal clock
-latency comes from its layout, and the top tree reaches the tile pin earlier
-by that amount. Tile and top registers are then clocked together.
+the stack and splits there into a tree to the eight tile clock pins. These
+sit at the same place on the west edge of each tile. The tree leads each
+tile pin over the one north of it by 7.5 ps at SS, half of the 15 ps that
+the hold budget below allows, so that routing can move a pin by several ps
+either way without breaking the order. The west, north and south bands each
+get their own balanced branch. A tile's internal clock latency comes from
+its layout, and the top tree reaches the mean tile pin earlier by that
+amount. Tile and top registers are then clocked together on average, and
+tiles 0 and 7 sit about 26 ps after and before the top's registers.
 
 Inside the tile each column has one leaf buffer on the edge between its two
 PEs, which clocks both rows of the column. The hold budget below relies on
@@ -758,7 +762,7 @@ Hold between tiles
 ~~~~~~~~~~~~~~~~~~
 
 A hop from tile t to tile t+1 (column operands, column valids and drain) runs
-from a flop in tile t across a 4 um channel to a flop in tile t+1. At FF its
+from a flop in tile t across a 1.08 um channel to a flop in tile t+1. At FF its
 data delay is only about 55 ps (clock to QN, two buffers and the channel), and
 it must cover the whole difference in clock arrival between the launching and
 the capturing register. We budget that difference as one sum.
@@ -863,8 +867,8 @@ leaves on the south.
      - size
    * - tile stack, east
      - tiles 0 (north) to 7 (south), all R0 at one x, pins aligned so that
-       each hop is a straight M5 wire, 4 um channels with no cells (at most
-       10 um)
+       each hop is a straight M5 wire, 1.08 um channels with no cells (at
+       most 10 um)
      - 137.16 x 48.6 um a tile
    * - north band
      - column feeder, each column's skew registers above that column's
@@ -943,35 +947,45 @@ At 46% that is 111 um2, or 12.2 um of height over a 9.07 um slice, and
 2.1 um of rows cut above tile 0 bring the band to 16.2 um.
 
 *West column.* The input SRAM (``fakeram_256x128``) is 16.72 x 84 um, and the
-stack of four is 336 um tall. Row r of the row feeder has r + 1 register
+stack of four, with 1.08 um between them, is 339.24 um tall. Each half of the
+block register muxes the two banks of one group, so the two banks of a group
+stand next to each other, group 0 to the north. Row r of the row feeder has r + 1 register
 stages of 8 bits, and the three tag lines add three flops a row. Rows 14 and
 15 are the largest and sit below the SRAM stack beside tile 7. By area the
 west band needs 7.56 um (1.08 um of rows cut at the SRAM, 2.16 um of
 hold-cell room, at least 3.2 um of feeder rows and 1.08 um of rows cut at the
 tile). By routing it needs more: about 1,100 nets run north and south beside
 the SRAMs and tiles, which block every layer up to M4 and M6, and at 7.56 um
-global routing failed with 241,735 overflows. The band is therefore
-17.28 um, 18.49 um on the tile grid (run record "dot_engine: global route").
+global routing failed with 241,735 overflows, and at 13.3 and 14.9 um it
+still overflowed. The band is therefore 17.28 um, 18.49 um on the tile grid
+(run records "dot_engine: global route" and "dot_engine: floorplan for the
+die area goal").
 
 *South band.* The drain buffer and ring macros (``fakeram7_64x256``) are
 33.25 x 46.8 um. Their height, 1.08 um of cut rows and a strip of about 8 um
 for tile 7's drain registers, their hold cells and the output side make the
 55.56 um band.
 
+*Channels.* A hop is a straight M5 wire between pins at the same x, so a
+channel needs no more height than keeps the two tiles' pins apart. It is
+1.08 um, 1.128 um on the tile grid.
+
 *Die.* The width is the 1.08 um core margin, the SRAM column, the west band,
 the tile and the margin again, 1.08 + 16.72 + 17.28 + 137.16 + 1.08 =
 173.32 um, which the 1.728 um tile grid brings to 174.528 um. The height is
-1.08 + 55.56 + 8 x 48.6 + 7 x 4.008 + 16.2 + 1.08 = 490.8 um, which the tile
-grid and the row height bring to 490.860 um. The die is 174.528 x 490.860 um
-(run record "dot_engine: global route"). The top synthesizes to 32,273 cells,
-whose 5,168 um2, with every flop counted as its scan flop, fill 30.8% of the core less the
-tiles, channels and SRAMs.
+1.08 + 55.56 + 8 x 48.6 + 7 x 1.128 + 16.2 + 1.08 = 470.8 um, which the tile
+grid and the row height bring to 470.880 um. The die is 174.528 x 470.880 um,
+82,182 um2 against the goal of 80,200 um2 (run record "dot_engine: floorplan
+for the die area goal"). The top synthesizes to about 32,900 cells, whose
+5,171 um2, with every flop counted as its scan flop, fill 32.1% of the core
+less the tiles, channels and SRAMs.
 
 The earlier floorplans are in the run records: 164.16 x 495.45 um at 40.5%
 ("dot_engine: first placement with the tile abstract"), then
 164.16 x 488.16 um at 45.9% with a 13.5 um north band and a 7.56 um west
 band ("dot_engine: floorplan utilization", "dot_engine: final placement"),
-which placed but could not be routed.
+which placed but could not be routed, and 174.528 x 490.860 um with 4 um
+channels, which was routed first ("dot_engine: first whole sign-off runs").
 
 Bit-slice placement
 ~~~~~~~~~~~~~~~~~~~

@@ -129,8 +129,12 @@ top netlist synthesized from it now passes:
    flush logic REMOVED
 
 The synthesis report counts 7,910 flops against 7,911 before. The branch
-``if (flush_q) begin`` is still in the text, tied off, so its coverage
-exclusion stays with a reason that says so.
+``if (flush_q) begin`` is still in the text, but the simulator drops it as
+code that a constant switches off, so the coverage check counted no point
+there and failed the exclusion ("this exclusion matches 0 points"). The
+exclusion was removed, and coverage passes without it
+(``signoff run signoff/dot_engine.toml --only coverage``: 3 of 3 items, with
+the note that one point in code that constants switch off is not counted).
 
 What was not done
 -----------------

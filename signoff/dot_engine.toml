@@ -44,8 +44,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis"
 
-# The packer's closing flush serves other array widths only.
-[[coverage.exclude]]
-module = "dot_output_packer"
-text = ["if (flush_q) begin"]
-reason = "flush_q is tied low at 15 columns, where no sample ends with a spill: only N = 2 and N = 31 put the last result in lane 0, and at 15 columns both end on an unpaired value"
