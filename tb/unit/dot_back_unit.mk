@@ -19,6 +19,7 @@ BACK_TESTS = mixed small n27 n32 stall
 unit-back: $(addprefix unit-back-,$(BACK_TESTS))
 
 $(BACK_BUILD)/sim: $(BACK_SOURCES) $(BACK_CHECKS)
+	mkdir -p $(BACK_BUILD)
 	$(BACK_VERILATOR) --top-module dot_back_tb -Mdir $(BACK_BUILD) -o sim $(BACK_SOURCES) $(BACK_CHECKS)
 
 # every run must print PASS

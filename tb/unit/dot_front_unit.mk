@@ -17,9 +17,11 @@ FRONT_ARRAY_SOURCES = $(FRONT_RTL) rtl/dot_block_sequencer.sv rtl/dot_row_feeder
 unit-front: unit-front-input unit-front-array
 
 $(FRONT_BUILD)/input/sim: $(FRONT_SOURCES)
+	mkdir -p $(FRONT_BUILD)/input
 	$(FRONT_VERILATOR) --top-module dot_front_tb -Mdir $(FRONT_BUILD)/input -o sim $(FRONT_SOURCES)
 
 $(FRONT_BUILD)/array/sim: $(FRONT_ARRAY_SOURCES)
+	mkdir -p $(FRONT_BUILD)/array
 	$(FRONT_VERILATOR) --top-module dot_front_array_tb -Mdir $(FRONT_BUILD)/array -o sim $(FRONT_ARRAY_SOURCES)
 
 # every run must print PASS, and a hung bench is stopped by its own watchdog
