@@ -43,6 +43,23 @@ A run passes when its last line is ``BENCH PASS``. The workload run prints
 and its activity is the one used for power and IR analysis. All eleven runs
 pass on the RTL at 15 columns, in about 14 s of simulation together.
 
+Design invariants
+-----------------
+
+Eight properties of the design's inside are checked by a checker that
+``tb/dot_engine_invariants.sv`` binds into the input interface, the block
+sequencer, the drain buffer, the compaction and the output ring: a copy read
+never meets a block read of the same bank, a data beat never enters a busy
+bank, the drain buffer is never written and read in one cycle, the free
+drain slots and ring words never exceed their counts, no sample is issued
+into a full scale or packet queue, and the pin valid never meets a full
+skid buffer. Each checker arms once its module's own reset has been asserted and
+released, so a random start state cannot fire it. The project's top bench
+and the unit benches compile it in, and CI runs them. Each property is seen
+to fire once on a fault planted in a unit bench (run record "Design
+invariants bound from the testbench"). The sign-off command's bench does not accept a
+bench that reaches inside the design, so its runs go without the checker.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 56 22
@@ -201,22 +218,23 @@ runs outside CI.
      - passes in about 14 s
    * - gatesim
      - the same runs on the synthesized and the final netlists
-     - planned, not run
+     - 22 of 22 at both levels at release 1.0
    * - coverage
      - 90% of lines and branches over all runs
-     - 99% of lines and branches in a trial run of the sign-off command. Not
-       yet a check of the committed configuration.
+     - 100% of lines and branches at both levels at release 1.0
    * - mutants
      - 26 of 30 mutants caught over all modules, and 14 of 20 in control
        logic
-     - ``dot_tile`` passes both bars with 3 survivors. ``dot_engine`` catches
-       28 of 30 and passes both bars with 2 survivors. The run record
-       "Mutants at 15 columns" gives each survivor and why no test at the
+     - At release 1.0 ``dot_tile`` catches 100% of all and 85% of control
+       mutants, ``dot_engine`` 96.7% and 100%. The run records "Mutants at
+       15 columns" and "Coverage" give each survivor and why no test at the
        ports can show it.
    * - equivalence, timing, layout, power, IR
      - each level routed. The top's IR run takes each tile instance's power
        from the tile's own routed run.
-     - not run, no level routed
+     - run at release 1.0 on both levels. The tile passes every check. The
+       top's setup at SS, clock pin slew, slew and die area are open
+       (``signoff/pending``).
 
 Own scripts
 -----------
@@ -243,7 +261,8 @@ figure, under a key without a colon, until it is fixed.
        chain.
      - On the placed tile it found the chains paired crosswise
        (``scan_in[0]`` ending at ``scan_out[2]`` and so on). The stitching in
-       ``flow/lib/scan.tcl`` was fixed. Not yet run on the final netlists.
+       ``flow/lib/scan.tcl`` was fixed. At release 1.0 every chain passes on
+       the final netlists of both levels.
    * - four-state reset simulation
      - Icarus, the RTL of the tile and of the top with the SRAM models, from
        an unknown start with ``rst_n`` low for 8 edges. No control output
@@ -256,17 +275,19 @@ figure, under a key without a colon, until it is fixed.
        by tile pair, of the row feeder into the tiles, the column feeder into
        tile 0 and tile 7 into the drain registers, and fails on any negative
        slack.
-     - written. Not yet run on routed netlists.
+     - At release 1.0 the tile passes. At the top shift passes, and func
+       misses at ports only (setup -34.3 ps at SS, hold -25.9 ps at FF).
    * - insertion and skew
      - From the same kind of session, insertion delay at most 595 ps to every
        flop and SRAM clock pin at every corner, skew at most 100 ps across
        tiles and top, adjacent tile clock pins within 15 ps with tile t+1 not
        later than tile t, and the two rows of a column within 10 ps.
-     - written. Not yet run on routed netlists.
+     - At release 1.0 the tile passes. The top misses insertion (739.2 ps at
+       SS), skew (184.6 ps) and two tile pairs that lead by more than 15 ps.
    * - utilization and channels
      - standard-cell area over the core less macro and tile footprints and
        channels, 58% in the tile and 46% at the top, and gaps between
-       adjacent tiles at most 10 um (4 um planned) with no standard cell
+       adjacent tiles at most 10 um (1.08 um planned) with no standard cell
        inside
      - written
    * - SLVT share
@@ -282,7 +303,10 @@ figure, under a key without a colon, until it is fixed.
      - after placement and after routing, each register placed by the slice
        scripts lies inside its slice, at both levels
      - runs at placement. At the top no traced register lies outside its
-       slice. Not yet run after routing.
+       slice. After routing, at release 1.0, every one of the 3,036 tile and
+       2,111 top registers lies inside its slice (run record "Bit-slice
+       reports after routing").
 
 Gate-level simulation, routed flat timing, the clock figures after routing,
-IR analysis, DRC and LVS are planned and have not run.
+IR analysis, DRC and LVS all ran at release 1.0 (run record "Release
+1.0").

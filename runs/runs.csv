@@ -48,3 +48,16 @@ signoff,dot_engine,west_band_17.28,f893aeb,-28.4,,-8.4,,3,6542.0,40512,6142,"SIG
 eco,dot_engine,west_band_17.28,0170d19,-11.5,-19.2,-18.1,,3,,40930,6498,"32 scan_out buffers, one clock leaf buffer, 186 hold cells; rerouted from guides; flow's own report"
 final,dot_engine,west_band_17.28,0170d19,-146.7,-1482.5,-75.9,,3,6542.0,40930,6498,"flow's final report reads the SDC before the SPEF and counts port budgets from an 829 ps clock; sign-off reads -15.2 and -18.1"
 signoff,dot_engine,west_band_17.28,0170d19,-15.2,,-18.1,,3,,40930,6498,"SIGNOFF FAIL: electrical (9 pins), slack, clocks (69.3 ps), routing (3), ir (2.51%); recorded"
+grt,dot_engine,probe_13.3_band,uncommitted,-3.5,-8.7,,23496,,,,,"floorplan A, placed trial, 5 rounds without the tree; run record of the die area goal"
+grt,dot_engine,probe_14.9_band,uncommitted,-7.1,-14.2,,4877,,,,,"floorplan C, 9127 after 20 rounds; over the die area goal by nothing, not routable"
+grt,dot_engine,probe_17.28_band,uncommitted,-1.6,-1.6,,0,,,,,"floorplan D, 1.08 um channels, banks by group; chosen"
+synth,dot_tile,release,ad926c3,,,,,,,27486,,"make signoff from a clean checkout; its final netlist is byte for byte the one of the earlier build"
+final,dot_tile,release,ad926c3,24.5,0.0,5.7,,0,4100.7,31005,,"flow's final report, SPEF read before the SDC"
+signoff,dot_tile,release,ad926c3,24.7,,5.8,,0,4100.7,31005,,"SIGNOFF PASS, 27 passed; recorded; --release also SIGNOFF PASS, 28 passed"
+place,dot_engine,release,ad926c3,1.1,0.0,-35.0,,,,36340,0,"floorplan D; top chains kept by clock gate"
+cts,dot_engine,release,ad926c3,-28.2,-73.9,2.9,,,,44698,4351,"tile pins 7.5 ps apart at SS; top flops 587.6-693.0 ps SS; 2209 trim buffers"
+grt,dot_engine,release,ad926c3,-27.3,-91.3,4.7,0,,,45013,4573,"no congested gcell; clock on M6-M7"
+route,dot_engine,release,ad926c3,,,,,0,,45013,4573,"no router marker; the stage's own report times scan_en without its multicycle (-780 ps), see record"
+eco,dot_engine,release,ad926c3,-28.1,-81.2,1.3,,0,,46100,5597,"32 scan_out buffers, no clock leaf buffer needed"
+final,dot_engine,release,ad926c3,-28.1,-81.2,1.3,,0,6775.0,46100,5597,"flow's final report within 1.7 ps of sign-off"
+signoff,dot_engine,release,ad926c3,-29.8,,1.3,,0,6775.0,46100,5597,"SIGNOFF FAIL: routing and ir only on stale pending rows; open slack, clocks (80.6 ps, 2 pins), electrical (5 pins), goals (die area); IR 1.94%; 226.0 mW; recorded"

@@ -135,6 +135,22 @@ settings with another ``macro_row_halo``           ERROR, the rows beside u_tile
 settings with another ``input_sram_halo``          ERROR, no placement blockage in front of the SRAM, exit 2
 ================================================== =========================================================
 
+Release 1.0
+-----------
+
+``make signoff`` ran both reports on the routed databases of release 1.0
+(commit ad926c3, floorplan with 1.08 um channels and the banks of each group
+side by side), with the settings of that commit:
+
+.. code-block:: text
+
+   SLICE REPORT PASS: 3036 of 3036 registers inside their slices, 15 columns
+   SLICE REPORT PASS: 2111 of 2111 registers inside their slices, 31 slices
+
+``runs/pictures/dot_engine_slices.png`` is drawn from that top
+(``make own-slices-picture``): 31 slices, 2,111 feeder registers, none
+outside.
+
 Not checked
 -----------
 
