@@ -155,18 +155,19 @@ budgets from the extraction that was in memory, a drain buffer flop at
 SDC and again after it. The final stage then read -28.1 ps of setup and
 +1.3 ps of hold, against sign-off's -29.8 ps and +1.3 ps.
 
-Hold at FF is met at sign-off. The five setup misses at SS are all one
-path, from ``out_ready`` to the enable pins of the output interface's clock
-gates::
+Hold at FF is met at sign-off. Four of the five setup misses at SS start
+at ``out_ready`` and end at the enables of three of the output interface's
+clock gates and at ``used_q[0]``, and the fifth is a path inside a scaling
+lane at -2.0 ps::
 
    fail setup/func/SS: -0.029834 ns (at least 0), out_ready to
    u_output_if.g_entry[1].u_gate.u_icg/ENA; 5 of 21968 endpoints miss
 
-The port's budget counts from the register that the SDC takes as its
-reference (692 ps, the mean is 647 ps), but the gate is clocked 444 ps
-after the edge, near the top of the tree, and
-the enable must arrive before that. A gate placed lower in the tree, or
-a registered ``out_ready``, would give the path about 200 ps more. Flat
+The port's budget counts from a register near the mean arrival (647 ps at
+SS), which the late derate puts at 692 ps on the launch side, but the gate
+is clocked 444 ps after the edge, near the top of the tree, and the enable
+must arrive before that. A gate placed lower in the tree, or a registered
+``out_ready``, would give the path about 200 ps more. Flat
 timing misses at ports too (``out_valid`` at SS, ``in_data_q[27]`` at FF),
 because the flat mean includes the tiles' flops and shifts the budgets.
 

@@ -32,7 +32,7 @@ script whose report gave the figure.
 | tile setup at SS, 5% OCV, extracted | 889 ps | +24.7 ps slack | met | Release 1.0 |
 | tile hold at FF | 0 | +5.8 ps slack | met | Release 1.0 |
 | top sign-off | SIGNOFF PASS | not passed: slack, clocks, electrical and the die area goal open, every other check passes | open | Release 1.0 |
-| top setup at SS, extracted | 889 ps | -29.8 ps on 5 endpoints (`out_ready` to a clock gate's enable) | missed | dot_engine: second build, class by class |
+| top setup at SS, extracted | 889 ps | -29.8 ps on 5 endpoints (four from `out_ready`, one in a scaling lane) | missed | dot_engine: second build, class by class |
 | top hold at FF, extracted | 0 | +1.3 ps | met | dot_engine: second build, class by class |
 | flat timing, both levels, func and shift, SS and FF | 0 | func: setup -34.3 ps at SS, hold -25.9 ps at FF, both at ports; shift passes at SS and FF | missed | own-timing-top |
 | tile-to-tile hops, flat | 0 | setup at least 222.0 ps at SS, hold at least 114.9 ps at FF | met | own-timing-top |
@@ -78,7 +78,8 @@ needs it (run record "The packer's closing flush in the netlist").
   routing, across the long branches of the tile tree.
 - Setup at SS misses by 29.8 ps from `out_ready` to the enables of the
   output interface's clock gates, which are clocked 250 ps before the
-  registers that the port budget counts from.
+  registers that the port budget counts from, and by 2.0 ps on one path
+  inside a scaling lane.
 - Five pins at SS and two clock pins at TT are over their slew limits.
 - The top's die is 82,182 um2 against its 80,200 um2 goal, and its
   synthesized cells fill 32.1% of the free core against 46%: narrower west
