@@ -2,7 +2,24 @@
 
 // Every checker waits for its module's reset to have been asserted and then
 // released. Before that the registers may hold a random start, so a check
-// would fire on states that reset clears.
+// would fire on states that reset clears. The flag below records the first
+// reset, and each checker tests reset_n itself at the same edge.
+module dot_reset_seen (
+  input  logic clk,
+  input  logic reset_n,
+  output bit   seen
+);
+
+  initial seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      seen <= 1'b1;
+    end
+  end
+
+endmodule
+
 module dot_input_if_invariants (
   input logic       clk,
   input logic       reset_n,
@@ -15,12 +32,10 @@ module dot_input_if_invariants (
 
   bit reset_seen;
 
-  initial reset_seen = 1'b0;
+  dot_reset_seen u_reset_seen (.clk, .reset_n, .seen(reset_seen));
 
   always @(posedge clk) begin
-    if (!reset_n) begin
-      reset_seen <= 1'b1;
-    end else if (reset_seen) begin
+    if (reset_n && reset_seen) begin
       input_bank_busy: assert (!(data_beat && bank_busy[bank_q]))
         else $error("invariant input_bank_busy: sample beat for bank %0d while the array holds it", bank_q);
       skid_overflow: assert (!(pin_valid && skid_valid[1]))
@@ -45,12 +60,10 @@ module dot_block_sequencer_invariants
 
   bit reset_seen;
 
-  initial reset_seen = 1'b0;
+  dot_reset_seen u_reset_seen (.clk, .reset_n, .seen(reset_seen));
 
   always @(posedge clk) begin
-    if (!reset_n) begin
-      reset_seen <= 1'b1;
-    end else if (reset_seen) begin
+    if (reset_n && reset_seen) begin
       copy_block_bank: assert (!(copy_read != 2'b00 && block_read && copy_bank == block_bank))
         else $error("invariant copy_block_bank: copy and block reads of bank %0d in one cycle", copy_bank);
       drain_slots_range: assert (slots_free <= 3'(DRAIN_SLOTS))
@@ -71,12 +84,10 @@ module dot_drain_buffer_invariants (
 
   bit reset_seen;
 
-  initial reset_seen = 1'b0;
+  dot_reset_seen u_reset_seen (.clk, .reset_n(rst_n), .seen(reset_seen));
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end else if (reset_seen) begin
+    if (rst_n && reset_seen) begin
       drain_write_read: assert (!(write_q && read_enable))
         else $error("invariant drain_write_read: compaction read in a drain write cycle");
     end
@@ -93,12 +104,10 @@ module dot_compaction_invariants (
 
   bit reset_seen;
 
-  initial reset_seen = 1'b0;
+  dot_reset_seen u_reset_seen (.clk, .reset_n(rst_n), .seen(reset_seen));
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end else if (reset_seen) begin
+    if (rst_n && reset_seen) begin
       scale_queue_full: assert (!(sample_issue && queue_used == 2'd2))
         else $error("invariant scale_queue_full: sample issued with two samples queued");
     end
@@ -118,12 +127,10 @@ module dot_output_ring_invariants #(
 
   bit reset_seen;
 
-  initial reset_seen = 1'b0;
+  dot_reset_seen u_reset_seen (.clk, .reset_n(rst_n), .seen(reset_seen));
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end else if (reset_seen) begin
+    if (rst_n && reset_seen) begin
       packet_queue_full: assert (!(sample_issue && packet_used == (PACKET_BITS + 1)'(PACKETS)))
         else $error("invariant packet_queue_full: sample issued with %0d packets queued", PACKETS);
     end

@@ -1,6 +1,7 @@
 # Bit-slice report of the tile, each PE register against its column slice
 
-proc fail_to_run {message} {
+set common_file [file join [file dirname [file dirname [file normalize [info script]]]] own slice_common.tcl]
+if {[catch {source $common_file} message]} {
   puts "SLICE REPORT ERROR: $message"
   exit 2
 }
@@ -19,22 +20,10 @@ if {[info exists ::env(OWN_DB)]} {
 } else {
   fail_to_run "neither OWN_DB nor BUILD_DIR is set"
 }
-set netlist_file [file join [file dirname $db_file] 1_synth.v]
-if {[info exists ::env(OWN_SYNTH_NETLIST)]} {
-  set netlist_file $::env(OWN_SYNTH_NETLIST)
-}
-foreach file [list $db_file $netlist_file] {
-  if {![file readable $file]} {
-    fail_to_run "cannot read $file"
-  }
-}
+set netlist_file [synth_netlist $db_file]
 
 set scripted_kinds {a_data a_valid a_first a_last b_data b_valid product p_valid p_first p_last
   acc acc_done drain}
-
-proc is_flop {cell} {
-  return [regexp {^(ASYNC_)?(DFF|SDF)} $cell]
-}
 
 # {row column kind} of a PE register name, or empty for any other name
 proc pe_register {name} {
@@ -45,30 +34,6 @@ proc pe_register {name} {
     fail_to_run "cannot parse the register name $name"
   }
   return [list $row $column $kind]
-}
-
-# Flop instances of a Verilog netlist as a dict of name to cell. A line that
-# starts like a flop instance but does not parse stops the report.
-proc netlist_flops {file} {
-  set flops {}
-  set stream [open $file]
-  while {[gets $stream line] >= 0} {
-    if {![regexp {^\s*((ASYNC_)?(DFF|SDF)\w*)\s} $line]} {
-      continue
-    }
-    if {![regexp {^\s*(\w+)\s+\\?(\S+)\s*\($} $line -> cell name]} {
-      close $stream
-      fail_to_run "cannot parse the netlist line: [string trim $line]"
-    }
-    dict set flops $name $cell
-  }
-  close $stream
-  return $flops
-}
-
-proc microns {value} {
-  global dbu
-  return [expr {double($value) / $dbu}]
 }
 
 proc pin_x_span {names} {
@@ -102,30 +67,9 @@ proc count_ports {pattern} {
   return $count
 }
 
-# How far a cell box must move to lie wholly inside a rectangle, in um
-proc distance_outside {cell rectangle} {
-  lassign $cell cx0 cy0 cx1 cy1
-  lassign $rectangle rx0 ry0 rx1 ry1
-  set dx [expr {max(0, $rx0 - $cx0, $cx1 - $rx1)}]
-  set dy [expr {max(0, $ry0 - $cy0, $cy1 - $ry1)}]
-  return [microns [expr {hypot($dx, $dy)}]]
-}
-
-proc inside {x y rectangle} {
-  lassign $rectangle x0 y0 x1 y1
-  return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
-}
-
 proc run_report {} {
-  global db_file netlist_file scripted_kinds block dbu
-  if {[catch {read_db $db_file} message]} {
-    fail_to_run "$db_file: $message"
-  }
-  set block [ord::get_db_block]
-  if {$block eq "NULL"} {
-    fail_to_run "$db_file holds no design"
-  }
-  set dbu [$block getDbUnitsPerMicron]
+  global db_file netlist_file scripted_kinds block
+  open_block $db_file
   set columns [count_ports {col_in_valid\[*\]}]
   set rows [count_ports {row_valid\[*\]}]
   if {$columns == 0 || $rows == 0} {
@@ -188,17 +132,9 @@ proc run_report {} {
   if {[dict size $expected] == 0} {
     fail_to_run "no PE register in $netlist_file"
   }
-  set found {}
-  foreach inst [$block getInsts] {
-    if {![is_flop [[$inst getMaster] getName]]} {
-      continue
-    }
-    set name [string map {\\ {}} [$inst getName]]
-    set register [pe_register $name]
-    if {$register ne "" && [lindex $register 2] in $scripted_kinds} {
-      dict set found $name $inst
-    }
-  }
+  set found [dict filter [database_flops] script {name inst} {
+    expr {[lindex [pe_register $name] 2] in $scripted_kinds}
+  }]
 
   # Place of every found register
   set outside_lines {}
@@ -288,9 +224,7 @@ proc run_report {} {
     pins pin_x0_um pin_x1_um expected found missing outside status]
   dict for {column line} $slice_lines {
     lassign $line x0 x1 pin_count pin_low pin_high status
-    set counts [lmap key [list expected,$column found,$column missing,$column outside,$column] {
-      expr {[dict exists $tally $key] ? [dict get $tally $key] : 0}
-    }]
+    set counts [tally_counts $tally [list expected,$column found,$column missing,$column outside,$column]]
     if {$status eq "ok" && ([lindex $counts 2] || [lindex $counts 3])} {
       set status MISS
     }
@@ -301,9 +235,7 @@ proc run_report {} {
   puts ""
   puts [format "%-10s %8s %6s" register expected found]
   foreach kind $scripted_kinds {
-    set counts [lmap key [list expected,$kind found,$kind] {
-      expr {[dict exists $tally $key] ? [dict get $tally $key] : 0}
-    }]
+    set counts [tally_counts $tally [list expected,$kind found,$kind]]
     puts [format "%-10s %8d %6d" $kind {*}$counts]
   }
   puts [format "%-10s %8d %6d" total [dict size $expected] [dict size $found]]
@@ -311,22 +243,8 @@ proc run_report {} {
   puts "The netlist holds $other_pe other PE flops and $other_flops flops outside the PEs, which no script places."
   puts "Synthesis merged the p_* tags of a PE with the a_* tags of the PE to its east. [llength $kept_a] pairs\
     kept the a_* names, [llength $kept_p] kept the p_* names ([join $kept_p {, }])."
-  if {[llength $extra]} {
-    puts "[llength $extra] registers of the database are not in the netlist, first [lindex $extra 0]."
-  }
-  puts ""
-  puts "Registers outside their slice: [llength $outside_lines]"
-  if {[llength $outside_lines]} {
-    puts [format "%-40s %-22s %9s %9s  %-18s %-18s %9s" register cell x_um y_um slice found_in distance_um]
-    foreach line $outside_lines {
-      puts $line
-    }
-  }
-  puts "Registers missing from the database: [llength $missing]"
-  foreach name $missing {
-    puts "$name  MISS"
-  }
-  puts ""
+  print_register_lists $extra [format "%-40s %-22s %9s %9s  %-18s %-18s %9s" register cell x_um y_um slice \
+    found_in distance_um] $outside_lines $missing
   return [list $failures [dict size $expected] [dict size $found] [llength $outside_lines] [llength $missing] $columns]
 }
 

@@ -1,6 +1,7 @@
 # Feeder slice report of the top, each skew register against its slice
 
-proc fail_to_run {message} {
+set common_file [file join [file dirname [file dirname [file normalize [info script]]]] own slice_common.tcl]
+if {[catch {source $common_file} message]} {
   puts "SLICE REPORT ERROR: $message"
   exit 2
 }
@@ -10,15 +11,7 @@ if {![info exists ::env(OWN_DB)]} {
   fail_to_run "OWN_DB is not set"
 }
 set db_file $::env(OWN_DB)
-set netlist_file [file join [file dirname $db_file] 1_synth.v]
-if {[info exists ::env(OWN_SYNTH_NETLIST)]} {
-  set netlist_file $::env(OWN_SYNTH_NETLIST)
-}
-foreach file [list $db_file $netlist_file] {
-  if {![file readable $file]} {
-    fail_to_run "cannot read $file"
-  }
-}
+set netlist_file [synth_netlist $db_file]
 set setup_file [file join [file dirname [file normalize [info script]]] setup.tcl]
 if {[info exists ::env(OWN_SETUP)]} {
   set setup_file $::env(OWN_SETUP)
@@ -29,10 +22,6 @@ if {[catch {source $setup_file} message]} {
 
 set tile_master dot_tile
 set sram_master fakeram_256x128
-
-proc is_flop {cell} {
-  return [regexp {^(ASYNC_)?(DFF|SDF)} $cell]
-}
 
 # Slice of a feeder register name, or empty for any other name
 proc feeder_slice {name} {
@@ -48,30 +37,6 @@ proc feeder_slice {name} {
     return row_$row
   }
   fail_to_run "cannot parse the register name $name"
-}
-
-# Flop instances of a Verilog netlist as a dict of name to cell. A line that
-# starts like a flop instance but does not parse stops the report.
-proc netlist_flops {file} {
-  set flops {}
-  set stream [open $file]
-  while {[gets $stream line] >= 0} {
-    if {![regexp {^\s*((ASYNC_)?(DFF|SDF)\w*)\s} $line]} {
-      continue
-    }
-    if {![regexp {^\s*(\w+)\s+\\?(\S+)\s*\($} $line -> cell name]} {
-      close $stream
-      fail_to_run "cannot parse the netlist line: [string trim $line]"
-    }
-    dict set flops $name $cell
-  }
-  close $stream
-  return $flops
-}
-
-proc microns {value} {
-  global dbu
-  return [expr {double($value) / $dbu}]
 }
 
 proc dbu_of {microns} {
@@ -120,20 +85,6 @@ proc row_pins {local} {
     lappend pins "row_data\[[expr {8 * $local + $bit}]\]"
   }
   return $pins
-}
-
-# How far a cell box must move to lie wholly inside a rectangle, in um
-proc distance_outside {cell rectangle} {
-  lassign $cell cx0 cy0 cx1 cy1
-  lassign $rectangle rx0 ry0 rx1 ry1
-  set dx [expr {max(0, $rx0 - $cx0, $cx1 - $rx1)}]
-  set dy [expr {max(0, $ry0 - $cy0, $cy1 - $ry1)}]
-  return [microns [expr {hypot($dx, $dy)}]]
-}
-
-proc inside {x y rectangle} {
-  lassign $rectangle x0 y0 x1 y1
-  return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
 }
 
 # Slice rectangles, as the plan sets them out. A column slice spans tile 0's
@@ -278,15 +229,8 @@ proc planned_count {slice} {
 }
 
 proc run_report {} {
-  global db_file netlist_file block dbu
-  if {[catch {read_db $db_file} message]} {
-    fail_to_run "$db_file: $message"
-  }
-  set block [ord::get_db_block]
-  if {$block eq "NULL"} {
-    fail_to_run "$db_file holds no design"
-  }
-  set dbu [$block getDbUnitsPerMicron]
+  global db_file netlist_file block
+  open_block $db_file
   check_settings
   set rectangles [slice_rectangles]
 
@@ -326,16 +270,9 @@ proc run_report {} {
   if {[dict size $expected] == 0} {
     fail_to_run "no feeder register in $netlist_file"
   }
-  set found {}
-  foreach inst [$block getInsts] {
-    if {![is_flop [[$inst getMaster] getName]]} {
-      continue
-    }
-    set name [string map {\\ {}} [$inst getName]]
-    if {[feeder_slice $name] ne ""} {
-      dict set found $name $inst
-    }
-  }
+  set found [dict filter [database_flops] script {name inst} {
+    expr {[feeder_slice $name] ne ""}
+  }]
 
   # Place of every found register
   set tally {}
@@ -397,9 +334,7 @@ proc run_report {} {
     pin_lo_um pin_hi_um planned expected found missing outside status]
   foreach slice [lsort -dictionary [dict keys $rectangles]] {
     lassign [dict get $rectangles $slice] rectangle pins
-    set counts [lmap key [list expected,$slice found,$slice missing,$slice outside,$slice] {
-      expr {[dict exists $tally $key] ? [dict get $tally $key] : 0}
-    }]
+    set counts [tally_counts $tally [list expected,$slice found,$slice missing,$slice outside,$slice]]
     # pin span along the slice's cut: x for a column, y for a row
     if {[string match column_* $slice]} {
       set span [list [lindex $pins 0] [lindex $pins 2]]
@@ -426,22 +361,8 @@ proc run_report {} {
     }
   }
   puts "The netlist holds $other_flops other flops, which no slice script places."
-  if {[llength $extra]} {
-    puts "[llength $extra] registers of the database are not in the netlist, first [lindex $extra 0]."
-  }
-  puts ""
-  puts "Registers outside their slice: [llength $outside_lines]"
-  if {[llength $outside_lines]} {
-    puts [format "%-66s %-20s %9s %9s  %-10s %-10s %9s" register cell x_um y_um slice found_in distance_um]
-    foreach line $outside_lines {
-      puts $line
-    }
-  }
-  puts "Registers missing from the database: [llength $missing]"
-  foreach name $missing {
-    puts "$name  MISS"
-  }
-  puts ""
+  print_register_lists $extra [format "%-66s %-20s %9s %9s  %-10s %-10s %9s" register cell x_um y_um slice \
+    found_in distance_um] $outside_lines $missing
   return [list $failures [dict size $expected] [dict size $found] [llength $outside_lines] [llength $missing] \
     [dict size $rectangles] $short]
 }
