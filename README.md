@@ -157,5 +157,5 @@ placed tile and the placed top, the top through placement against the placed
 tile's abstract (`make tile-abstract`), and the floorplan check of both
 levels. A step named in `tests/known_misses.txt` fails as listed without
 failing CI, and fails CI once it passes. On this machine the steps took
-about 12 minutes from a clean checkout of e6dc01d with an empty HOME (7
-passed, 0 failed, the floorplan step failing as listed).
+13.6 minutes from a clean checkout of bc2235b with an empty HOME (9 passed,
+0 failed, the floorplan step failing as listed).
