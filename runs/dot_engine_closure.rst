@@ -135,10 +135,19 @@ Insertion fell by 50 ps at SS, but skew rose by 7 ps and is still 185 ps.
 Two causes stand out in the final paths. The root's net to the register
 root is one unrepeated wire of about 290 um: its slew is 264 ps and the wire
 alone takes 88 ps. And with BUFx12f leaves and gated leaves of 24, the
-trim loop put 2,209 delay buffers in front of leaves, against 35 on a trial
-with the old leaves, and the latest leaf at the clock tree stage went from
-602 to 633 ps. We did not find out why. The latest sinks are the drain
-buffer's ``drain_q`` flops. Neither cause has been worked on.
+trim loop put 2,234 delay buffers in front of 734 leaves, against 1,477 in
+front of 542 leaves on a trial of the same floorplan with the old leaves,
+and the latest leaf at the clock tree stage went from 607 to 633 ps. We did
+not find out why the new leaves came out later. The latest sinks are the drain
+buffer's ``drain_q`` flops.
+
+After the release we tried repeaters on the root's wire to the register
+root, on a copy of the release's placed top, with the tree's own rule of one
+BUFx24 every 60 um. The gated flops came out at 592.4 ps at SS before any
+delay was added, against 538.1 ps with the bare wire: each BUFx24 costs
+35 to 45 ps at SS, so four of them take more than the 88 ps of wire they
+replace. The trial was stopped there and nothing of it was committed. A
+single repeater, or a wider wire, is what remains to try.
 
 Clock pin slew at TT is over 60 ps on 2 pins instead of 20, but the worst
 pin is slower, 80.6 ps at ``u_drain_buffer.drain_q[79]``, at the far end of

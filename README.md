@@ -71,7 +71,7 @@ needs it (run record "The packer's closing flush in the netlist").
 - Clock insertion and skew miss by about 145 ps and 85 ps at SS. The
   routed tree now stays within 35 ps of its estimate, since it is routed on
   M6 and M7 only. The root's unrepeated 290 um wire to the register root
-  (88 ps, 264 ps of slew) and 2,209 trim buffers in front of the leaves are
+  (88 ps, 264 ps of slew) and 2,234 trim buffers in front of the leaves are
   the next causes to work on (run record "dot_engine: second build, class
   by class").
 - The tile pins are in order, but two pairs lead by more than 15 ps after
