@@ -55,7 +55,7 @@ synth,dot_tile,release,ad926c3,,,,,,,27486,,"make signoff from a clean checkout;
 final,dot_tile,release,ad926c3,24.5,0.0,5.7,,0,4100.7,31005,,"flow's final report, SPEF read before the SDC"
 signoff,dot_tile,release,ad926c3,24.7,,5.8,,0,4100.7,31005,,"SIGNOFF PASS, 27 passed; recorded; --release also SIGNOFF PASS, 28 passed"
 place,dot_engine,release,ad926c3,1.1,0.0,-35.0,,,,36340,0,"floorplan D; top chains kept by clock gate"
-cts,dot_engine,release,ad926c3,-28.2,-73.9,2.9,,,,44698,4351,"tile pins 7.5 ps apart at SS; top flops 587.6-693.0 ps SS; 2209 trim buffers"
+cts,dot_engine,release,ad926c3,-28.2,-73.9,2.9,,,,44698,4351,"tile pins 7.5 ps apart at SS; top flops 587.6-693.0 ps SS; 2234 trim buffers (two passes)"
 grt,dot_engine,release,ad926c3,-27.3,-91.3,4.7,0,,,45013,4573,"no congested gcell; clock on M6-M7"
 route,dot_engine,release,ad926c3,,,,,0,,45013,4573,"no router marker; the stage's own report times scan_en without its multicycle (-780 ps), see record"
 eco,dot_engine,release,ad926c3,-28.1,-81.2,1.3,,0,,46100,5597,"32 scan_out buffers, no clock leaf buffer needed"
