@@ -186,3 +186,10 @@ run at a release, and on the flat design that the mutants check simulates
 the binds find no instance. That was not tried. The checker was not run in
 a gate-level simulation, and the Icarus build has no checker. The unit
 bench faults use seed 1 only.
+
+After these runs the checkers took their reset flag from one shared module
+(commit b2b3748), so the line numbers quoted above are those of the earlier
+file. The fault targets were run again on the committed checker
+(``unit-front-faults``, ``unit-back-faults``), and each of the eight faults
+fired its own invariant first, with the same messages. CI's invariants step
+passed on a clean checkout of bc2235b.

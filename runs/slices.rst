@@ -147,6 +147,11 @@ side by side), with the settings of that commit:
    SLICE REPORT PASS: 3036 of 3036 registers inside their slices, 15 columns
    SLICE REPORT PASS: 2111 of 2111 registers inside their slices, 31 slices
 
+After the release the two reports moved their shared procs into
+``flow/own/slice_common.tcl`` (commit b2b3748). They were run again, as
+committed there, on the same release databases (``make own-slices-tile
+own-slices-top``), and printed the same two lines.
+
 ``runs/pictures/dot_engine_slices.png`` is drawn from that top
 (``make own-slices-picture``): 31 slices, 2,111 feeder registers, none
 outside.
