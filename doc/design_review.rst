@@ -267,3 +267,72 @@ change only.
        13.3 and 14.9 um bands overflowed, and the band went back to
        17.28 um, which misses the die area goal.
      - Run record "dot_engine: floorplan for the die area goal"
+
+Review of the top's clock gate copies
+-------------------------------------
+
+The change put to review copied each top clock gate with more than 24
+registers onto its tree's leaves, so that the gate sees the clock just
+ahead of its registers. It was reviewed against the specification and the
+requirements, with the kit's Liberty tables for cell figures. The review
+ran no tools. The last column names the run that covers each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 30 8 24 16
+
+   * - 
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The copies do not help ``used_q``.
+     - ``out_ready`` to ``u_output_if.used_q[0]`` missed setup by 14.6 ps at
+       SS on a plain flop, whose capture clock the change does not move.
+     - high
+     - The path carried hold cells from an earlier stage (two HB4 cells,
+       146 ps at SS, on ``used_q[1]`` in the first trial build) that hold at
+       FF no longer needed (66 ps of hold slack). The ECO now takes such
+       cells off failing setup paths where 10 ps of hold slack remains.
+     - Sign-off slack of the top, flow log FLW-0123
+   * - G2
+     - The final netlist has more gates than the synthesized one.
+     - 306 copies, with about 2,000 registers moved onto them, have no
+       counterpart in ``1_synth.v``.
+     - medium
+     - None in the design. Sign-off's equivalence check proves clock gates
+       as enables and accepts cloned cells.
+     - Sign-off equiv and gatesim of the top
+   * - G3
+     - A gate is weaker than the leaf buffer it replaces.
+     - ICGx3 reaches 60 ps of output slew at 14.3 fF at SS, and a leaf of
+       17 registers with 30 um of wire loads it with 12.7 fF.
+     - medium
+     - The copies replace the node above each leaf buffer, and the leaf
+       buffers (BUFx12f) stay. A first trial with ICGx5 copies in place of
+       the leaf buffers gave 122 ps of slew at SS on the far pin of a drain
+       buffer leaf.
+     - Sign-off clocks of the top (clock pin slew at TT)
+   * - G4
+     - Arrivals move if the trims are kept from before.
+     - With the old trims, registers under copies would come 13 to 26 ps
+       earlier at SS and FF, against the 30 ps port window and hold.
+     - medium
+     - The trim pass runs after the copies are made, and puts each leaf's
+       trims in front of its copy.
+     - Clock tree stage log (FLW-0096), own clock report of the top
+   * - G5
+     - The branches above the copies run on every cycle.
+     - About 0.8 to 1.8 mW more at TT by the kit's tables, against the 2%
+       share of static drop that the top holds.
+     - low
+     - Accepted. Power and drop are measured by sign-off on the routed top.
+     - Sign-off power and ir of the top
+   * - G6
+     - The specification did not describe the copies.
+     - The plan's clock gating section named one ICGx1 for each group.
+     - low
+     - The plan describes the copies under "Scan and clock gating".
+     - 

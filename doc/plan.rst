@@ -849,6 +849,14 @@ drain buffer's row registers, the packer's value registers and the output
 interface's FIFO entries and pin registers. The scaling lanes are not
 gated.
 
+At the top, a gate with more than 24 registers is copied during clock tree
+synthesis, one copy in place of each leaf buffer of its tree, all on the
+same enable and ``scan_en``. The copies sit one gate delay ahead of their
+registers rather than a whole branch ahead, which leaves the enables of the
+output interface's gates time to follow ``out_ready``. The branch above the
+copies then runs on every cycle, which costs about 1 to 2 mW at TT by the
+kit's tables.
+
 Floorplan
 ---------
 

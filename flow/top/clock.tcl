@@ -310,7 +310,10 @@ proc trim_leaves {} {
     lassign $leaf inst mean
     set count [expr {max(0, int(($latest - $mean) / $top_trim_step))}]
     lassign [inst_centre $inst] x y
-    set pin [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] 0]
+    set pin [sta_pin [input_iterm $inst]]
+    if {[dict exists $::leaf_gates [$inst getName]]} {
+      set pin [sta_pin [[dict get $::leaf_gates [$inst getName]] findITerm CLK]]
+    }
     for {set stage 0} {$stage < $count} {incr stage} {
       while {[$block findInst clock_trim_$::clock_trims] ne "NULL"} {
         incr ::clock_trims
@@ -324,26 +327,96 @@ proc trim_leaves {} {
 }
 
 # Each gate gets a tree of its own over its registers, built as the main
-# one is, with the gate at its root.
+# one is. A gate with more registers than one leaf takes is copied onto each
+# leaf's node, just above the leaf buffer, and its tree hangs where the gate
+# was. The gate then sees the clock a leaf buffer ahead of its registers
+# rather than a whole tree ahead, which its enable needs: out_ready reaches
+# the output interface's gates late in the cycle. The leaf buffers stay, since
+# a gate is too weak for a leaf's wire.
 proc buffer_top_gated_clocks {} {
   global top_gated_leaf_size
   set block [ord::get_db_block]
+  set gates [lmap inst [$block getInsts] {
+    expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+  }]
   set serial 0
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
+  set copied 0
+  set copies 0
+  foreach inst $gates {
     set entries {}
     foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
       if {[$iterm isInputSignal]} {
         lappend entries [concat [iterm_centre $iterm] [list [sta_pin $iterm]]]
       }
     }
-    add_register_node $entries [tree_depth [llength $entries] $top_gated_leaf_size] 0 \
-      clock_gate${serial}_
+    set depth [tree_depth [llength $entries] $top_gated_leaf_size]
+    set top [add_register_node $entries $depth 0 clock_gate${serial}_]
+    if {$depth > 0} {
+      incr copies [copy_gate_to_leaves $inst [lindex $top 2] clock_gate${serial}_]
+      incr copied
+    }
     incr serial
   }
-  utl::info FLW 98 "$serial gated trees built"
+  utl::info FLW 98 "$serial gated trees built, $copied gates copied onto their leaves, $copies copies"
+}
+
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+# gate copies, by the name of the leaf buffer that each drives
+set leaf_gates [dict create]
+
+# Each leaf's last node gives way to a copy of the gate, the first to the
+# gate itself, and the tree's top takes the gate's clock. Returns the number
+# of copies made.
+proc copy_gate_to_leaves {gate root_pin prefix} {
+  set block [ord::get_db_block]
+  set clock_net [[$gate findITerm CLK] getNet]
+  set enable_net [[$gate findITerm ENA] getNet]
+  set test_net [[$gate findITerm SE] getNet]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set nodes [lmap inst [$block getInsts] {
+    expr {[string match ${prefix}node_0_* [$inst getName]] ? [list [$inst getName] $inst] : [continue]}
+  }]
+  set root [sta::sta_to_db_pin $root_pin]
+  $root disconnect
+  $root connect $clock_net
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm GCLK] disconnect
+  set copies 0
+  foreach entry [lsort -dictionary -index 0 $nodes] {
+    lassign $entry name node
+    set input_net [[input_iterm $node] getNet]
+    set output_net [[$node getFirstOutput] getNet]
+    set location [$node getLocation]
+    odb::dbInst_destroy $node
+    if {$copies == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] [string map {node_0 leaf_gate} $name]]
+      [$copy findITerm ENA] connect $enable_net
+      [$copy findITerm SE] connect $test_net
+    }
+    [$copy findITerm CLK] connect $input_net
+    [$copy findITerm GCLK] connect $output_net
+    $copy setLocation {*}$location
+    $copy setPlacementStatus PLACED
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict set ::leaf_gates [[$iterm getInst] getName] $copy
+      }
+    }
+    incr copies
+  }
+  if {[llength [$gated_net getITerms]] == 0} {
+    odb::dbNet_destroy $gated_net
+  }
+  return [expr {$copies - 1}]
 }
 
 # clock arrival at SS of each tile pin, by instance name, in ps
@@ -518,9 +591,9 @@ proc build_top_clock_tree {} {
     $iterm connect $root_net
   }
   set entries {}
-  foreach iterm [lsort -command {apply {{a b} {
-    expr {[lindex [iterm_centre $a] 1] < [lindex [iterm_centre $b] 1] ? -1 : 1}}}} [dict get $sinks tile]] {
-    set y [lindex [iterm_centre $iterm] 1]
+  set pins [lmap iterm [dict get $sinks tile] {list [lindex [iterm_centre $iterm] 1] $iterm}]
+  foreach pin [lsort -real -index 0 $pins] {
+    lassign $pin y iterm
     set tile [[$iterm getInst] getName]
     set leaf clock_tile_leaf_[string range $tile 7 end]
     set cell [expr {[llength $entries] % 2 ? $top_trunk_buffer : $top_tile_early_leaf}]
@@ -556,7 +629,6 @@ proc build_top_clock_tree {} {
     incr stage
   }
 
-  set_propagated_clock [all_clocks]
   order_tile_pins $levels $top_tile_order_step
 
   # Delay in front of the earlier branch until the tiles' flops and the

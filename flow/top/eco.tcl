@@ -33,11 +33,12 @@ foreach port [ports_by_name {scan_out[*]}] {
 }
 utl::info FLW 120 "$buffered scan outputs buffered"
 
-# Clock pins far from their leaf see a slow edge. Each such group of pins
-# on one net gets a buffer of its own beside them. Sign-off allows 60 ps at
-# TT, which the leaves meet up to about 120 ps at SS.
-set eco_clock_slew_ps 120.0
-set eco_clock_buffer BUFx8_ASAP7_75t_L
+# Clock pins far from their leaf see a slow edge. Their leaf driver is
+# copied beside them, on the same inputs, so that they keep their depth in
+# the tree. Such wire-bound edges are about as slow at TT as at SS (80.6
+# and 85.0 ps at u_drain_buffer.drain_q[79] in release 1.0), and sign-off
+# allows 60 ps at TT.
+set eco_clock_slew_ps 55.0
 set slow {}
 foreach pin [all_registers -clock_pins] {
   if {[get_property [get_cells -of_objects $pin] ref_name] eq "dot_tile" ||
@@ -51,16 +52,72 @@ foreach pin [all_registers -clock_pins] {
 }
 set count 0
 dict for {net pins} $slow {
-  set points [lmap pin $pins {iterm_centre [sta::sta_to_db_pin $pin]}]
-  lassign [centre_of $points] x y
-  insert_buffer -net [get_nets $net] -load_pins $pins -buffer_cell $eco_clock_buffer \
-    -location [list $x $y] -buffer_name clock_eco_$count -net_name clock_eco_${count}_net
+  set driver [[driver_of [[sta::sta_to_db_pin [lindex $pins 0]] getNet]] getInst]
+  set copy [odb::dbInst_create $block [$driver getMaster] clock_eco_$count]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set copy_net [odb::dbNet_create $block clock_eco_${count}_net]
+  $copy_net setSigType CLOCK
+  [$copy getFirstOutput] connect $copy_net
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  lassign [centre_of [lmap pin $pins {iterm_centre [sta::sta_to_db_pin $pin]}]] x y
+  $copy setLocation [to_dbu $x] [to_dbu $y]
+  $copy setPlacementStatus PLACED
+  utl::info FLW 122 [format "%s copied beside %d slow pins of %s" [$driver getName] [llength $pins] $net]
   incr count
 }
-utl::info FLW 121 "[dict size $slow] clock nets with slow pins get a buffer each"
+utl::info FLW 121 "[dict size $slow] clock nets with slow pins get a copy of their driver"
 
 # design rules and timing
-repair_design
+# Routing from the guides again moves slews by a few percent, so the
+# repair aims below the limit.
+repair_design -slew_margin 10
+
+# Hold cells from earlier stages can sit on paths that now fail setup and
+# no longer need them: out_ready to used_q carried two HB4 cells (146 ps at
+# SS) with 66 ps of hold slack left at FF. A cell goes when the path through
+# it keeps 10 ps of hold slack at FF without it.
+set eco_hold_keep_ps 10.0
+set checked {}
+set unbuffered 0
+while {1} {
+  set found ""
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {[get_property $pin direction] ne "output" || ![string match HB* [get_property $cell ref_name]] ||
+          [lsearch -exact $checked $name] >= 0} {
+        continue
+      }
+      lappend checked $name
+      set input [get_pins -of_objects $cell -filter "direction==input"]
+      set delay [expr {[get_property $pin arrival_min_rise] - [get_property $input arrival_min_rise]}]
+      if {[get_property $pin slack_min] - $delay >= $eco_hold_keep_ps} {
+        set found $name
+        break
+      }
+    }
+    if {$found ne ""} {
+      break
+    }
+  }
+  if {$found eq ""} {
+    break
+  }
+  remove_buffers $found
+  incr unbuffered
+}
+utl::info FLW 123 "$unbuffered hold cells taken off failing setup paths"
+
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 hold_repair $hold_margin
 detailed_placement

@@ -15,10 +15,8 @@ if {![llength $counts]} {
 set markers [lindex $counts end]
 
 # stage checks
-# The router leaves three spacing markers at the lowest read pin of each
-# input SRAM above another; routing those nets again from their guides
-# gives the same three. The database is kept so that the later stages and
-# sign-off run, and sign-off's routing check reports the markers.
+# A database with markers is kept, so that the later stages and sign-off
+# run and report them.
 check_antennas -report_file $report_dir/5_route_antennas.rpt
 if {![design_is_routed]} {
   write_db $build_dir/5_route_failed.odb
@@ -32,4 +30,7 @@ save_stage 5_route
 # Extraction drops the router's patches from the session, so it comes after
 # the save.
 extract_stage_parasitics $build_dir/5_route.spef $sdc_file
+foreach command $scan_enable_commands {
+  eval $command
+}
 report_stage 5_route
