@@ -419,6 +419,49 @@ proc copy_gate_to_leaves {gate root_pin prefix} {
   return [expr {$copies - 1}]
 }
 
+# Registers far from their leaf buffer get a copy of it beside them, on the
+# same input. One drain buffer leaf reached 96 um, and its far pins saw 85 ps
+# of clock slew at SS after routing.
+set top_leaf_reach 30.0
+proc split_far_leaves {} {
+  global top_leaf_reach
+  set block [ord::get_db_block]
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match clock_*leaf_flops_* [$inst getName]]} {
+      continue
+    }
+    lassign [inst_centre $inst] x y
+    set far {}
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [iterm_centre $iterm] pin_x pin_y
+      if {abs($pin_x - $x) + abs($pin_y - $y) > $top_leaf_reach} {
+        lappend far $iterm
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    lassign [centre_of [lmap iterm $far {iterm_centre $iterm}]] far_x far_y
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_far]
+    [input_iterm $copy] connect [[input_iterm $inst] getNet]
+    set net [odb::dbNet_create $block [$inst getName]_far_net]
+    $net setSigType CLOCK
+    [$copy getFirstOutput] connect $net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation [to_dbu $far_x] [to_dbu $far_y]
+    $copy setPlacementStatus PLACED
+    incr split
+  }
+  utl::info FLW 103 "$split leaves split for registers over $top_leaf_reach um away"
+}
+
 # clock arrival at SS of each tile pin, by instance name, in ps
 proc tile_pin_arrivals {} {
   estimate_parasitics -placement
@@ -553,6 +596,7 @@ proc build_top_clock_tree {} {
     clock_gates_]
   set flop_top [add_register_node $flop_entries [tree_depth [llength $flop_entries] $top_leaf_size] 0]
   buffer_top_gated_clocks
+  split_far_leaves
   lassign [centre_of [list $gate_top $flop_top]] register_x register_y
   set register_root [top_buffer clock_register_root \
     [list [lindex $gate_top 2] [lindex $flop_top 2]] $register_x $register_y $top_trunk_buffer]

@@ -118,8 +118,10 @@ while {1} {
 }
 utl::info FLW 123 "$unbuffered hold cells taken off failing setup paths"
 
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-hold_repair $hold_margin
+# Routing every net again from its guides moved slacks by up to about 14 ps
+# on a trial build, so the repairs here aim above zero.
+repair_timing -setup -setup_margin [expr {$setup_margin + 10}] -skip_last_gasp
+hold_repair [expr {$hold_margin + 5}]
 detailed_placement
 check_placement -verbose
 global_connect
