@@ -76,9 +76,10 @@ dict for {net pins} $slow {
 utl::info FLW 121 "[dict size $slow] clock nets with slow pins get a copy of their driver"
 
 # design rules and timing
-# Routing from the guides again moves slews by a few percent, so the
-# repair aims below the limit.
-repair_design -slew_margin 10
+# Routing again from the guides raised slews by up to 14% on trial builds
+# (a 159 um net from 0.288 to 0.329 ns), so the repair aims 20% below the
+# limit.
+repair_design -slew_margin 20
 
 # Hold cells from earlier stages can sit on paths that now fail setup and
 # no longer need them: out_ready to used_q carried two HB4 cells (146 ps at
