@@ -61,3 +61,6 @@ route,dot_engine,release,ad926c3,,,,,0,,45013,4573,"no router marker; the stage'
 eco,dot_engine,release,ad926c3,-28.1,-81.2,1.3,,0,,46100,5597,"32 scan_out buffers, no clock leaf buffer needed"
 final,dot_engine,release,ad926c3,-28.1,-81.2,1.3,,0,6775.0,46100,5597,"flow's final report within 1.7 ps of sign-off"
 signoff,dot_engine,release,ad926c3,-29.8,,1.3,,0,6775.0,46100,5597,"SIGNOFF FAIL: routing and ir only on stale pending rows; open slack, clocks (80.6 ps, 2 pins), electrical (5 pins), goals (die area); IR 1.94%; 226.0 mW; recorded"
+final,dot_engine,gate_copies_leaf_icg,ad926c3+trial,-10.6,-18.7,-30.6,,0,,46505,5711,"trial, not committed: ICGx5 copies in place of leaf buffers; ECO copied a leaf gate beside slow pins, 122 ps clock slew at SS and 549.9 ps at FF on drain_q[79]; used_q[1] behind two HB4 hold cells"
+final,dot_engine,gate_copies_node,cf763da,-9.2,-9.2,-13.8,,0,,46493,5726,"copies on the leaves' nodes, leaf buffers kept; out_ready paths met before the ECO (+1.5 ps), row feeder gate -9.2 ps after routing again; hold at drain_q[79] under the ECO's leaf copy"
+signoff,dot_engine,gate_copies_node,cf763da,-9.2,,-13.8,,,,46493,5726,"--only equiv structure slack clocks electrical power ir: equiv and structure pass with 478 gates; clock pin slew 44.8 ps at TT; slew 0.329 ns on place7115 (159 um net); not recorded"

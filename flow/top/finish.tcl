@@ -7,7 +7,7 @@ source $flow_dir/top/checks.tcl
 source $flow_dir/tile/clock.tcl
 source $flow_dir/top/clock.tcl
 
-open_stage $build_dir/5_2_eco.odb $sdc_file
+open_stage $build_dir/5_3_touch.odb $sdc_file
 
 # Plain fill in every Vt used, because decap cells added after routing can
 # break the spacing to wires that are already there.

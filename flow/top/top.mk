@@ -24,7 +24,7 @@ SRAM_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SRAMS := fakeram_256x128 fakeram7_64x256
 TOP_SRAM_COPIES := $(foreach sram,$(SRAMS),$(TOP)/views/$(sram)_ff.lib)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds top top-report top-tile-tt check-floorplan check-floorplan-bad
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-touch top-final top-gds top top-report top-tile-tt check-floorplan check-floorplan-bad
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -33,6 +33,7 @@ top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
 top-eco: $(TOP)/5_2_eco.odb
+top-touch: $(TOP)/5_3_touch.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 top: top-place top-gds
@@ -111,7 +112,15 @@ $(TOP)/5_2_eco.odb: $(TOP)/hash/5_2_eco
 	$(TOP_ENV) $(OPENROAD) flow/top/eco.tcl > $(@D)/logs/5_2_eco.log
 	@head -3 $(@D)/reports/5_2_eco.rpt
 
-$(TOP)/hash/6_final: $(TOP)/5_2_eco.odb FORCE
+$(TOP)/hash/5_3_touch: $(TOP)/5_2_eco.odb FORCE
+	@$(STAMP) $@ $< $(TOP)/5_2_eco.spef $(TOP_SRAM_COPIES) $(TOP_TILE_VIEWS) $(TOP_SETUP) $(TOP_SDC) \
+	  $(TOP_LIB_TCL) $(TOP_CTS_TCL) flow/top/touch.tcl
+
+$(TOP)/5_3_touch.odb: $(TOP)/hash/5_3_touch
+	$(TOP_ENV) $(OPENROAD) flow/top/touch.tcl > $(@D)/logs/5_3_touch.log
+	@head -3 $(@D)/reports/5_3_touch.rpt
+
+$(TOP)/hash/6_final: $(TOP)/5_3_touch.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SRAM_COPIES) $(TOP_TILE_VIEWS) $(TILE_TREE_REPORT) $(TOP_SETUP) $(TOP_SDC) \
 	  $(TOP_LIB_TCL) $(TOP_CTS_TCL) flow/top/finish.tcl
 

@@ -1,0 +1,119 @@
+# dot_engine last timing fixes on the routed ECO database, with only the
+# nets of new, resized and moved cells routed again
+
+source [file join [file dirname [info script]] .. lib openroad.tcl]
+source $flow_dir/lib/scan.tcl
+source $flow_dir/top/slices.tcl
+source $flow_dir/top/checks.tcl
+source $flow_dir/tile/clock.tcl
+source $flow_dir/top/clock.tcl
+
+open_stage $build_dir/5_2_eco.odb $sdc_file
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set ::clock_tree_built 1
+foreach corner $loaded_corners {
+  read_spef -corner $corner $build_dir/5_2_eco.spef
+}
+read_clocked_constraints $sdc_file
+foreach corner $loaded_corners {
+  read_spef -corner $corner $build_dir/5_2_eco.spef
+}
+foreach command $scan_enable_commands {
+  eval $command
+}
+report_stage 5_3_touch_before
+
+# cells and nets as routed
+set block [ord::get_db_block]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+
+# Every repair here sees extracted wires, so no margin is added.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+hold_repair $hold_margin
+
+# Only new and resized cells may move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] &&
+      [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets of changed or moved cells, and nets that gained or lost pins, lose
+# their wires.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq
+      [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+    dict set touched $name $net
+  }
+}
+set rerouted 0
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+utl::info FLW 124 "$rerouted nets routed again"
+global_connect
+global_route -end_incremental -allow_congestion
+
+utl::teeStringBegin
+detailed_route -output_drc $report_dir/5_3_touch_drc.rpt -verbose 1
+set log [utl::teeStringEnd]
+set counts [regexp -all -inline -line {Number of violations = (\d+)} $log]
+if {![llength $counts]} {
+  utl::error FLW 80 "no violation count found in the router's log"
+}
+if {![design_is_routed]} {
+  utl::error FLW 81 "unrouted nets, see $report_dir/5_3_touch_drc.rpt"
+}
+if {[lindex $counts end]} {
+  utl::warn FLW 82 "[lindex $counts end] routing violations kept, see $report_dir/5_3_touch_drc.rpt"
+}
+
+# stage checks
+check_macros
+check_supplies
+check_top_chains
+save_stage 5_3_touch
+extract_stage_parasitics $build_dir/5_3_touch.spef $sdc_file
+foreach command $scan_enable_commands {
+  eval $command
+}
+check_top_constrained
+report_stage 5_3_touch
