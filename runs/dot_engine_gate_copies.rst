@@ -37,6 +37,11 @@ Changes
 #. The route stage's report applies the ``scan_en`` multicycle, as the
    other stages do, so it no longer shows -780.2 ps.
 
+#. Touch-up stage. ``touch.tcl`` (stage 5_3_touch) repairs setup and hold
+   once more on the ECO's extracted parasitics, without margins, lets only
+   new and resized cells move, and routes again only the nets of changed
+   cells.
+
 Trials
 ------
 
@@ -80,13 +85,13 @@ margins.
      - -28.1 ps
      - -10.6 ps
      - -9.2 ps
-     - RELEASE_SETUP
+     - +4.7 ps
      - 0
    * - hold at FF, final stage
      - +1.3 ps
      - -30.6 ps
      - -13.8 ps
-     - RELEASE_HOLD
+     - +5.8 ps
      - 0
    * - clock gates
      - 172
@@ -98,5 +103,46 @@ margins.
      - 5,597
      - 5,711
      - 5,726
-     - RELEASE_HOLDCELLS
+     - +5.8 psCELLS
      - 
+
+Release 1.1
+-----------
+
+Release 1.1 (commit 7f51aa6) was built from a clean checkout with all four
+changes, and the run record "Release 1.1" has its sign-off. The clock tree
+stage copied 14 gates into 478 and split 8 leaves, and the ECO found no slow
+clock pin and no hold cell to take off. The ECO's second routing left
+-0.6 ps of setup in a scaling lane and -12.9 ps of hold at FF on four scale
+table inputs, and the touch-up stage repaired them with 6 hold buffers and
+12 nets routed again::
+
+   stage 5_3_touch
+   setup wns 4.7 ps, tns 0.0 ps (SS)
+   hold wns 5.8 ps (FF)
+
+Sign-off read +4.7 ps of setup at SS and +5.8 ps of hold at FF, so the
+slack check passes, and the clock pin slew is at most 30.1 ps at TT, so the
+clocks check passes. The electrical check is open on one pin::
+
+   fail slew/func/SS: 1 pins over; worst clock_register_root/A 0.3385 ns
+   (at most 0.32)
+
+That pin is the end of the root's unrepeated wire to the register root, of
+about 290 um. Its slew was 264 ps in release 1.0. The ECO does not repair
+clock nets, and no change here touched that wire, so the rise comes from its
+routing. A repeater or a wider wire on it is the fix, and it is also the
+first cause of the insertion delay.
+
+What it cost
+~~~~~~~~~~~~
+
+The ECO's extra 5 ps of hold margin took the hold cells from 5,061 after
+global route to 7,588 after the ECO (5,597 in release 1.0). The top's
+flops came out at 639.0 to 791.2 ps at SS after routing, against 574.6 to
+707.4 ps at the clock tree stage. That is a larger move than in release 1.0
+(618.5 to 727.5 against 587.6 to 693.0), and we did not find its cause. The
+far-leaf copies also made their registers later at the clock tree stage
+(the latest top flop at 707.4 ps against 684.6 ps in trial B), because
+each copy's input now runs the long wire. Insertion and skew are worse than
+in release 1.0 (see "Release 1.1").

@@ -64,3 +64,11 @@ signoff,dot_engine,release,ad926c3,-29.8,,1.3,,0,6775.0,46100,5597,"SIGNOFF FAIL
 final,dot_engine,gate_copies_leaf_icg,ad926c3+trial,-10.6,-18.7,-30.6,,0,,46505,5711,"trial, not committed: ICGx5 copies in place of leaf buffers; ECO copied a leaf gate beside slow pins, 122 ps clock slew at SS and 549.9 ps at FF on drain_q[79]; used_q[1] behind two HB4 hold cells"
 final,dot_engine,gate_copies_node,cf763da,-9.2,-9.2,-13.8,,0,,46493,5726,"copies on the leaves' nodes, leaf buffers kept; out_ready paths met before the ECO (+1.5 ps), row feeder gate -9.2 ps after routing again; hold at drain_q[79] under the ECO's leaf copy"
 signoff,dot_engine,gate_copies_node,cf763da,-9.2,,-13.8,,,,46493,5726,"--only equiv structure slack clocks electrical power ir: equiv and structure pass with 478 gates; clock pin slew 44.8 ps at TT; slew 0.329 ns on place7115 (159 um net); not recorded"
+cts,dot_engine,release_1.1,7f51aa6,-0.1,-0.1,-1.3,,,,44886,4365,"14 gates copied into 478, 8 leaves split, 2,371 trim buffers; top flops 574.6 to 707.4 ps at SS"
+grt,dot_engine,release_1.1,7f51aa6,-2.4,-5.0,3.9,,,,45727,5061,
+route,dot_engine,release_1.1,7f51aa6,-44.8,-269.3,-55.7,,0,,45727,5061,"scan_en multicycle applied in the report"
+eco,dot_engine,release_1.1,7f51aa6,-0.6,-0.6,-12.9,,0,,48440,7588,"no slow clock pin, no hold cell taken off; setup +10 and hold +10 ps margins"
+touch,dot_engine,release_1.1,7f51aa6,4.7,0.0,5.8,,0,,48446,7594,"6 hold buffers, 12 nets routed again"
+final,dot_engine,release_1.1,7f51aa6,4.7,0.0,5.8,,0,,48446,7594,"top flops 639.0 to 791.2 ps at SS after routing"
+signoff,dot_engine,release_1.1,7f51aa6,4.7,,5.8,,0,7028.1,48446,7594,"SIGNOFF OPEN: open electrical (clock_register_root/A 0.3385 ns), goals (die area); IR 1.94%; 230.2 mW; clock pin slew 30.1 ps; recorded"
+signoff,dot_tile,release_1.1,7f51aa6,24.7,,5.8,,0,4100.7,,,"SIGNOFF PASS, 27 checks; recorded"

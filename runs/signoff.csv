@@ -3,18 +3,18 @@ dot_engine,bench_cycles,8193
 dot_engine,bench_output_packets,20
 dot_engine,bench_sample_interval_cycles,384
 dot_engine,bench_sample_interval_n32_cycles,512
-dot_engine,cell_area_um2,6775.01
+dot_engine,cell_area_um2,7028.11
 dot_engine,core_area_um2,80792.3
 dot_engine,die_area_um2,82181.7
 dot_engine,excepted_endpoints,0
 dot_engine,exceptions,1
-dot_engine,hold_slack_ns,0.001279
+dot_engine,hold_slack_ns,0.005803
 dot_engine,period_ns,0.889
-dot_engine,power_mw,226.035
-dot_engine,setup_slack_ns,-0.029834
+dot_engine,power_mw,230.233
+dot_engine,setup_slack_ns,0.004741
 dot_engine,synth_cells,32857
-dot_engine,timed_endpoints,52658
-dot_engine,wire_length_um,505932
+dot_engine,timed_endpoints,53576
+dot_engine,wire_length_um,512469
 dot_tile,bench_cycles,8193
 dot_tile,bench_output_packets,20
 dot_tile,bench_sample_interval_cycles,384
