@@ -100,3 +100,11 @@ CI
 ``.ci/run`` passed on a clean clone of 7f51aa6 with an empty HOME: 9 passed,
 0 failed, the floorplan step failing as its listed known miss, in
 14.8 minutes.
+
+Hand-off
+--------
+
+``make handoff`` ran on these databases in the same clone: HANDOFF CHECK
+PASS for both levels and MANIFEST PASS with 21 files. The manifest gives
+the commit as ``7f51aa6b19f6-dirty``, since the sign-off run had rewritten
+``runs/signoff.csv`` and the pictures in the clone.

@@ -116,7 +116,11 @@ failing as its listed known miss.
 
 Release 1.0 is commit ad926c3, recorded in `runs/release_1.0.rst`.
 `make handoff` builds the hand-off views of both levels from the release
-databases (doc/integration.rst). It was last run on release 1.0.
+databases (doc/integration.rst). On the release 1.1 databases it gave
+HANDOFF CHECK PASS at both levels and MANIFEST PASS with 21 files. The
+manifest marks 7f51aa6 as dirty, because the sign-off run had rewritten
+`runs/signoff.csv` and the pictures in that clone. The figures in
+doc/integration.rst are still those of release 1.0.
 
 ## Layout of the repository
 
