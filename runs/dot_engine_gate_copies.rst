@@ -146,3 +146,12 @@ far-leaf copies also made their registers later at the clock tree stage
 (the latest top flop at 707.4 ps against 684.6 ps in trial B), because
 each copy's input now runs the long wire. Insertion and skew are worse than
 in release 1.0 (see "Release 1.1").
+
+After the release we tried a wider wire on the root's net, on a copy of the
+release's touch-up database. The net got a rule of 0.096 um width and
+0.064 um spacing on M6 and M7, and only that net was routed again. The pin
+came out worse, with 441.9 ps of slew against 338.5 ps and the clock at the
+register root 33.9 ps later at SS, and hold at FF fell to -26.5 ps. We did
+not look at where the router took the wide wire, so the trial says nothing
+yet about a wide wire on the same path. Nothing of it was committed. The
+repeater remains to try.
