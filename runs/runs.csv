@@ -72,3 +72,4 @@ touch,dot_engine,release_1.1,7f51aa6,4.7,0.0,5.8,,0,,48446,7594,"6 hold buffers,
 final,dot_engine,release_1.1,7f51aa6,4.7,0.0,5.8,,0,,48446,7594,"top flops 639.0 to 791.2 ps at SS after routing"
 signoff,dot_engine,release_1.1,7f51aa6,4.7,,5.8,,0,7028.1,48446,7594,"SIGNOFF OPEN: open electrical (clock_register_root/A 0.3385 ns), goals (die area); IR 1.94%; 230.2 mW; clock pin slew 30.1 ps; recorded"
 signoff,dot_tile,release_1.1,7f51aa6,24.7,,5.8,,0,4100.7,,,"SIGNOFF PASS, 27 checks; recorded"
+route,dot_engine,root_wide_wire,7f51aa6+trial,3.7,,-26.5,,,,48446,7594,"trial after release 1.1, not committed: clock_root_net at 0.096 um width and 0.064 um spacing on M6-M7, routed again alone; clock_register_root/A slew 441.9 ps (338.5 before), 33.9 ps later at SS"
