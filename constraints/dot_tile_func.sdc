@@ -25,8 +25,8 @@ set_input_delay {*}$outside -max 445 $data_inputs
 set_input_delay {*}$outside -min 0 [concat $row_inputs $control_inputs]
 
 # The north inputs come from the tile above over an abutted hop, so their
-# minimum is set 60 ps early to make hold repair leave 60 ps of margin at FF.
-set_input_delay {*}$outside -min -60 $north_inputs
+# minimum is set 25 ps early to make hold repair leave 25 ps of margin at FF.
+set_input_delay {*}$outside -min -25 $north_inputs
 
 set_output_delay {*}$outside -max 445 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs

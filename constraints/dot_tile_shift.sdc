@@ -20,8 +20,8 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 4000 $data_inputs
 set_input_delay {*}$outside -min 0 [concat $row_inputs $control_inputs]
 
-# Same 60 ps of hold margin on the abutted north hop as in functional mode.
-set_input_delay {*}$outside -min -60 $north_inputs
+# Same 25 ps of hold margin on the abutted north hop as in functional mode.
+set_input_delay {*}$outside -min -25 $north_inputs
 
 set_output_delay {*}$outside -max 4000 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs

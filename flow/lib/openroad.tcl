@@ -132,16 +132,47 @@ proc hold_repair {margin} {
 # read at each corner before it. It is read again after it, because a load
 # that the SDC sets is timed wrongly until then.
 proc extract_stage_parasitics {spef sdc} {
-  global rcx_rules loaded_corners
+  global rcx_rules
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $spef
+  read_stage_parasitics $spef $sdc
+}
+
+proc read_stage_parasitics {spef sdc} {
+  global loaded_corners
   foreach corner $loaded_corners {
     read_spef -corner $corner $spef
   }
   read_clocked_constraints $sdc
   foreach corner $loaded_corners {
     read_spef -corner $corner $spef
+  }
+}
+
+# The router gives its marker count only in its log.
+proc detailed_route_markers {stage} {
+  global report_dir
+  utl::teeStringBegin
+  detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
+  set log [utl::teeStringEnd]
+  set counts [regexp -all -inline -line {Number of violations = (\d+)} $log]
+  if {![llength $counts]} {
+    utl::error FLW 80 "no violation count found in the router's log"
+  }
+  return [lindex $counts end]
+}
+
+# An ECO's route keeps its markers, so that the later stages and sign-off
+# report them.
+proc route_eco {stage} {
+  global report_dir
+  set markers [detailed_route_markers $stage]
+  if {![design_is_routed]} {
+    utl::error FLW 81 "unrouted nets, see $report_dir/${stage}_drc.rpt"
+  }
+  if {$markers} {
+    utl::warn FLW 82 "$markers routing violations kept, see $report_dir/${stage}_drc.rpt"
   }
 }
 

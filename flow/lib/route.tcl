@@ -4,14 +4,7 @@ source [file join [file dirname [info script]] openroad.tcl]
 open_stage $build_dir/5_1_grt.odb $sdc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-utl::teeStringBegin
-detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
-set log [utl::teeStringEnd]
-set counts [regexp -all -inline -line {Number of violations = (\d+)} $log]
-if {![llength $counts]} {
-  utl::error FLW 80 "no violation count found in the router's log"
-}
-set markers [lindex $counts end]
+set markers [detailed_route_markers 5_route]
 
 # stage checks
 # A failed route is kept under its own name for a look or a patch, since

@@ -183,10 +183,13 @@ proc add_register_node {entries depth index {prefix clock_}} {
 
 # Repeaters on a branch longer than the repeater pitch, from the child back
 # towards its parent; returns the pin that the parent drives.
-proc add_repeaters {pin x y child_x child_y cell} {
+proc add_repeaters {pin x y child_x child_y cell {pitch {}}} {
   global top_repeater_pitch
+  if {$pitch eq {}} {
+    set pitch $top_repeater_pitch
+  }
   set length [expr {abs($child_x - $x) + abs($child_y - $y)}]
-  set count [expr {int($length / $top_repeater_pitch)}]
+  set count [expr {int($length / $pitch)}]
   for {set step $count} {$step > 0} {incr step -1} {
     set fraction [expr {double($step) / ($count + 1)}]
     set pin [top_buffer clock_repeater_$::clock_repeaters [list $pin] \
@@ -419,6 +422,29 @@ proc copy_gate_to_leaves {gate root_pin prefix} {
   return [expr {$copies - 1}]
 }
 
+# A copy of a clock driver on the same inputs, beside the pins that it takes
+# over
+proc copy_driver_beside {driver iterms name} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$copy getFirstOutput] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [centre_of [lmap iterm $iterms {iterm_centre $iterm}]] x y
+  $copy setLocation [to_dbu $x] [to_dbu $y]
+  $copy setPlacementStatus PLACED
+  return $copy
+}
+
 # Registers far from their leaf buffer get a copy of it beside them, on the
 # same input. One drain buffer leaf reached 96 um, and its far pins saw 85 ps
 # of clock slew at SS after routing.
@@ -445,18 +471,7 @@ proc split_far_leaves {} {
     if {![llength $far]} {
       continue
     }
-    lassign [centre_of [lmap iterm $far {iterm_centre $iterm}]] far_x far_y
-    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_far]
-    [input_iterm $copy] connect [[input_iterm $inst] getNet]
-    set net [odb::dbNet_create $block [$inst getName]_far_net]
-    $net setSigType CLOCK
-    [$copy getFirstOutput] connect $net
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    $copy setLocation [to_dbu $far_x] [to_dbu $far_y]
-    $copy setPlacementStatus PLACED
+    copy_driver_beside $inst $far [$inst getName]_far
     incr split
   }
   utl::info FLW 103 "$split leaves split for registers over $top_leaf_reach um away"
@@ -600,6 +615,12 @@ proc build_top_clock_tree {} {
   lassign [centre_of [list $gate_top $flop_top]] register_x register_y
   set register_root [top_buffer clock_register_root \
     [list [lindex $gate_top 2] [lindex $flop_top 2]] $register_x $register_y $top_trunk_buffer]
+
+  # The register root stands about 250 um north of the root buffer. Left
+  # unrepeated, that wire was routed largely on M5 and reached 339 ps of slew
+  # at SS, so it gets repeaters at the trunk's step.
+  add_repeaters $register_root $root_x $root_y $register_x $register_y $top_trunk_buffer \
+    $top_trunk_step
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 

@@ -53,23 +53,7 @@ foreach pin [all_registers -clock_pins] {
 set count 0
 dict for {net pins} $slow {
   set driver [[driver_of [[sta::sta_to_db_pin [lindex $pins 0]] getNet]] getInst]
-  set copy [odb::dbInst_create $block [$driver getMaster] clock_eco_$count]
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal]} {
-      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-    }
-  }
-  set copy_net [odb::dbNet_create $block clock_eco_${count}_net]
-  $copy_net setSigType CLOCK
-  [$copy getFirstOutput] connect $copy_net
-  foreach pin $pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  lassign [centre_of [lmap pin $pins {iterm_centre [sta::sta_to_db_pin $pin]}]] x y
-  $copy setLocation [to_dbu $x] [to_dbu $y]
-  $copy setPlacementStatus PLACED
+  copy_driver_beside $driver [lmap pin $pins {sta::sta_to_db_pin $pin}] clock_eco_$count
   utl::info FLW 122 [format "%s copied beside %d slow pins of %s" [$driver getName] [llength $pins] $net]
   incr count
 }
@@ -134,19 +118,7 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::teeStringBegin
-detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -verbose 1
-set log [utl::teeStringEnd]
-set counts [regexp -all -inline -line {Number of violations = (\d+)} $log]
-if {![llength $counts]} {
-  utl::error FLW 80 "no violation count found in the router's log"
-}
-if {![design_is_routed]} {
-  utl::error FLW 81 "unrouted nets, see $report_dir/5_2_eco_drc.rpt"
-}
-if {[lindex $counts end]} {
-  utl::warn FLW 82 "[lindex $counts end] routing violations kept, see $report_dir/5_2_eco_drc.rpt"
-}
+route_eco 5_2_eco
 
 # stage checks
 check_macros

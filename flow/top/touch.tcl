@@ -10,14 +10,7 @@ source $flow_dir/top/clock.tcl
 
 open_stage $build_dir/5_2_eco.odb $sdc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set ::clock_tree_built 1
-foreach corner $loaded_corners {
-  read_spef -corner $corner $build_dir/5_2_eco.spef
-}
-read_clocked_constraints $sdc_file
-foreach corner $loaded_corners {
-  read_spef -corner $corner $build_dir/5_2_eco.spef
-}
+read_stage_parasitics $build_dir/5_2_eco.spef $sdc_file
 foreach command $scan_enable_commands {
   eval $command
 }
@@ -92,19 +85,7 @@ utl::info FLW 124 "$rerouted nets routed again"
 global_connect
 global_route -end_incremental -allow_congestion
 
-utl::teeStringBegin
-detailed_route -output_drc $report_dir/5_3_touch_drc.rpt -verbose 1
-set log [utl::teeStringEnd]
-set counts [regexp -all -inline -line {Number of violations = (\d+)} $log]
-if {![llength $counts]} {
-  utl::error FLW 80 "no violation count found in the router's log"
-}
-if {![design_is_routed]} {
-  utl::error FLW 81 "unrouted nets, see $report_dir/5_3_touch_drc.rpt"
-}
-if {[lindex $counts end]} {
-  utl::warn FLW 82 "[lindex $counts end] routing violations kept, see $report_dir/5_3_touch_drc.rpt"
-}
+route_eco 5_3_touch
 
 # stage checks
 check_macros
