@@ -76,8 +76,10 @@ First review
      - high
      - The hop is budgeted as one sum of about 46 ps, with tile t+1 never
        later than tile t and both rows of a column on the same leaf buffers.
-       Delay cells on the tile's north inputs give 60 ps of margin at FF.
-       The feeders and the drain hop get the same sum.
+       Delay cells on the tile's north inputs give 25 ps of margin at FF
+       (60 ps until release 1.1, whose flat timing found every hop at
+       114.3 ps or more at FF). The feeders and the drain hop get the same
+       sum.
      - flat timing across adjacent tiles at SS and FF in both modes, with
        the worst hop slack of each tile pair
    * - R6

@@ -781,14 +781,16 @@ total                                                           about 46 ps
 The 55 ps of data delay and the 13 ps of OCV are estimates from the cell
 library and the planned tree, to be replaced by the flat timing figures of the
 first routed run. Against 55 ps of data delay the sum leaves about 9 ps, which
-is too thin to rely on across 615 bits and seven tile pairs. The tile puts
-delay cells on its north inputs, enough for 60 ps of hold margin at FF. The
-hop then needs about 106 ps of data delay at FF, so the delay cells add about
-51 ps. Setup on the hop has most of the 889 ps period to spare at SS. The
-tile's constraints give the north inputs a minimum input delay of -60 ps, so
-hold repair after the tile's clock tree inserts the delay cells. It placed
-1,449 of them, mostly two on each north input (run record "Tile clock tree:
-one leaf a column").
+is too thin to rely on across 615 bits and seven tile pairs. The tile's
+constraints therefore give the north inputs a minimum input delay below 0, so
+that hold repair after the tile's clock tree puts delay cells on them. Up to
+release 1.1 it was -60 ps, for 60 ps of hold margin at FF, and the tile
+carried 1,688 delay cells, mostly two on each north input. Flat timing of
+release 1.1 then found every hop at 114.3 ps of hold slack or more at FF and
+221 ps or more at SS, so the hop had about 54 ps beyond the tile's margin.
+The margin is now 25 ps, which should leave about 79 ps on the hop, and the
+cells it saves bring the tile back under its utilization bound. Setup on the
+hop has most of the 889 ps period to spare at SS.
 
 Because data flows south, a tile clock that arrives early relative to the tile
 above only helps hold, and this is why tile t+1 may be earlier than tile t but
