@@ -329,13 +329,13 @@ proc trim_leaves {} {
     $added [llength $leaves] $latest]
 }
 
-# Each gate gets a tree of its own over its registers, built as the main
-# one is. A gate with more registers than one leaf takes is copied onto each
-# leaf's node, just above the leaf buffer, and its tree hangs where the gate
-# was. The gate then sees the clock a leaf buffer ahead of its registers
-# rather than a whole tree ahead, which its enable needs: out_ready reaches
-# the output interface's gates late in the cycle. The leaf buffers stay, since
-# a gate is too weak for a leaf's wire.
+# Each gate gets leaves of its own over its registers, as the main tree
+# has. A gate with more registers than one leaf takes is copied onto each
+# leaf's node, just above the leaf buffer, and the copies join the tree over
+# the gates as gates of their own. The gate then sees the clock a leaf buffer
+# ahead of its registers rather than a whole tree ahead, which its enable
+# needs: out_ready reaches the output interface's gates late in the cycle.
+# The leaf buffers stay, since a gate is too weak for a leaf's wire.
 proc buffer_top_gated_clocks {} {
   global top_gated_leaf_size
   set block [ord::get_db_block]
@@ -344,7 +344,7 @@ proc buffer_top_gated_clocks {} {
   }]
   set serial 0
   set copied 0
-  set copies 0
+  set copies {}
   foreach inst $gates {
     set entries {}
     foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
@@ -353,14 +353,36 @@ proc buffer_top_gated_clocks {} {
       }
     }
     set depth [tree_depth [llength $entries] $top_gated_leaf_size]
-    set top [add_register_node $entries $depth 0 clock_gate${serial}_]
     if {$depth > 0} {
-      incr copies [copy_gate_to_leaves $inst [lindex $top 2] clock_gate${serial}_]
+      set leaves [add_register_leaves $entries $depth 0 clock_gate${serial}_]
+      lappend copies {*}[copy_gate_to_leaves $inst $leaves]
       incr copied
+    } else {
+      add_register_node $entries 0 0 clock_gate${serial}_
     }
     incr serial
   }
-  utl::info FLW 98 "$serial gated trees built, $copied gates copied onto their leaves, $copies copies"
+  utl::info FLW 98 "$serial gated trees built, $copied gates copied onto their leaves, [llength $copies] copies"
+  return $copies
+}
+
+# The leaves of a register tree without the nodes above them
+proc add_register_leaves {entries depth index prefix} {
+  if {$depth == 0} {
+    return [list [add_register_node $entries 0 $index $prefix]]
+  }
+  set leaves {}
+  set part 0
+  foreach half [split_by_median $entries] {
+    foreach quarter [split_by_median $half] {
+      if {[llength $quarter]} {
+        lappend leaves {*}[add_register_leaves $quarter [expr {$depth - 1}] \
+          [expr {4 * $index + $part}] $prefix]
+      }
+      incr part
+    }
+  }
+  return $leaves
 }
 
 proc input_iterm {inst} {
@@ -374,38 +396,36 @@ proc input_iterm {inst} {
 # gate copies, by the name of the leaf buffer that each drives
 set leaf_gates [dict create]
 
-# Each leaf's last node gives way to a copy of the gate, the first to the
-# gate itself, and the tree's top takes the gate's clock. Returns the number
-# of copies made.
-proc copy_gate_to_leaves {gate root_pin prefix} {
+# Each leaf's node gives way to a copy of the gate, the first to the gate
+# itself, and every copy takes the gate's clock, so that the tree over the
+# gates reaches the copies directly. Returns the copies' clock pins.
+proc copy_gate_to_leaves {gate leaves} {
   set block [ord::get_db_block]
   set clock_net [[$gate findITerm CLK] getNet]
   set enable_net [[$gate findITerm ENA] getNet]
   set test_net [[$gate findITerm SE] getNet]
   set gated_net [[$gate findITerm GCLK] getNet]
-  set nodes [lmap inst [$block getInsts] {
-    expr {[string match ${prefix}node_0_* [$inst getName]] ? [list [$inst getName] $inst] : [continue]}
+  set nodes [lmap leaf $leaves {
+    set node [[sta::sta_to_db_pin [lindex $leaf 2]] getInst]
+    list [$node getName] $node
   }]
-  set root [sta::sta_to_db_pin $root_pin]
-  $root disconnect
-  $root connect $clock_net
-  [$gate findITerm CLK] disconnect
   [$gate findITerm GCLK] disconnect
-  set copies 0
+  set clock_pins {}
+  set copy ""
   foreach entry [lsort -dictionary -index 0 $nodes] {
     lassign $entry name node
-    set input_net [[input_iterm $node] getNet]
     set output_net [[$node getFirstOutput] getNet]
     set location [$node getLocation]
     odb::dbInst_destroy $node
-    if {$copies == 0} {
+    if {$copy eq ""} {
       set copy $gate
     } else {
       set copy [odb::dbInst_create $block [$gate getMaster] [string map {node_0 leaf_gate} $name]]
       [$copy findITerm ENA] connect $enable_net
       [$copy findITerm SE] connect $test_net
+      [$copy findITerm CLK] connect $clock_net
+      lappend clock_pins [$copy findITerm CLK]
     }
-    [$copy findITerm CLK] connect $input_net
     [$copy findITerm GCLK] connect $output_net
     $copy setLocation {*}$location
     $copy setPlacementStatus PLACED
@@ -414,12 +434,11 @@ proc copy_gate_to_leaves {gate root_pin prefix} {
         dict set ::leaf_gates [[$iterm getInst] getName] $copy
       }
     }
-    incr copies
   }
   if {[llength [$gated_net getITerms]] == 0} {
     odb::dbNet_destroy $gated_net
   }
-  return [expr {$copies - 1}]
+  return $clock_pins
 }
 
 # A copy of a clock driver on the same inputs, beside the pins that it takes
@@ -605,12 +624,12 @@ proc build_top_clock_tree {} {
   # its own, and the flops' tree is delayed as a whole to match the gated
   # flops, which see the gate and its tree as well.
   place_gates_by_loads
+  lappend gates {*}[buffer_top_gated_clocks]
   set gate_entries [lmap iterm $gates {concat [iterm_centre $iterm] [list [sta_pin $iterm]]}]
   set flop_entries [lmap iterm $flops {concat [iterm_centre $iterm] [list [sta_pin $iterm]]}]
   set gate_top [add_register_node $gate_entries [tree_depth [llength $gate_entries] $top_leaf_size] 0 \
     clock_gates_]
   set flop_top [add_register_node $flop_entries [tree_depth [llength $flop_entries] $top_leaf_size] 0]
-  buffer_top_gated_clocks
   split_far_leaves
   lassign [centre_of [list $gate_top $flop_top]] register_x register_y
   set register_root [top_buffer clock_register_root \
