@@ -338,3 +338,80 @@ ran no tools. The last column names the run that covers each fix.
      - low
      - The plan describes the copies under "Scan and clock gating".
      - 
+
+Review of the flat gate tree
+----------------------------
+
+The change put to review stopped building each copied gate's own nodes
+above its copies, and made every copy a sink of the tree over the gates,
+which then grows from depth 2 to depth 3 over 478 gates. It was reviewed
+against the specification and the requirements from the release 1.1
+figures alone. The review ran no tools. The last column names the run that
+covers each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 30 8 24 16
+
+   * - 
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The change cannot bring insertion under 595 ps.
+     - The drain buffer's latest sink, 803.4 ps at SS in release 1.1, less
+       57 ps for the repeated register-root wire and about 130 ps of the
+       gate's own nodes, plus about 35 ps for the deeper tree over the
+       gates, comes to about 651 ps. Skew against the earliest tile flop
+       (543.4 ps) stays near 108 ps.
+     - high
+     - None in this change. The trial's clock tree stage gave 613.9 ps for
+       the latest leaf (741.7 before), better than the estimate, but
+       insertion stays listed as a miss until the register branch is
+       shortened.
+     - own-clock-top on the next release
+   * - H2
+     - The register branch detours.
+     - The drain registers lie 155 to 225 um from the clock pin in
+       Manhattan distance, but their clock runs about 254 um to the
+       register root and about 240 um back south, some 490 um in all. The
+       specification planned a balanced branch for each band.
+     - medium
+     - Not built. The plan now says that the bands share one register
+       branch, and a branch per band stays open.
+     - own-clock-top
+   * - H3
+     - Enable timing moves for the copies in the late tail.
+     - The drain buffer's copies and their 512 registers see the clock
+       about 95 ps earlier than before, while the registers that launch
+       their enables, and ``scan_en``, stay at the balanced level, so setup
+       at their ENA, SE and D pins loses about 95 ps.
+     - medium
+     - None needed if sign-off's setup passes. ``scan_en`` is held at 0 by
+       case analysis in the functional mode and timed at 10 ns in shift.
+     - Sign-off timing of the top in both modes, flat timing
+   * - H4
+     - Tile 7 to the drain registers breaks the order rule.
+     - The drain registers stay 46 to 81 ps later than tile 7's flops at
+       SS, and a hold sum of 69 to 97 ps at FF stands against about 55 ps
+       of data delay on 480 bits before repair.
+     - low
+     - Hold repair puts delay cells on those inputs, as before.
+     - Flat timing, hop ``u_tile_7 -> top``
+   * - H5
+     - The order of the steps was not stated.
+     - If the gates were moved after the tree over them was built, its
+       splits would use the synthesized positions and miss the copies.
+     - low
+     - The gates are moved and sized first, then their leaves and copies
+       are built, then the tree over all gates.
+     - Clock tree stage log (FLW-0097, FLW-0098)
+   * - H6
+     - The node cell for depth 3 was not named.
+     - Three node cells (BUFx12f, BUFx16f, BUFx24) serve four depths.
+     - low
+     - Depths 2 and above take BUFx24.
+     - Clock tree stage
+

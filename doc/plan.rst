@@ -735,8 +735,15 @@ the stack and splits there into a tree to the eight tile clock pins. These
 sit at the same place on the west edge of each tile. The tree leads each
 tile pin over the one north of it by 7.5 ps at SS, half of the 15 ps that
 the hold budget below allows, so that routing can move a pin by several ps
-either way without breaking the order. The west, north and south bands each
-get their own balanced branch. A tile's internal clock latency comes from
+either way without breaking the order. The top's registers in the west,
+north and south bands hang on one register branch, whose root sits in the
+middle of them and is fed from the root buffer over a repeated wire. Below
+it one tree takes the clock gates and one the plain flops, and each gate has
+leaves of its own. Separate balanced branches for the three bands were
+planned and are not built. The drain buffer's registers at the south end
+are therefore reached over about 490 um of branch, although they lie 155 to
+225 um from the clock pin in Manhattan distance. A tile's internal clock
+latency comes from
 its layout, and the top tree reaches the mean tile pin earlier by that
 amount. Tile and top registers are then clocked together on average, and
 tiles 0 and 7 sit about 26 ps after and before the top's registers.
@@ -852,8 +859,9 @@ interface's FIFO entries and pin registers. The scaling lanes are not
 gated.
 
 At the top, a gate with more than 24 registers is copied during clock tree
-synthesis, one copy in place of each leaf buffer of its tree, all on the
-same enable and ``scan_en``. The copies sit one gate delay ahead of their
+synthesis, one copy above each leaf buffer of its registers, all on the
+same enable and ``scan_en``. The copies are sinks of the tree over the
+gates like any other gate. They sit one leaf buffer ahead of their
 registers rather than a whole branch ahead, which leaves the enables of the
 output interface's gates time to follow ``out_ready``. The branch above the
 copies then runs on every cycle, which costs about 1 to 2 mW at TT by the
