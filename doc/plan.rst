@@ -795,8 +795,8 @@ release 1.1 it was -60 ps, for 60 ps of hold margin at FF, and the tile
 carried 1,688 delay cells, mostly two on each north input. Flat timing of
 release 1.1 then found every hop at 114.3 ps of hold slack or more at FF and
 221 ps or more at SS, so the hop had about 54 ps beyond the tile's margin.
-The margin is now 25 ps, which should leave about 79 ps on the hop, and the
-cells it saves bring the tile back under its utilization bound. Setup on the
+The margin is now 25 ps, and release 1.2 kept 78.1 ps or more on every hop
+at FF. The cells it saves bring the tile back under its utilization bound. Setup on the
 hop has most of the 889 ps period to spare at SS.
 
 Because data flows south, a tile clock that arrives early relative to the tile

@@ -103,7 +103,7 @@ margins.
      - 5,597
      - 5,711
      - 5,726
-     - +5.8 psCELLS
+     - 7,594
      - 
 
 Release 1.1

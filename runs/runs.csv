@@ -73,3 +73,17 @@ final,dot_engine,release_1.1,7f51aa6,4.7,0.0,5.8,,0,,48446,7594,"top flops 639.0
 signoff,dot_engine,release_1.1,7f51aa6,4.7,,5.8,,0,7028.1,48446,7594,"SIGNOFF OPEN: open electrical (clock_register_root/A 0.3385 ns), goals (die area); IR 1.94%; 230.2 mW; clock pin slew 30.1 ps; recorded"
 signoff,dot_tile,release_1.1,7f51aa6,24.7,,5.8,,0,4100.7,,,"SIGNOFF PASS, 27 checks; recorded"
 route,dot_engine,root_wide_wire,7f51aa6+trial,3.7,,-26.5,,,,48446,7594,"trial after release 1.1, not committed: clock_root_net at 0.096 um width and 0.064 um spacing on M6-M7, routed again alone; clock_register_root/A slew 441.9 ps (338.5 before), 33.9 ps later at SS"
+grt,dot_tile,north_margin_25,124542c+trial,15.6,0.0,8.1,,,4054.7,,1238,"trial of the north inputs' 25 ps hold margin (60 before: 1,688 hold cells, 4,100.7 um2 at release 1.1); routing stopped when the release build started"
+cts,dot_engine,root_repeaters,124542c+trial,-0.1,-0.1,-0.9,,,,44872,4347,"trial on release 1.1's placement: two repeaters on the register root's wire; top flops 593.3 to 726.2 ps at SS, tile flops 592.2 to 644.2 at the stage estimate"
+cts,dot_engine,flat_gate_tree,b32349b+trial,0.0,0.0,-1.5,,,,43308,3261,"trial on release 1.1's placement at 4 threads: copies as sinks of the tree over the gates; latest leaf 613.9 ps (741.7 before), top flops 512.2 to 612.4 ps at SS"
+cts,dot_engine,trunk_foot_delays,b32349b+trial,,,,,,,,,"trial stopped after balancing, not kept: tile branch delay buffers at the trunk's foot gave steps of about 24 ps and left tile flops 554.6 and top flops 559.9 ps at SS, tiles 26 ps earlier and the top 13 ps later than without"
+route,dot_tile,release_1.2,0490cae,47.9,0.0,6.4,0,0,4054.7,30555,1238,"north inputs' hold margin 25 ps"
+cts,dot_engine,release_1.2,b32349b,-4.0,-4.2,-1.5,,,,43223,3179,"repeated register root wire, flat gate tree; top flops 512.6 to 620.4 ps at SS"
+grt,dot_engine,release_1.2,b32349b,-0.3,-0.4,0.1,0,,,43865,3686,
+route,dot_engine,release_1.2,b32349b,0.3,0.0,-46.0,,,,43865,3686,
+eco,dot_engine,release_1.2,b32349b,-1.8,-1.8,-9.4,,,,46040,5671,"no slow clock pin, no hold cell taken off"
+touch,dot_engine,release_1.2,b32349b,5.8,0.0,0.9,,0,,46045,5676,"12 nets routed again"
+final,dot_engine,release_1.2,b32349b,5.8,0.0,0.9,,0,,46045,5676,"top flops 509.2 to 653.9 ps at SS after routing"
+signoff,dot_engine,release_1.2,b32349b,5.8,,0.9,,0,6766.4,46030,5676,"SIGNOFF OPEN: open goals (die area); electrical passes (worst slew 0.2866 ns); IR 1.93%; 227.2 mW; clock pin slew 41.2 ps; recorded"
+signoff,dot_tile,release_1.2,b32349b,47.9,,6.3,,0,4054.7,30555,1238,"SIGNOFF PASS, 27 checks; recorded"
+touch,dot_engine,flat_gate_tree_full,b32349b+trial,,,,,,,,,"the flat gate tree trial run on at 4 threads: route +5.9 / -29.9 ps, ECO +13.5 / -4.4 ps; touch-up stopped with DRT-1231 (no access point on a row feeder register's SE pin, on a net it had not touched)"

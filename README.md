@@ -13,7 +13,7 @@ compaction, the scaling lanes and the output ring.
 
 <img src="runs/pictures/dot_engine.png" width="170" alt="dot_engine routed"> <img src="runs/pictures/dot_tile_slices.png" width="420" alt="dot_tile, cells by column slice">
 
-The routed top of release 1.1 (left: tiles in blue, SRAMs in grey, row
+The routed top of release 1.2 (left: tiles in blue, SRAMs in grey, row
 feeders in orange, column feeder in magenta, clock tree in green, hold cells
 in yellow) and the routed tile (right: cells of even and odd columns in red
 and blue, in their bit slices) are drawn by `make pictures` with
@@ -21,82 +21,86 @@ and blue, in their bit slices) are drawn by `make pictures` with
 
 ## Targets and results
 
-The figures come from release 1.1 (commit 7f51aa6, below): both levels built
-from RTL in a clean clone, then `make signoff` at 7f51aa6, which wrote
-`runs/signoff.csv`. Each row names the run record in `runs/` or the own
-script whose report gave the figure.
+The figures come from release 1.2 (commit b32349b, below): both levels built
+from RTL in a clean clone by `make signoff`, which wrote `runs/signoff.csv`.
+Each row names the run record in `runs/` or the own script whose report
+gave the figure.
 
 | target | limit | measured | status | record |
 |---|---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | met | Release 1.1 |
-| tile setup at SS, 5% OCV, extracted | 889 ps | +24.7 ps slack | met | Release 1.1 |
-| tile hold at FF | 0 | +5.8 ps slack | met | Release 1.1 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, electrical (one pin) and the die area goal open | open | Release 1.1 |
-| top setup at SS, extracted | 889 ps | +4.7 ps | met | dot_engine: clock gate copies and the ECO's margins |
-| top hold at FF, extracted | 0 | +5.8 ps | met | dot_engine: clock gate copies and the ECO's margins |
-| flat timing, both levels, func and shift, SS and FF | 0 | setup -28.5 ps at SS in func (`out_valid`); hold -28.0 ps at SS and -48.4 ps at FF in func and shift (`out_last`); all at ports | missed | own-timing-top |
-| tile-to-tile hops, flat | 0 | setup at least 220.9 ps at SS, hold at least 114.3 ps at FF | met | own-timing-top |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | met | Release 1.2 |
+| tile setup at SS, 5% OCV, extracted | 889 ps | +47.9 ps slack | met | Release 1.2 |
+| tile hold at FF | 0 | +6.3 ps slack | met | Release 1.2 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the die area goal open | open | Release 1.2 |
+| top setup at SS, extracted | 889 ps | +5.8 ps | met | Release 1.2 |
+| top hold at FF, extracted | 0 | +0.9 ps | met | Release 1.2 |
+| flat timing, both levels, func and shift, SS and FF | 0 | SS passes in both modes (setup +5.8 ps, hold +18.3 ps); hold at FF -2.3 ps (`scan_in[15]` into tile 3), -2.2 ps (row feeder into tiles 2 and 3), -0.2 ps (tile 7 into the drain buffer), in func and shift | missed at FF | own-timing-top |
+| tile-to-tile hops, flat | 0 | setup at least 306.3 ps at SS, hold at least 78.1 ps at FF | met | own-timing-top |
 | sample interval at N = 27 | about 400 cycles | 384 cycles | met | bench run test=workload |
-| insertion delay, flat, every flop and SRAM pin | 595 ps | 803.4 ps at SS, 548.5 ps at FF (739.2 ps at SS in release 1.0) | missed | own-clock-top |
-| skew across tiles and top, flat | 100 ps | 259.9 ps at SS, 213.0 ps at FF (184.6 ps at SS in release 1.0) | missed | own-clock-top |
-| adjacent tile clock pins, tile t+1 never later, within 15 ps | 0 to -15 ps | all seven in order; tiles 1 to 2, 3 to 4 and 5 to 6 by -22.1, -25.5 and -15.5 ps at SS | missed on 3 of 7 pairs | own-clock-top |
-| tile insertion and skew | 595 ps, 100 ps | 236.1 ps, 14.5 ps at SS (flat in the tile) | met | own-clock-tile |
-| clock pin slew at TT | 60 ps | at most 30.1 ps | met | Release 1.1 |
-| slew at SS | 0.32 ns | 0.3385 ns on 1 pin (`clock_register_root/A`, end of the root's 290 um wire) | missed | Release 1.1 |
-| routing markers, DRC, LVS | none, clean | 0 markers, clean at both levels | met | Release 1.1 |
-| static IR drop, tile share | 1% | 0.44% | met | Release 1.1 |
-| static IR drop, top share | 2% | 1.94% | met | Release 1.1 |
-| SLVT share | 32% of cells | 16.5% tile, 13.9% top | met | own-vt-tile, own-vt-top |
-| utilization, tile | 58% | 57.3% synthesized, 63.4% final | met at the floorplan, final over our +/- 5 | RTL freeze |
-| utilization, top | 46% | 32.1% synthesized, 43.7% final | synthesized missed, final within our +/- 5 | dot_engine: floorplan for the die area goal |
+| insertion delay, flat, every flop and SRAM pin | 595 ps | 663.9 ps at SS, 440.9 ps at FF (803.4 ps at SS in release 1.1) | missed at SS | own-clock-top |
+| skew across tiles and top, flat | 100 ps | 159.1 ps at SS, 132.9 ps at FF (259.9 ps at SS in release 1.1) | missed | own-clock-top |
+| adjacent tile clock pins, tile t+1 never later, within 15 ps | 0 to -15 ps | all seven in order; tiles 1 to 2, 3 to 4 and 5 to 6 by -18.0, -25.0 and -17.4 ps at SS | missed on 3 of 7 pairs | own-clock-top |
+| tile insertion and skew | 595 ps, 100 ps | 235.9 ps, 15.3 ps at SS (flat in the tile) | met | own-clock-tile |
+| clock pin slew at TT | 60 ps | at most 41.2 ps | met | Release 1.2 |
+| slew at SS | 0.32 ns | at most 0.2866 ns | met | Release 1.2 |
+| routing markers, DRC, LVS | none, clean | 0 markers, clean at both levels | met | Release 1.2 |
+| static IR drop, tile share | 1% | 0.44% | met | Release 1.2 |
+| static IR drop, top share | 2% | 1.93% | met | Release 1.2 |
+| SLVT share | 32% of cells | 16.8% tile, 14.4% top | met | own-vt-tile, own-vt-top |
+| utilization, tile | 58% | 57.3% synthesized, 62.7% final | met | dot_tile: hold margin on the north inputs |
+| utilization, top | 46% | 32.1% synthesized, 42.0% final | synthesized missed, final within our +/- 5 | dot_engine: floorplan for the die area goal |
 | die area (goal of the outline) | 80,200 um2 top, 6,700 um2 tile | 82,182 um2 top, 6,666 um2 tile | top missed | dot_engine: floorplan for the die area goal |
 | plain channels between tiles | 10 um | 1.13 um, empty | met | own-utilization-top |
 | bit slices after routing | every scripted register in its slice | 3,036 of 3,036 in the tile, 2,111 of 2,111 at the top | met | Bit-slice reports after routing |
-| scan chains, shift simulation on the final netlists | every chain passes | 4 chains of the tile, 40 of the top | met | own-scan-tile, own-scan-top (release 1.1) |
+| scan chains, shift simulation on the final netlists | every chain passes | 4 chains of the tile, 40 of the top | met | own-scan-tile, own-scan-top (release 1.2) |
 | four-state reset simulation | no unknown control output | pass at both levels | met | own-xprop-tile, own-xprop-top |
-| coverage, lines and branches | 90% | 100% and 100% at both levels | met | Release 1.1 |
-| mutants, all and control | sign-off's bars | tile 100% and 85%, top 96.7% and 100% | met | Release 1.1 |
-| power at the workload | | 230.2 mW (tiles 8 x 16.69 mW, estimates for the SRAMs) | reported | Release 1.1 |
-| cells placed | about 208,000 (estimate) | 8 x 31,005 + 46,085 = 294,125 | planned size corrected | Choosing COLUMNS |
+| coverage, lines and branches | 90% | 100% and 100% at both levels | met | Release 1.2 |
+| mutants, all and control | sign-off's bars | tile 100% and 85%, top 96.7% and 100% | met | Release 1.2 |
+| power at the workload | | 227.2 mW (tiles 8 x 16.62 mW, estimates for the SRAMs) | reported | Release 1.2 |
+| cells placed | about 208,000 (estimate) | 8 x 30,555 + 46,030 = 290,470 | planned size corrected | Choosing COLUMNS |
 
 The design is **not signed off**. The tile passes its sign-off at release
-1.1. The top's sign-off is OPEN: every check passes but two, which are in
-`signoff/pending`, the slew at the end of the clock root's wire and the die
-area goal. Our own clock, flat timing and tile utilization scripts miss as
-listed there. The RTL was frozen at ec48fa3 and changed once since, to build
-the packer's flush only where the array width needs it (run record "The
-packer's closing flush in the netlist").
+1.2. The top's sign-off is OPEN: every check passes but the die area goal,
+which is in `signoff/pending` after three attempts. Our own clock and flat
+timing scripts miss as listed there. The RTL was frozen at ec48fa3 and
+changed once since, to build the packer's flush only where the array width
+needs it (run record "The packer's closing flush in the netlist").
 
 ## What is open
 
-- One pin over the slew limit: `clock_register_root/A`, 0.3385 ns at SS
-  against 0.32 ns, at the end of the root's unrepeated wire of about 290 um
-  to the register root. The ECO repairs no clock net. A repeater or a wider
-  wire on it is the next step, and it is also the first cause of the
-  insertion delay.
-- Clock insertion and skew miss by about 210 ps and 160 ps at SS, worse
-  than in release 1.0 (739.2 ps and 184.6 ps). The top's flops came out
-  64 to 84 ps later after routing than at the clock tree stage, against
-  31 to 34 ps in release 1.0, and we did not find why. The ECO's larger
-  hold margin also took the hold cells from 5,597 to 7,594 (run record
-  "dot_engine: clock gate copies and the ECO's margins").
+- Clock insertion and skew miss at SS: the latest sink is at 663.9 ps
+  against 595 ps and the skew is 159.1 ps against 100 ps (132.9 ps at FF).
+  The latest sinks are the drain buffer's, whose clock runs from the root
+  up to the register root in the middle of the west band and back south,
+  about 490 um for a band 155 to 225 um from the clock pin. A balanced
+  branch for each band, as the plan first had it, is the next step (design
+  review finding H2, run record "dot_engine: the register root's wire and
+  the flat gate tree").
 - The tile pins are in order, but three pairs lead by more than 15 ps after
-  routing, across the long branches of the tile tree.
-- Flat timing misses at the output ports (`out_valid` setup -28.5 ps at SS,
-  `out_last` hold -28.0 ps at SS and -48.4 ps at FF), in the shift mode too
-  for the hold, because the flat budgets count from the mean of both
-  levels' registers and the top's flops sit late against the tiles'.
+  routing (18.0, 25.0 and 17.4 ps at SS). The leads that the tile tree
+  makes from wire lengths come out about twice as large as estimated, and
+  part of its upper net is routed on M5.
+- Flat timing misses hold at FF by 0.2 to 2.3 ps on three paths from the
+  top into the tiles and from tile 7 into the drain buffer, in both modes.
+  Each level alone meets them, and neither level's hold repair leaves a
+  margin for the few ps that flat timing adds. The tile's utilization
+  passes by only 0.3 points, so a tile margin must be paid for elsewhere.
 - The top's die is 82,182 um2 against its 80,200 um2 goal, and its
   synthesized cells fill 32.1% of the free core against 46%: narrower west
   bands overflowed global routing (run record "dot_engine: floorplan for the
   die area goal"). CI lists the floorplan step as a known miss for this
   (`tests/known_misses.txt`).
-- The tile's utilization after its tree and hold cells is 63.4%, which our
-  own check (58% +/- 5) reports as a miss at the final stage.
+- The top's hold at FF is +0.9 ps in sign-off, thin against the few ps by
+  which our flat timing reads lower.
+- The touch-up stage has no way round a DRT-1231 stop (a pin without an
+  access point on a net that it did not touch). A trial of the flat gate
+  tree on release 1.1's placement stopped there; the release build did not.
 - The budget split of `scan_en` between tile and top is still to be
   settled. Sign-off times `scan_en` in the shift mode at 10 ns.
 - The top's stage scripts (clock tree, global route, route, ECO, touch-up,
-  final) repeat parts of the library's stages and were not folded into it.
+  final) still repeat parts of the library's stages. The detailed route and
+  its checks, the reading of a stage's SPEF and the copy of a clock driver
+  are now shared procs.
 - The design invariants are bound into the benches from `tb/`. The sign-off
   bench does not accept a bench that reaches inside the design, so they run
   in CI's invariants step and the unit benches, not in sign-off's bench.
@@ -105,22 +109,22 @@ packer's closing flush in the netlist").
 
 ## Releases
 
-Release 1.1 is commit 7f51aa6. Its levels were built from RTL in a clean
-clone with an empty HOME, and `make signoff` then ran at 7f51aa6, where it
-rebuilt only the new touch-up and final stages of the top and ran every
-check. The tile gave SIGNOFF PASS and the top SIGNOFF OPEN, and the target
-failed, as it must while anything is open. The run and the own scripts'
-results are in the run record "Release 1.1" (`runs/release_1.1.rst`). CI
-passed on a clean clone of 7f51aa6 in 14.8 minutes, with the floorplan step
-failing as its listed known miss.
+Release 1.2 is commit b32349b. `make signoff` built the tile from RTL and
+the top through placement in a clean clone at 0490cae with an empty HOME,
+was stopped at the top's clock tree stage, and ran again at b32349b, whose
+only change to a stage input was the top's clock tree script. It reused the
+stages whose inputs were unchanged, built the top from its clock tree to
+GDS and ran every check, in 121.3 minutes. The tile gave SIGNOFF PASS and
+the top SIGNOFF OPEN, and the target failed, as it must while anything is
+open. The run and the own scripts' results are in the run record "Release
+1.2" (`runs/release_1.2.rst`). CI passed on a clean clone of 7ba5079
+(b32349b with documents on top) in 13.6 minutes, with the floorplan step
+failing as its listed known miss. `make handoff` on the release 1.2
+databases gave HANDOFF CHECK PASS at both levels and MANIFEST PASS with 21
+files, and doc/integration.rst gives its figures.
 
-Release 1.0 is commit ad926c3, recorded in `runs/release_1.0.rst`.
-`make handoff` builds the hand-off views of both levels from the release
-databases (doc/integration.rst). On the release 1.1 databases it gave
-HANDOFF CHECK PASS at both levels and MANIFEST PASS with 21 files. The
-manifest marks 7f51aa6 as dirty, because the sign-off run had rewritten
-`runs/signoff.csv` and the pictures in that clone. The figures in
-doc/integration.rst are still those of release 1.0.
+Release 1.1 is commit 7f51aa6 (`runs/release_1.1.rst`) and release 1.0 is
+commit ad926c3 (`runs/release_1.0.rst`).
 
 ## Layout of the repository
 
