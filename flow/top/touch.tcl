@@ -87,7 +87,22 @@ utl::info FLW 124 "$rerouted nets routed again"
 global_connect
 global_route -end_incremental -allow_congestion
 
-route_eco 5_3_touch
+# The router can stop on a pin that it finds no access point for, on a net
+# that this stage did not touch (DRT-1231). Every signal net is then routed
+# again from its guides, as in the ECO.
+if {[catch {route_eco 5_3_touch} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  catch {utl::teeStringEnd}
+  utl::warn FLW 126 "a pin without access point, every signal net is routed again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  route_eco 5_3_touch
+}
 
 # stage checks
 check_macros
