@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] .. lib openroad.tcl]
 source $flow_dir/lib/scan.tcl
 source $flow_dir/top/slices.tcl
 source $flow_dir/top/checks.tcl
+source $flow_dir/top/margins.tcl
 source $flow_dir/tile/clock.tcl
 source $flow_dir/top/clock.tcl
 
@@ -106,6 +107,7 @@ utl::info FLW 123 "$unbuffered hold cells taken off failing setup paths"
 # Routing every net again from its guides moved slacks by up to about 14 ps
 # on a trial build, so the repairs here aim above zero.
 repair_timing -setup -setup_margin [expr {$setup_margin + 10}] -skip_last_gasp
+add_tile_hold_margins
 hold_repair [expr {$hold_margin + 5}]
 detailed_placement
 check_placement -verbose

@@ -106,7 +106,7 @@ $(TOP)/5_route.odb: $(TOP)/hash/5_route
 
 $(TOP)/hash/5_2_eco: $(TOP)/5_route.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SRAM_COPIES) $(TOP_TILE_VIEWS) $(TOP_SETUP) $(TOP_SDC) $(TOP_LIB_TCL) \
-	  $(TOP_CTS_TCL) flow/top/eco.tcl
+	  $(TOP_CTS_TCL) flow/top/margins.tcl flow/top/eco.tcl
 
 $(TOP)/5_2_eco.odb: $(TOP)/hash/5_2_eco
 	$(TOP_ENV) $(OPENROAD) flow/top/eco.tcl > $(@D)/logs/5_2_eco.log
@@ -114,7 +114,7 @@ $(TOP)/5_2_eco.odb: $(TOP)/hash/5_2_eco
 
 $(TOP)/hash/5_3_touch: $(TOP)/5_2_eco.odb FORCE
 	@$(STAMP) $@ $< $(TOP)/5_2_eco.spef $(TOP_SRAM_COPIES) $(TOP_TILE_VIEWS) $(TOP_SETUP) $(TOP_SDC) \
-	  $(TOP_LIB_TCL) $(TOP_CTS_TCL) flow/top/touch.tcl
+	  $(TOP_LIB_TCL) $(TOP_CTS_TCL) flow/top/margins.tcl flow/top/touch.tcl
 
 $(TOP)/5_3_touch.odb: $(TOP)/hash/5_3_touch
 	$(TOP_ENV) $(OPENROAD) flow/top/touch.tcl > $(@D)/logs/5_3_touch.log

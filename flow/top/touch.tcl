@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] .. lib openroad.tcl]
 source $flow_dir/lib/scan.tcl
 source $flow_dir/top/slices.tcl
 source $flow_dir/top/checks.tcl
+source $flow_dir/top/margins.tcl
 source $flow_dir/tile/clock.tcl
 source $flow_dir/top/clock.tcl
 
@@ -30,6 +31,7 @@ foreach net [$block getNets] {
 # Every repair here sees extracted wires, so no margin is added.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+add_tile_hold_margins
 hold_repair $hold_margin
 
 # Only new and resized cells may move.
