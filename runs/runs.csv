@@ -87,3 +87,8 @@ final,dot_engine,release_1.2,b32349b,5.8,0.0,0.9,,0,,46045,5676,"top flops 509.2
 signoff,dot_engine,release_1.2,b32349b,5.8,,0.9,,0,6766.4,46030,5676,"SIGNOFF OPEN: open goals (die area); electrical passes (worst slew 0.2866 ns); IR 1.93%; 227.2 mW; clock pin slew 41.2 ps; recorded"
 signoff,dot_tile,release_1.2,b32349b,47.9,,6.3,,0,4054.7,30555,1238,"SIGNOFF PASS, 27 checks; recorded"
 touch,dot_engine,flat_gate_tree_full,b32349b+trial,,,,,,,,,"the flat gate tree trial run on at 4 threads: route +5.9 / -29.9 ps, ECO +13.5 / -4.4 ps; touch-up stopped with DRT-1231 (no access point on a row feeder register's SE pin, on a net it had not touched)"
+eco,dot_engine,release_1.3,1090372,-1.7,-1.7,-7.9,,,,46489,6120,"hold margins at the tiles' edges: 2,434 hold buffers inserted (1,985 in release 1.2)"
+touch,dot_engine,release_1.3,7605626,0.5,0.0,4.3,,16,,46494,6125,"incremental route stopped with DRT-1231; fallback routed every signal net again; router kept 16 markers, sign-off's routing check found none"
+final,dot_engine,release_1.3,7605626,0.5,0.0,5.0,,,,46494,6125,"top flops 507.5 to 651.3 ps at SS"
+signoff,dot_engine,release_1.3,7605626,0.5,,5.0,,0,6812.2,46479,6125,"SIGNOFF OPEN: open goals (die area); flat timing passes (hold +2.9 ps at FF); clock 661.3 ps, skew 156.6 ps at SS; recorded"
+signoff,dot_tile,release_1.3,7605626,47.9,,6.3,,0,4054.7,30555,1238,"SIGNOFF PASS, 27 checks, same database as release 1.2; recorded"
