@@ -1,21 +1,20 @@
 # dot_engine clock tree: a fast branch to the tiles' clock pins and a
-# delayed, balanced branch to the top's own registers
+# delayed, balanced branch to each band of the top's own registers
 
 # Each tile carries its own tree, about 224 ps at SS from its clock pin to
 # its flops, so its pin must see the clock that much earlier than the top's
 # flops. From a root buffer beside the south-west clk pin the clock takes
-# two branches:
-#  - the tile branch: a trunk of repeaters up the west band, then a
-#    balanced binary tree whose leaves each feed two tiles' clock pins, so
-#    all eight pins see the clock within a few ps;
-#  - the register branch: the tree builder's tree over the top's flops and
-#    clock gates, behind a chain of buffers whose length sets the top's flops
-#    level with the tiles' flops.
+# four branches:
+#  - the tile branch: a trunk of repeaters up the west band, then a binary
+#    tree with a leaf buffer beside each tile's clock pin;
+#  - a register branch for each band around the tile stack (south, west and
+#    north): repeaters from the root to the band's middle, then a tree over
+#    the band's flops and clock gates, behind delay buffers that set the
+#    band's flops level with the tiles' flops.
 # The SRAMs' clock pins are taken off the net for the tree builder, which
 # would clock them on a macro tree of their own, and each is hung on the
 # register tree afterwards, beside the leaf buffer nearest to it.
 
-# the tile's own insertion delay by corner, from its final tree report
 # A clock buffer at a point moved out of any macro, which the legalizer
 # could not reach
 proc top_buffer {name pins x y cell} {
@@ -38,6 +37,7 @@ proc top_buffer {name pins x y cell} {
   return [add_clock_buffer $name $pins $x $y $cell]
 }
 
+# the tile's own insertion delay by corner, from its final tree report
 proc tile_tree_latency {report} {
   if {![file exists $report]} {
     utl::error FLW 90 "no tile tree report $report"
@@ -118,21 +118,6 @@ proc clock_latencies {} {
   return $latencies
 }
 
-# tile pins, their flops (pin plus the tile's own tree) and the top's flops
-proc clock_balance {tile_latency} {
-  global top_tile_pins top_register_pins
-  set latencies [clock_latencies]
-  set pins [arrival_summary $latencies $top_tile_pins]
-  set registers [arrival_summary $latencies $top_register_pins]
-  set balance {}
-  foreach corner {ss ff} {
-    set tile_mean [expr {[lindex [dict get $pins $corner] 1] + [dict get $tile_latency $corner]}]
-    dict set balance $corner [list [lindex [dict get $pins $corner] 1] $tile_mean \
-      [lindex [dict get $registers $corner] 1]]
-  }
-  return $balance
-}
-
 # Means and medians: each node splits its sinks in four by the medians of
 # their longer and then their shorter spread, and a buffer at the centre of
 # its children drives them. Every leaf sits at the same depth. The last node
@@ -183,13 +168,10 @@ proc add_register_node {entries depth index {prefix clock_}} {
 
 # Repeaters on a branch longer than the repeater pitch, from the child back
 # towards its parent; returns the pin that the parent drives.
-proc add_repeaters {pin x y child_x child_y cell {pitch {}}} {
+proc add_repeaters {pin x y child_x child_y cell} {
   global top_repeater_pitch
-  if {$pitch eq {}} {
-    set pitch $top_repeater_pitch
-  }
   set length [expr {abs($child_x - $x) + abs($child_y - $y)}]
-  set count [expr {int($length / $pitch)}]
+  set count [expr {int($length / $top_repeater_pitch)}]
   for {set step $count} {$step > 0} {incr step -1} {
     set fraction [expr {double($step) / ($count + 1)}]
     set pin [top_buffer clock_repeater_$::clock_repeaters [list $pin] \
@@ -284,7 +266,7 @@ proc leaf_registers {inst} {
 # do not delay all the others.
 set clock_trims 0
 proc trim_leaves {} {
-  global top_delay_buffer top_trim_step
+  global top_delay_buffer top_trim_step top_trim_quantile
   set block [ord::get_db_block]
   set latencies [clock_latencies]
   set leaves {}
@@ -303,16 +285,23 @@ proc trim_leaves {} {
       lappend leaves [list $inst [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
     }
   }
-  set leaves [lsort -real -index 1 $leaves]
-  set latest [lindex $leaves [expr {int(0.9 * ([llength $leaves] - 1))}] 1]
-  foreach leaf [lrange $leaves end-4 end] {
-    utl::info FLW 99 [format "late leaf %s at %.1f ps" [[lindex $leaf 0] getName] [lindex $leaf 1]]
+  set latest [dict create]
+  set leaves [lmap leaf $leaves {concat $leaf [list [branch_of [lindex $leaf 0]]]}]
+  foreach band {south west north} {
+    set means [lsort -real [lmap leaf $leaves {
+      expr {[lindex $leaf 2] eq $band ? [lindex $leaf 1] : [continue]}
+    }]]
+    if {[llength $means]} {
+      dict set latest $band [lindex $means [expr {int($top_trim_quantile * ([llength $means] - 1))}]]
+      utl::info FLW 99 [format "%s band: %d leaves from %.1f to %.1f ps, trimmed to %.1f" $band \
+        [llength $means] [lindex $means 0] [lindex $means end] [dict get $latest $band]]
+    }
   }
   set added 0
   foreach leaf $leaves {
-    lassign $leaf inst mean
-    set count [expr {max(0, int(($latest - $mean) / $top_trim_step))}]
+    lassign $leaf inst mean band
     lassign [inst_centre $inst] x y
+    set count [expr {max(0, int(([dict get $latest $band] - $mean) / $top_trim_step))}]
     set pin [sta_pin [input_iterm $inst]]
     if {[dict exists $::leaf_gates [$inst getName]]} {
       set pin [sta_pin [[dict get $::leaf_gates [$inst getName]] findITerm CLK]]
@@ -325,8 +314,7 @@ proc trim_leaves {} {
       incr added
     }
   }
-  utl::info FLW 96 [format "%d trim buffers in front of %d leaves, latest leaf %.1f ps at SS" \
-    $added [llength $leaves] $latest]
+  utl::info FLW 96 "$added trim buffers in front of [llength $leaves] leaves"
 }
 
 # Each gate gets leaves of its own over its registers, as the main tree
@@ -383,6 +371,28 @@ proc add_register_leaves {entries depth index prefix} {
     }
   }
   return $leaves
+}
+
+# band of the register branch that drives a clock cell
+proc branch_of {inst} {
+  while {![regexp {^clock_(south|west|north)_root$} [$inst getName] -> band]} {
+    set input [input_iterm $inst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set input [$inst findITerm CLK]
+    }
+    set net [$input getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 104 "[$inst getName] hangs on no register branch"
+    }
+    set inst $driver
+  }
+  return $band
 }
 
 proc input_iterm {inst} {
@@ -497,8 +507,10 @@ proc split_far_leaves {} {
 }
 
 # clock arrival at SS of each tile pin, by instance name, in ps
-proc tile_pin_arrivals {} {
-  estimate_parasitics -placement
+proc tile_pin_arrivals {{estimate 1} {corner ss}} {
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   sta::worst_slack_cmd max
   set arrivals {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -508,9 +520,71 @@ proc tile_pin_arrivals {} {
     set pin [get_pins [$inst getName]/clk]
     set vertex [lindex [$pin vertices] 0]
     set found [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
-    dict set arrivals [$inst getName] [expr {1e12 * [dict get $found clk ss]}]
+    dict set arrivals [$inst getName] [expr {1e12 * [dict get $found clk $corner]}]
   }
   return $arrivals
+}
+
+# Routing stretched the wire-made leads of the tile branch from 7.5 ps to
+# up to 25 ps in release 1.3. On extracted wires each crossing of the tree
+# is therefore set again by resizing the node on one side of it: the
+# southern node if the lead is long, the northern one if it is short.
+# Resizing keeps every net as routed. A node's size moves all tiles below
+# it alike, so the crossings are set from the leaves up, and each size is
+# chosen for the worse of its leads at SS and FF.
+set tile_lead_cells {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L
+  BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+proc tile_leads {north_tile south_tile} {
+  set leads {}
+  foreach corner {ss ff} {
+    set arrivals [tile_pin_arrivals 0 $corner]
+    lappend leads [expr {[dict get $arrivals $north_tile] - [dict get $arrivals $south_tile]}]
+  }
+  return $leads
+}
+
+proc correct_tile_leads {step} {
+  global tile_lead_cells
+  set block [ord::get_db_block]
+  set crossings {
+    {clock_tile_leaf_7 clock_tile_leaf_6 u_tile_7 u_tile_6}
+    {clock_tile_leaf_5 clock_tile_leaf_4 u_tile_5 u_tile_4}
+    {clock_tile_leaf_3 clock_tile_leaf_2 u_tile_3 u_tile_2}
+    {clock_tile_leaf_1 clock_tile_leaf_0 u_tile_1 u_tile_0}
+    {clock_tile_1_0 clock_tile_1_1 u_tile_6 u_tile_5}
+    {clock_tile_1_2 clock_tile_1_3 u_tile_2 u_tile_1}
+    {clock_tile_2_0 clock_tile_2_1 u_tile_4 u_tile_3}
+  }
+  foreach crossing $crossings {
+    lassign $crossing south_node north_node south_tile north_tile
+    set leads [tile_leads $north_tile $south_tile]
+    set inst [$block findInst [expr {[lindex $leads 0] > $step ? $south_node : $north_node}]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 105 "no tile tree node for $crossing"
+    }
+    set original [[$inst getMaster] getName]
+    set best [list inf $original $leads]
+    foreach cell $tile_lead_cells {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      set trial [tile_leads $north_tile $south_tile]
+      set error [tcl::mathfunc::max {*}[lmap lead $trial {expr {abs($lead - $step)}}]]
+      if {$error < [lindex $best 0]} {
+        set best [list $error $cell $trial]
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    utl::info FLW 106 [format "%s to %s lead %.1f and %.1f ps at SS and FF: %s from %s to %s, now %.1f and %.1f ps" \
+      $north_tile $south_tile {*}$leads [$inst getName] $original [lindex $best 1] {*}[lindex $best 2]]
+  }
+  foreach corner {ss ff} {
+    set arrivals [tile_pin_arrivals 0 $corner]
+    set line {}
+    foreach name [lsort -dictionary [dict keys $arrivals]] {
+      lappend line [format "%s %.1f" $name [dict get $arrivals $name]]
+    }
+    utl::info FLW 107 "tile pins at [string toupper $corner]: [join $line {, }] ps"
+  }
 }
 
 # Lead of each node's southern subtree over its northern one, averaged over
@@ -579,11 +653,65 @@ proc order_tile_pins {levels step} {
   utl::info FLW 102 "tile pins at SS: [join $line {, }] ps"
 }
 
+# Bounds of the tile stack in um: x0 y0 x1 y1
+proc tile_stack_box {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "dot_tile"} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [list [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] / double($dbu)}] \
+    [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] / double($dbu)}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] / double($dbu)}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] / double($dbu)}]]
+}
+
+proc band_of {y} {
+  lassign $::tile_stack - bottom - top
+  if {$y < $bottom} {
+    return south
+  }
+  if {$y > $top} {
+    return north
+  }
+  return west
+}
+
+# Repeaters from a source to a branch root, up the west band first and then
+# east along the root's band, so that they stay out of the tiles
+proc add_feed {pin from_x from_y to_x to_y cell pitch name} {
+  set rise [expr {abs($to_y - $from_y)}]
+  set length [expr {$rise + abs($to_x - $from_x)}]
+  set count [expr {int($length / $pitch)}]
+  for {set step $count} {$step > 0} {incr step -1} {
+    set distance [expr {$length * $step / ($count + 1)}]
+    if {$distance <= $rise} {
+      set x $from_x
+      set y [expr {$from_y + ($to_y > $from_y ? $distance : -$distance)}]
+    } else {
+      set x [expr {$from_x + ($to_x > $from_x ? 1 : -1) * ($distance - $rise)}]
+      set y $to_y
+    }
+    set pin [top_buffer ${name}_$step [list $pin] $x $y $cell]
+  }
+  return $pin
+}
+
+# mean clock arrival at SS of the named pins, in ps
+proc mean_arrival {latencies names} {
+  return [lindex [dict get [arrival_summary $latencies $names] ss] 1]
+}
+
 proc build_top_clock_tree {} {
   global top_tile_pins top_register_pins tile_tree_report tile_branch_x top_leaf_size \
-    top_tile_order_step top_tile_early_leaf top_trunk_buffer top_trunk_step top_delay_buffer
+    top_tile_order_step top_tile_early_leaf top_trunk_buffer top_trunk_step top_delay_buffer \
+    band_registers tile_stack tile_lead_wire_rc clock_wire_layer
   set block [ord::get_db_block]
   set tile_latency [tile_tree_latency $tile_tree_report]
+  set tile_stack [tile_stack_box]
   set sinks [clock_sinks]
   set top_tile_pins [lmap iterm [dict get $sinks tile] {get_full_name [sta_pin $iterm]}]
 
@@ -619,49 +747,88 @@ proc build_top_clock_tree {} {
   top_buffer clock_root $pins $root_x $root_y $top_trunk_buffer
   set root_net [$block findNet clock_root_net]
 
-  # Register branch: a tree over the gates and one over the plain flops,
-  # below a register root at their middle. Each gate then gets a tree of
-  # its own, and the flops' tree is delayed as a whole to match the gated
-  # flops, which see the gate and its tree as well.
+  # Register branches: one for each band around the tile stack, each with a
+  # tree over the gates and one over the plain flops below a root at their
+  # middle. A single branch for all three had its root in the middle of
+  # the west band, and the drain buffer's registers at the south end were
+  # reached over about 490 um of wire.
   place_gates_by_loads
   lappend gates {*}[buffer_top_gated_clocks]
-  set gate_entries [lmap iterm $gates {concat [iterm_centre $iterm] [list [sta_pin $iterm]]}]
-  set flop_entries [lmap iterm $flops {concat [iterm_centre $iterm] [list [sta_pin $iterm]]}]
-  set gate_top [add_register_node $gate_entries [tree_depth [llength $gate_entries] $top_leaf_size] 0 \
-    clock_gates_]
-  set flop_top [add_register_node $flop_entries [tree_depth [llength $flop_entries] $top_leaf_size] 0]
+  set band_entries [dict create]
+  foreach kind {gate flop} iterms [list $gates $flops] {
+    foreach iterm $iterms {
+      set entry [concat [iterm_centre $iterm] [list [sta_pin $iterm]]]
+      dict lappend band_entries [band_of [lindex $entry 1]] $kind $entry
+    }
+  }
+  set band_registers [dict create]
+  foreach name $top_register_pins {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    dict lappend band_registers [band_of [lindex [iterm_centre $iterm] 1]] $name
+  }
+  set bands {}
+  foreach band {south west north} {
+    if {![dict exists $band_entries $band]} {
+      continue
+    }
+    set gate_entries {}
+    set flop_entries {}
+    foreach {kind entry} [dict get $band_entries $band] {
+      lappend ${kind}_entries $entry
+    }
+    set tops {}
+    if {[llength $gate_entries]} {
+      lappend tops [add_register_node $gate_entries \
+        [tree_depth [llength $gate_entries] $top_leaf_size] 0 clock_${band}_gates_]
+    }
+    set flop_top {}
+    if {[llength $flop_entries]} {
+      set flop_top [add_register_node $flop_entries \
+        [tree_depth [llength $flop_entries] $top_leaf_size] 0 clock_${band}_]
+      lappend tops $flop_top
+    }
+    lassign [centre_of $tops] x y
+    set root [top_buffer clock_${band}_root [lmap top $tops {lindex $top 2}] $x $y $top_trunk_buffer]
+    lappend bands [list $band $x $y $root $flop_top [lmap entry $flop_entries {get_full_name [lindex $entry 2]}]]
+  }
   split_far_leaves
-  lassign [centre_of [list $gate_top $flop_top]] register_x register_y
-  set register_root [top_buffer clock_register_root \
-    [list [lindex $gate_top 2] [lindex $flop_top 2]] $register_x $register_y $top_trunk_buffer]
-
-  # The register root stands about 250 um north of the root buffer. Left
-  # unrepeated, that wire was routed largely on M5 and reached 339 ps of slew
-  # at SS, so it gets repeaters at the trunk's step.
-  add_repeaters $register_root $root_x $root_y $register_x $register_y $top_trunk_buffer \
-    $top_trunk_step
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
-  set flop_pin [lindex $flop_top 2]
-  set count 0
-  while {$count < 40} {
-    set latencies [clock_latencies]
-    set plain [lindex [dict get [arrival_summary $latencies [lmap iterm $flops {get_full_name [sta_pin $iterm]}]] ss] 1]
-    set all [lindex [dict get [arrival_summary $latencies $top_register_pins] ss] 1]
-    set gated [expr {(double([llength $top_register_pins]) * $all - [llength $flops] * $plain) / \
-      ([llength $top_register_pins] - [llength $flops])}]
-    utl::info FLW 100 [format "%d flop tree delays: plain flops %.1f, gated flops %.1f ps at SS" \
-      $count $plain $gated]
-    if {$plain + 10.0 >= $gated} {
-      break
+  # Plain flops see neither a gate nor its leaves, so their tree is delayed
+  # until they come level with the gated flops of their band.
+  foreach entry $bands {
+    lassign $entry band x y root flop_top plain
+    if {$flop_top eq {} || [llength $plain] == [llength [dict get $band_registers $band]]} {
+      continue
     }
-    set flop_pin [top_buffer clock_flop_delay_$count [list $flop_pin] [lindex $flop_top 0] \
-      [lindex $flop_top 1] $top_delay_buffer]
-    incr count
+    set flop_pin [lindex $flop_top 2]
+    set gated [lmap name [dict get $band_registers $band] {
+      expr {$name in $plain ? [continue] : $name}
+    }]
+    for {set count 0} {$count < 40} {incr count} {
+      set latencies [clock_latencies]
+      set plain_mean [mean_arrival $latencies $plain]
+      set gated_mean [mean_arrival $latencies $gated]
+      utl::info FLW 100 [format "%s band, %d flop tree delays: plain flops %.1f, gated flops %.1f ps at SS" \
+        $band $count $plain_mean $gated_mean]
+      if {$plain_mean + 10.0 >= $gated_mean} {
+        break
+      }
+      set flop_pin [top_buffer clock_${band}_flop_delay_$count [list $flop_pin] [lindex $flop_top 0] \
+        [lindex $flop_top 1] $top_delay_buffer]
+    }
   }
   trim_leaves
-  trim_leaves
+
+  # feeds from the root buffer, up the west band beside the tile branch
+  set band_pins {}
+  foreach entry $bands {
+    lassign $entry band x y root
+    set feed_x [expr {$band eq "south" ? $root_x : $tile_branch_x}]
+    add_feed $root $feed_x $root_y $x $y $top_trunk_buffer $top_trunk_step clock_${band}_feed
+    dict set band_pins $band [list $x $y $root]
+  }
 
   # Tile branch: a leaf buffer beside each tile pin, then a binary tree over
   # the leaves in y order. Tile t+1 must see the clock no later than tile t
@@ -670,7 +837,8 @@ proc build_top_clock_tree {} {
   # about 7.5 ps. The wire alone gives a pair no more than about 4.6 ps, so
   # the southern tile of each pair gets a smaller leaf buffer, which is the
   # faster one on a single pin. Each node is then set between its children
-  # until its level leads by its share.
+  # until its level leads by its share. The ECO sets the leads again on
+  # extracted wires.
   foreach iterm [dict get $sinks tile] {
     $iterm connect $root_net
   }
@@ -702,48 +870,49 @@ proc build_top_clock_tree {} {
     set entries $next
     incr level
   }
-  # trunk of repeaters from the root up to the tree's first buffer
-  set trunk_pin [lindex $entries 0 1]
-  set trunk_y [lindex $entries 0 0]
-  set stage 0
-  for {set y [expr {$trunk_y - $top_trunk_step}]} {$y > $root_y + $top_trunk_step / 2} \
-    {set y [expr {$y - $top_trunk_step}]} {
-    set trunk_pin [top_buffer clock_tile_trunk_$stage [list $trunk_pin] $tile_branch_x $y \
-      $top_trunk_buffer]
-    incr stage
-  }
-
+  lassign $tile_lead_wire_rc resistance capacitance
+  set_wire_rc -clock -resistance $resistance -capacitance $capacitance
   order_tile_pins $levels $top_tile_order_step
+  set_wire_rc -clock -layer $clock_wire_layer
 
-  # Delay in front of the earlier branch until the tiles' flops and the
-  # top's come level at SS: a buffer is added while the gap is more than
-  # half of what the last one closed.
-  set count 0
-  set step inf
-  set register_pin $register_root
-  while {1} {
-    set balance [clock_balance $tile_latency]
-    lassign [dict get $balance ss] pin_mean tile_mean register_mean
-    set gap [expr {$tile_mean - $register_mean}]
-    utl::info FLW 94 [format "%d delay buffers: tile pins %.1f, tile flops %.1f, top flops %.1f ps at SS" \
-      $count $pin_mean $tile_mean $register_mean]
-    if {$count > 0} {
-      set step [expr {abs($last_gap - $gap)}]
+  # trunk from the root buffer to the tree's top node where it now stands
+  set tree_pin [lindex $entries 0 1]
+  set tree_name [lindex $levels end 0 0]
+  lassign [inst_centre [$block findInst $tree_name]] tree_x tree_y
+  add_feed $tree_pin $tile_branch_x $root_y $tile_branch_x $tree_y $top_trunk_buffer $top_trunk_step \
+    clock_tile_trunk
+
+  # Delay in front of every branch but the latest, beside its root, until
+  # the tiles' flops and each band's flops come level with the latest at
+  # SS. A buffer is added while the gap is more than half of what one
+  # buffer closes.
+  dict set band_pins tile [list $tree_x $tree_y $tree_pin]
+  set delay_step 25.0
+  for {set count 0} {$count < 40} {incr count} {
+    set latencies [clock_latencies]
+    set means [dict create tile [expr {[mean_arrival $latencies $top_tile_pins] + [dict get $tile_latency ss]}]]
+    foreach entry $bands {
+      set band [lindex $entry 0]
+      dict set means $band [mean_arrival $latencies [dict get $band_registers $band]]
     }
-    if {($count > 0 && abs($gap) < $step / 2) || $count >= 40} {
+    if {$count == 0} {
+      set latest [tcl::mathfunc::max {*}[dict values $means]]
+    }
+    utl::info FLW 94 [format "%d delay buffers: %s ps at SS" $count \
+      [join [lmap {branch mean} $means {format "%s %.1f" $branch $mean}] {, }]]
+    set added 0
+    dict for {branch mean} $means {
+      if {$latest - $mean > $delay_step / 2} {
+        lassign [dict get $band_pins $branch] x y pin
+        set pin [top_buffer clock_${branch}_delay_$count [list $pin] $x $y $top_delay_buffer]
+        dict set band_pins $branch [list $x $y $pin]
+        incr added
+      }
+    }
+    if {!$added} {
       break
     }
-    set last_gap $gap
-    if {$gap > 0} {
-      set register_pin [top_buffer clock_delay_$count [list $register_pin] $register_x \
-        $register_y $top_delay_buffer]
-    } else {
-      set trunk_pin [top_buffer clock_delay_$count [list $trunk_pin] $root_x \
-        [expr {$root_y + 3.0}] $top_delay_buffer]
-    }
-    incr count
   }
-  return $balance
 }
 
 proc tree_depth {count leaf_size} {
@@ -760,7 +929,7 @@ proc hang_srams_on_tree {} {
   set block [ord::get_db_block]
   set leaves {}
   foreach inst [$block getInsts] {
-    if {[string match clock_leaf_flops_* [$inst getName]]} {
+    if {[regexp {^clock_(south|west|north)_leaf_flops_} [$inst getName]]} {
       lappend leaves $inst
     }
   }

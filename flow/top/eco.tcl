@@ -17,6 +17,7 @@ foreach command $scan_enable_commands {
 }
 report_stage 5_2_eco_before
 global_route -start_incremental
+correct_tile_leads $top_tile_order_step
 
 # The tiles' scan_out pins drive the top's ports straight, and every port
 # that switches needs a buffer of its own.
@@ -109,17 +110,14 @@ utl::info FLW 123 "$unbuffered hold cells taken off failing setup paths"
 repair_timing -setup -setup_margin [expr {$setup_margin + 10}] -skip_last_gasp
 add_tile_hold_margins
 hold_repair [expr {$hold_margin + 5}]
+remove_tile_hold_margins
 detailed_placement
 check_placement -verbose
 global_connect
 global_route -end_incremental -allow_congestion
 
 # Every signal wire is routed again from its guides.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+destroy_signal_wires
 route_eco 5_2_eco
 
 # stage checks

@@ -118,6 +118,11 @@ set top_trunk_step 120.0
 # buffer of the earlier tile of each pair
 set top_tile_order_step 7.5
 set top_tile_early_leaf BUFx12f_ASAP7_75t_L
+# The tile branch's leads come from wire. Routed, they came out up to 19 ps
+# longer than estimated on M6's RC in release 1.3, whose tree read within
+# 2 ps of its routed leads at all but one crossing with 25 ohm and 0.15 fF
+# a um. Its nodes are set on that RC.
+set tile_lead_wire_rc {0.025 0.15}
 set hold_margin 5
 
 # routing
@@ -131,6 +136,7 @@ set layer_adjustment 0.15
 set top_leaf_size 16
 set top_leaf_buffer BUFx12f_ASAP7_75t_L
 set top_trim_step 25.0
+set top_trim_quantile 1.0
 # tree nodes by depth from the leaves, and a repeater every 60 um of branch
 set top_node_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set top_repeater_pitch 60.0

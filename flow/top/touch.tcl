@@ -28,11 +28,12 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [llength [$net getITerms]]
 }
 
-# Every repair here sees extracted wires, so no margin is added.
+# repairs on extracted wires
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 add_tile_hold_margins
 hold_repair $hold_margin
+remove_tile_hold_margins
 
 # Only new and resized cells may move.
 set locked {}
@@ -96,11 +97,7 @@ if {[catch {route_eco 5_3_touch} message]} {
   }
   catch {utl::teeStringEnd}
   utl::warn FLW 126 "a pin without access point, every signal net is routed again"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  destroy_signal_wires
   route_eco 5_3_touch
 }
 
