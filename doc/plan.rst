@@ -730,23 +730,31 @@ There is one functional clock, ``clk``. In scan shift the same pin runs at
 100 MHz (10 ns) with ``scan_en`` high.
 
 The clock pin is at the south-west corner, where the chip's spine ends. A
-trunk runs north between the input SRAMs and the tile stack to the middle of
-the stack and splits there into a tree to the eight tile clock pins. These
-sit at the same place on the west edge of each tile. The tree leads each
-tile pin over the one north of it by 7.5 ps at SS, half of the 15 ps that
-the hold budget below allows, so that routing can move a pin by several ps
-either way without breaking the order. The top's registers in the west,
-north and south bands hang on one register branch, whose root sits in the
-middle of them and is fed from the root buffer over a repeated wire. Below
-it one tree takes the clock gates and one the plain flops, and each gate has
-leaves of its own. Separate balanced branches for the three bands were
-planned and are not built. The drain buffer's registers at the south end
-are therefore reached over about 490 um of branch, although they lie 155 to
-225 um from the clock pin in Manhattan distance. A tile's internal clock
-latency comes from
-its layout, and the top tree reaches the mean tile pin earlier by that
-amount. Tile and top registers are then clocked together on average, and
-tiles 0 and 7 sit about 26 ps after and before the top's registers.
+trunk runs north between the input SRAMs and the tile stack into a tree over
+the eight tile clock pins. These sit at the same place on the west edge of
+each tile. The tree leads each tile pin over the one north of it by 7.5 ps
+at SS, half of the 15 ps that the hold budget below allows, so that routing
+can move a pin by several ps either way without breaking the order. Within
+each pair the lead comes from the leaf buffers' sizes, and between pairs
+from where the tree's nodes stand between their children. Routing made
+those wire-made leads up to 25 ps long in release 1.3, so the ECO sets
+every lead again on the extracted wires by resizing one buffer of the tree
+at each crossing.
+
+The top's registers fall into three bands around the tile stack: south,
+west and north. Each band has a branch of its own from the root buffer,
+with repeaters to the band's middle, where one tree takes the band's clock
+gates and one its plain flops. Each gate has leaves of its own. Delay
+buffers in front of each band's root bring its registers level with the
+tiles' flops. Up to release 1.3 one register branch served all three bands
+from a root in the middle of the west band, so the drain buffer's registers
+at the south end were reached over about 490 um of branch, although they
+lie 155 to 225 um from the clock pin.
+
+A tile's internal clock latency comes from its layout, and the top tree
+reaches the mean tile pin earlier by that amount. Tile and top registers are
+then clocked together on average, and tiles 0 and 7 sit about 26 ps after
+and before the top's registers.
 
 Inside the tile each column has one leaf buffer on the edge between its two
 PEs, which clocks both rows of the column. The hold budget below relies on

@@ -325,7 +325,7 @@ proc trim_leaves {} {
 # needs: out_ready reaches the output interface's gates late in the cycle.
 # The leaf buffers stay, since a gate is too weak for a leaf's wire.
 proc buffer_top_gated_clocks {} {
-  global top_gated_leaf_size
+  global top_gated_leaf_size top_leaf_buffer
   set block [ord::get_db_block]
   set gates [lmap inst [$block getInsts] {
     expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
@@ -346,7 +346,9 @@ proc buffer_top_gated_clocks {} {
       lappend copies {*}[copy_gate_to_leaves $inst $leaves]
       incr copied
     } else {
-      add_register_node $entries 0 0 clock_gate${serial}_
+      lassign [centre_of $entries] x y
+      top_buffer clock_gate${serial}_leaf_flops_0 [lmap entry $entries {lindex $entry 2}] $x $y \
+        $top_leaf_buffer
     }
     incr serial
   }
@@ -708,7 +710,7 @@ proc mean_arrival {latencies names} {
 proc build_top_clock_tree {} {
   global top_tile_pins top_register_pins tile_tree_report tile_branch_x top_leaf_size \
     top_tile_order_step top_tile_early_leaf top_trunk_buffer top_trunk_step top_delay_buffer \
-    band_registers tile_stack tile_lead_wire_rc clock_wire_layer
+    band_registers tile_stack tile_lead_wire_rc clock_wire_rc
   set block [ord::get_db_block]
   set tile_latency [tile_tree_latency $tile_tree_report]
   set tile_stack [tile_stack_box]
@@ -821,13 +823,23 @@ proc build_top_clock_tree {} {
   }
   trim_leaves
 
-  # feeds from the root buffer, up the west band beside the tile branch
+  # Feeds from the root buffer, up the west band beside the tile branch.
+  # The root drives only the tile trunk and the north band's feed, the two
+  # slowest branches, and a driver beside it takes the others. With every
+  # feed on the root, its first stage took 68 ps.
   set band_pins {}
+  set driven {}
   foreach entry $bands {
     lassign $entry band x y root
     set feed_x [expr {$band eq "south" ? $root_x : $tile_branch_x}]
-    add_feed $root $feed_x $root_y $x $y $top_trunk_buffer $top_trunk_step clock_${band}_feed
+    set feed [add_feed $root $feed_x $root_y $x $y $top_trunk_buffer $top_trunk_step clock_${band}_feed]
+    if {$band ne "north"} {
+      lappend driven $feed
+    }
     dict set band_pins $band [list $x $y $root]
+  }
+  if {[llength $driven]} {
+    top_buffer clock_register_driver $driven [expr {$root_x + 2.0}] $root_y $top_trunk_buffer
   }
 
   # Tile branch: a leaf buffer beside each tile pin, then a binary tree over
@@ -873,7 +885,9 @@ proc build_top_clock_tree {} {
   lassign $tile_lead_wire_rc resistance capacitance
   set_wire_rc -clock -resistance $resistance -capacitance $capacitance
   order_tile_pins $levels $top_tile_order_step
-  set_wire_rc -clock -layer $clock_wire_layer
+  lassign $clock_wire_rc resistance capacitance
+  set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+  estimate_parasitics -placement
 
   # trunk from the root buffer to the tree's top node where it now stands
   set tree_pin [lindex $entries 0 1]
@@ -913,6 +927,7 @@ proc build_top_clock_tree {} {
       break
     }
   }
+  rebalance_branches
 }
 
 proc tree_depth {count leaf_size} {
@@ -999,4 +1014,79 @@ proc report_top_clock_tree {file} {
     puts $stream $line
   }
   close $stream
+}
+
+# The branches' mean arrivals at SS are levelled finer than whole delay
+# buffers: the delay buffers of every other branch are resized, the last
+# first, to the sizes that bring it nearest the latest branch, the one
+# without delay buffers. Routed wires move each branch by its own amount,
+# so the ECO does this again on extracted parasitics, where resizing keeps
+# every net as routed.
+set branch_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+proc branch_means {branches tile_latency} {
+  set latencies [clock_latencies]
+  set means {}
+  dict for {branch pins} $branches {
+    if {$branch eq "tile"} {
+      set arrivals [tile_pin_arrivals 0]
+      set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals] + $tile_latency}]
+    } else {
+      set mean [mean_arrival $latencies $pins]
+    }
+    dict set means $branch $mean
+  }
+  return $means
+}
+
+proc rebalance_branches {} {
+  global tile_tree_report branch_delay_cells tile_stack
+  set block [ord::get_db_block]
+  set tile_stack [tile_stack_box]
+  set tile_latency [dict get [tile_tree_latency $tile_tree_report] ss]
+  set branches [dict create tile {}]
+  foreach pin [all_registers -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master eq "dot_tile" || [string match fakeram* $master]} {
+      continue
+    }
+    set y [lindex [iterm_centre [sta::sta_to_db_pin $pin]] 1]
+    dict lappend branches [band_of $y] [get_full_name $pin]
+  }
+  set delays {}
+  dict for {branch -} $branches {
+    set chain [lmap inst [$block getInsts] {
+      expr {[regexp "^clock_${branch}_delay_\\d+\$" [$inst getName]] ? [$inst getName] : [continue]}
+    }]
+    dict set delays $branch [lsort -decreasing -dictionary $chain]
+  }
+  set means [branch_means $branches $tile_latency]
+  set fixed [lmap {branch chain} $delays {expr {[llength $chain] ? [continue] : [dict get $means $branch]}}]
+  if {![llength $fixed]} {
+    set fixed [dict values $means]
+  }
+  set target [tcl::mathfunc::max {*}$fixed]
+  utl::info FLW 108 [format "branch means before: %s ps at SS, target %.1f" \
+    [join [lmap {branch mean} $means {format "%s %.1f" $branch $mean}] {, }] $target]
+  dict for {branch chain} $delays {
+    foreach name $chain {
+      if {abs([dict get $means $branch] - $target) < 2.0} {
+        break
+      }
+      set inst [$block findInst $name]
+      set best [list [expr {abs([dict get $means $branch] - $target)}] [[$inst getMaster] getName]]
+      foreach cell $branch_delay_cells {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        set mean [dict get [branch_means [dict create $branch [dict get $branches $branch]] $tile_latency] $branch]
+        if {abs($mean - $target) < [lindex $best 0]} {
+          set best [list [expr {abs($mean - $target)}] $cell]
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+      dict set means $branch [dict get [branch_means [dict create $branch [dict get $branches $branch]] \
+        $tile_latency] $branch]
+    }
+  }
+  utl::info FLW 109 [format "branch means after: %s ps at SS" \
+    [join [lmap {branch mean} $means {format "%s %.1f" $branch $mean}] {, }]]
 }

@@ -15,8 +15,9 @@ foreach command $scan_enable_commands {
 }
 
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on the
-# upper layers, so it is estimated with the RC of its layer.
-set_wire_rc -clock -layer $clock_wire_layer
+# upper layers, so it is estimated near their RC.
+lassign $clock_wire_rc resistance capacitance
+set_wire_rc -clock -resistance $resistance -capacitance $capacitance
 
 build_top_clock_tree
 hang_srams_on_tree

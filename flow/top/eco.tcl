@@ -18,6 +18,7 @@ foreach command $scan_enable_commands {
 report_stage 5_2_eco_before
 global_route -start_incremental
 correct_tile_leads $top_tile_order_step
+rebalance_branches
 
 # The tiles' scan_out pins drive the top's ports straight, and every port
 # that switches needs a buffer of its own.

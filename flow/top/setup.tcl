@@ -106,7 +106,11 @@ set tile_tree_report build/dot_tile/reports/6_final_tree.rpt
 if {[info exists ::env(TILE_TREE_REPORT)]} {
   set tile_tree_report $::env(TILE_TREE_REPORT)
 }
-set clock_wire_layer M6
+# Clock wires are estimated at 19 ohm and 0.15 fF a um. Against its routed
+# database, the banded tree of 516d9d8 read its west and north branches 17
+# and 35 ps early on M6's RC, which the feeds' long wires explain, and 3 and
+# 9 ps late at this RC.
+set clock_wire_rc {0.019 0.15}
 set clock_buffer BUFx12f_ASAP7_75t_L
 set top_trunk_buffer BUFx24_ASAP7_75t_L
 set top_delay_buffer BUFx4_ASAP7_75t_L
@@ -127,8 +131,7 @@ set hold_margin 5
 
 # routing
 # Signals stay at or below M7, and M1 is left to the cells. The tree is
-# routed on M6 and M7, whose RC it was built with, so that its routed
-# arrivals stay near the estimated ones.
+# routed on M6 and M7 only.
 set thread_count 8
 set signal_layers M2-M7
 set clock_layers M6-M7
