@@ -1024,19 +1024,25 @@ proc report_top_clock_tree {file} {
 # every net as routed.
 set branch_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
   BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-proc branch_means {branches tile_latency} {
-  set latencies [clock_latencies]
-  set means {}
-  dict for {branch pins} $branches {
-    if {$branch eq "tile"} {
-      set arrivals [tile_pin_arrivals 0]
-      set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals] + $tile_latency}]
-    } else {
-      set mean [mean_arrival $latencies $pins]
-    }
-    dict set means $branch $mean
+
+# Mean clock arrival at SS of a branch, over at most about 200 of its
+# registers, since the branch is timed again for every size tried
+proc branch_mean {branch pins tile_latency} {
+  if {$branch eq "tile"} {
+    set arrivals [tile_pin_arrivals 0]
+    return [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals] + $tile_latency}]
   }
-  return $means
+  sta::worst_slack_cmd max
+  set step [expr {max(1, [llength $pins] / 200)}]
+  set total 0.0
+  set count 0
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    set vertex [lindex [[get_pins [lindex $pins $index]] vertices] 0]
+    set found [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
+    set total [expr {$total + 1e12 * [dict get $found clk ss]}]
+    incr count
+  }
+  return [expr {$total / $count}]
 }
 
 proc rebalance_branches {} {
@@ -1060,7 +1066,7 @@ proc rebalance_branches {} {
     }]
     dict set delays $branch [lsort -decreasing -dictionary $chain]
   }
-  set means [branch_means $branches $tile_latency]
+  set means [dict map {branch pins} $branches {branch_mean $branch $pins $tile_latency}]
   set fixed [lmap {branch chain} $delays {expr {[llength $chain] ? [continue] : [dict get $means $branch]}}]
   if {![llength $fixed]} {
     set fixed [dict values $means]
@@ -1077,14 +1083,13 @@ proc rebalance_branches {} {
       set best [list [expr {abs([dict get $means $branch] - $target)}] [[$inst getMaster] getName]]
       foreach cell $branch_delay_cells {
         $inst swapMaster [[ord::get_db] findMaster $cell]
-        set mean [dict get [branch_means [dict create $branch [dict get $branches $branch]] $tile_latency] $branch]
+        set mean [branch_mean $branch [dict get $branches $branch] $tile_latency]
         if {abs($mean - $target) < [lindex $best 0]} {
           set best [list [expr {abs($mean - $target)}] $cell]
         }
       }
       $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-      dict set means $branch [dict get [branch_means [dict create $branch [dict get $branches $branch]] \
-        $tile_latency] $branch]
+      dict set means $branch [branch_mean $branch [dict get $branches $branch] $tile_latency]
     }
   }
   utl::info FLW 109 [format "branch means after: %s ps at SS" \
