@@ -927,7 +927,6 @@ proc build_top_clock_tree {} {
       break
     }
   }
-  rebalance_branches
 }
 
 proc tree_depth {count leaf_size} {
@@ -1016,12 +1015,13 @@ proc report_top_clock_tree {file} {
   close $stream
 }
 
-# The branches' mean arrivals at SS are levelled finer than whole delay
-# buffers: the delay buffers of every other branch are resized, the last
-# first, to the sizes that bring it nearest the latest branch, the one
-# without delay buffers. Routed wires move each branch by its own amount,
-# so the ECO does this again on extracted parasitics, where resizing keeps
-# every net as routed.
+# Routed wires move each branch by its own amount, so the ECO levels the
+# branches' mean arrivals at SS again on extracted parasitics, finer than
+# whole delay buffers: the delay buffers of every other branch are resized,
+# the last first, to the sizes that bring it nearest the latest branch, the
+# one without delay buffers. Resizing keeps every net as routed. On
+# estimated parasitics it does not, since a resized cell's nets lose their
+# estimate, so the clock tree stage does not use it.
 set branch_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
   BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
