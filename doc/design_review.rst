@@ -379,8 +379,8 @@ covers each fix.
        register root and about 240 um back south, some 490 um in all. The
        specification planned a balanced branch for each band.
      - medium
-     - Not built. The plan now says that the bands share one register
-       branch, and a branch per band stays open.
+     - Not built in release 1.3. A branch per band came after it (see the
+       review of the banded register branches).
      - own-clock-top
    * - H3
      - Enable timing moves for the copies in the late tail.
@@ -414,4 +414,122 @@ covers each fix.
      - low
      - Depths 2 and above take BUFx24.
      - Clock tree stage
+
+Review of the banded register branches
+--------------------------------------
+
+The change put to review gave each band of the top's registers (south, west
+and north of the tile stack) a branch of its own from the root buffer, trims
+up to each band's latest leaf, the tile trunk built after its tree is
+ordered, that ordering timed at 25 ohm and 0.15 fF a um, delay buffers
+beside each branch root to level the branches, and an ECO step that sets
+the tile leads again by resizing one buffer at each crossing. It was
+reviewed from the specification, the plan, the release 1.3 figures and one
+trial of each new step, and the review ran no tools. Findings J1 and J2 led
+to the second build of the change (fe1f9ae). The last column names the run
+that covers each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 30 8 24 16
+
+   * -
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - Tile 0's flops pass 595 ps.
+     - With the north band near 570 ps at the clock tree stage setting the
+       level, tile 0's latest flops come 23.7 to 39.0 ps after the tiles'
+       mean, so 596 to 621 ps before routing.
+     - high
+     - The root buffer drives only the tile trunk and the north band's
+       feed, a driver beside it takes the others, and a gate's leaf
+       buffer hangs on the gate without a node between. The trial was also
+       measured wrongly: the feeds kept the ordering step's RC, which read
+       the north band 46 ps late. The second build's clock tree stage
+       levels all branches near 510 ps on the calibrated RC.
+     - own-clock-top on the routed top
+   * - J2
+     - The levelling uses M6's RC, which routing does not follow.
+     - At 25 ohm a um the 570 um north feed reads 42 to 55 ps slower than on
+       M6, so the north band comes out late after routing.
+     - high
+     - The build of 516d9d8 read its branches on routed wires: west 17 ps
+       and north 35 ps later than on M6, tile 3 ps and south 21 ps earlier.
+       Clock wires are now estimated at 19 ohm and 0.15 fF a um, which reads
+       those branches within +9 to -21 ps, and the ECO levels the branch
+       means again on extracted parasitics by resizing the delay buffers.
+     - ECO log (FLW-0108, FLW-0109), own-clock-top
+   * - J3
+     - The ECO's resizing can leave crossings outside 0 to 15 ps.
+     - On release 1.3's routed tree the crossings 3 to 4 and 1 to 2 stayed
+       at 17.2 and 15.8 ps at SS or FF, because a lead made by wire is
+       corrected by cells whose delay differs between corners.
+     - medium
+     - The ordering on the calibrated RC leaves smaller errors for the ECO.
+       On the routed tree of 516d9d8 the leads went from 1.4 to 18.3 ps to
+       5.2 to 8.4 ps at SS and 4.6 to 12.9 ps at FF. The leads are not
+       measured again by the ECO after its own routing.
+     - own-clock-top (tile pairs at SS and FF)
+   * - J4
+     - Leads between pairs still come from wire.
+     - The calibrated RC read the top crossing 9.5 ps short on release 1.3.
+     - medium
+     - Kept. Leads made by lead buffers made the tile branch about 100 ps
+       slower in a trial (tile pins 378 to 431 ps at the clock tree stage),
+       which breaks the insertion limit. The ECO takes out the rest.
+     - own-clock-top
+   * - J5
+     - The edges between tiles and top registers move.
+     - With both sides level on average, tile 0 is clocked up to 51 ps after
+       the column feeder and row feeder that launch into it, and the drain
+       registers up to 41 ps after tile 7.
+     - medium
+     - Hold repair covers those edges, with its margins at the tiles' edges.
+     - Flat timing at FF, sign-off hold
+   * - J6
+     - The ECO's lead correction moves the tiles' mean after the levelling.
+     - Slowing the southern subtrees moved the tiles' mean by about 20 ps.
+     - low
+     - The ECO levels the branches after the lead correction.
+     - ECO log (FLW-0107 to FLW-0109)
+   * - J7
+     - Resized cells may overlap, and their nets need guides.
+     - A larger cell in place overlaps its neighbour.
+     - low
+     - The resizing runs after the incremental global route starts, and the
+       ECO legalizes and routes every net from its guides afterwards.
+     - ECO routing check, sign-off placement and routing
+   * - J8
+     - The resizing has no slew guard.
+     - A BUFx4 on a level-2 node drives about 100 um of wire.
+     - low
+     - Not guarded. Sign-off's slew check and clock pin slew cover it.
+     - Sign-off slew and clock pin slew
+   * - J9
+     - Branch buffers can land on the south SRAMs.
+     - The SRAMs cover 58% of the south band below 47.9 um.
+     - low
+     - Each clock buffer's point is moved out of any macro before it is
+       placed, and the stage legalizes.
+     - Clock tree stage placement check
+   * - J10
+     - The branches share only the root, so OCV counts on every path between
+       bands.
+     - The south band's delay chain adds about 12 ps of derate to paths
+       into or out of it.
+     - low
+     - None. Sign-off and flat timing carry the 5% derate.
+     - Sign-off timing, flat timing
+   * - J11
+     - The tiles' own offsets are taken from the tile alone.
+     - Flat timing put tile 7's earliest flop 211.8 ps after its pin, against
+       220.6 ps alone.
+     - low
+     - None. The levelling uses the tile's mean, and the own clock report is
+       flat.
+     - own-clock-top
 

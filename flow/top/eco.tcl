@@ -18,6 +18,11 @@ foreach command $scan_enable_commands {
 report_stage 5_2_eco_before
 global_route -start_incremental
 correct_tile_leads $top_tile_order_step
+
+# Here the delay buffers may also take the library's delay cells, which are
+# slower than BUFx4: on the routed database of 516d9d8 the south branch
+# stayed 21 ps early with buffers alone.
+lappend branch_delay_cells HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
 rebalance_branches
 
 # The tiles' scan_out pins drive the top's ports straight, and every port
