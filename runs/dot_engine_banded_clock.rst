@@ -135,8 +135,11 @@ our own, before the ECO's repairs and routing) gave:
      - 544.3, 555.6
 
 The south band's latest registers hang on the west branch. The south band's
-mean did not move, since none of the sizes tried made its delay buffers
-slower than BUFx4, and it stayed 21 ps early.
+mean did not move, since none of the buffer sizes tried made its delay
+buffers slower than BUFx4, and it stayed 21 ps early. With the library's
+delay cells HB1xp67 and HB2xp67 also allowed, the same session brought it
+to 541.6 ps (latest 563.8 ps), and the four branches to within 0.5 ps of
+each other. The ECO therefore allows them.
 
 Trials at the clock tree stage
 ------------------------------

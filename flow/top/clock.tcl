@@ -616,12 +616,15 @@ proc move_node {name fraction lower upper} {
 # on either side of a node differ by its lead less the leads below it, so
 # each level's share is the leads below it plus the one of the leaves,
 # whose nodes can lead by less than a step when they reach their children.
+# A level's share can be offset where routing is known to stretch it.
 proc order_tile_pins {levels step} {
+  global top_tile_lead_offsets
   set share $step
   set below 0.0
   set leaf_lead $step
   set level 1
   foreach nodes $levels {
+    set target [expr {$share + [lindex $top_tile_lead_offsets [expr {$level - 1}]]}]
     set low 0.0
     set high 1.0
     for {set round 0} {$round < 9} {incr round} {
@@ -631,14 +634,14 @@ proc order_tile_pins {levels step} {
         move_node $name $fraction $lower $upper
       }
       set lead [level_lead [tile_pin_arrivals] $nodes]
-      if {$lead > $share} {
+      if {$lead > $target} {
         set low $fraction
       } else {
         set high $fraction
       }
     }
     utl::info FLW 101 [format "tile tree level %d: nodes at %.2f of the way north, lead %.1f ps for %.1f" \
-      $level $fraction $lead $share]
+      $level $fraction $lead $target]
     if {$level == 1} {
       set leaf_lead [expr {min($step, $lead)}]
     }
