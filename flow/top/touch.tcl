@@ -28,9 +28,17 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [llength [$net getITerms]]
 }
 
-# repairs on extracted wires
+# Repairs on extracted wires. Rebuffering on the incremental global routes
+# can stop on a net whose guides miss some of its pins (RSZ-0074, after the
+# ECO of f4c8322), and setup is then repaired without new buffers.
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_last_gasp} message]} {
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  utl::warn FLW 128 "rebuffering stopped on a global route, setup is repaired without new buffers"
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffering
+}
 add_tile_hold_margins
 hold_repair $hold_margin
 remove_tile_hold_margins
