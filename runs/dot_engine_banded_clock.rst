@@ -160,3 +160,42 @@ reading then put the bands 24 to 43 ps earlier than before, while the
 stage's report put the top's flops 14.8 ps before the tiles' on average.
 That build was stopped after the clock tree stage, and both faults are
 mended.
+
+The build of f4c8322
+--------------------
+
+The build of f4c8322, with the ECO of e336d98, ran through its ECO. Its
+touch-up stage then stopped in setup repair (RSZ-0074, a global route that
+reached one of its net's six pins), and the build was not finished. Its
+routed clock before and after the ECO's clock steps, and after the ECO's
+own routing (5_2_eco.spef), at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ps
+     - routed (5_route)
+     - after the clock steps
+     - after the ECO's routing
+   * - leads, tile 0 to 1 ... 6 to 7
+     - 7.1, 2.1, 8.6, 26.4, 8.6, 7.9, 8.1
+     - 7.9, 8.4, 7.2, 4.5, 8.7, 6.1, 8.2
+     - 7.5, 7.4, 6.8, 3.3, 8.9, 7.1, 8.1
+   * - leads at FF
+     - 4.9, 4.0, 6.3, 22.0, 6.3, 8.1, 5.9
+     - 5.1, 5.1, 6.3, 16.6, 6.3, 7.7, 5.9
+     - 4.7, 4.5, 6.1, 15.6, 6.5, 8.8, 5.7
+   * - tiles' flops, west, south, north (means)
+     - 544.6, 507.1, 472.7, 549.0
+     - 544.6, 539.5, 541.0, 544.5
+     - 543.0, 540.9, 541.2, 543.8
+
+The means in the first column were read after the lead correction. After
+the ECO's routing the insertion at SS would be about 580 ps (tile 0's
+latest flops) and the skew about 73 ps, but the crossing from tile 3 to
+tile 4 stayed 15.6 ps at FF. The top crossing had come out 26.4 ps at SS
+after routing against the 7.5 ps it was ordered for, and resizing the
+node below it moved SS four times as far as FF. The touch-up now repairs
+setup without new buffers when that error comes, and the top level is
+ordered 15 ps short of its share (2fba870).
+

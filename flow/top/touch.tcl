@@ -32,6 +32,55 @@ foreach net [$block getNets] {
 # can stop on a net whose guides miss some of its pins (RSZ-0074, after the
 # ECO of f4c8322), and setup is then repaired without new buffers.
 global_route -start_incremental
+
+# Clock nodes in the rows just above an SRAM's top edge draw on rails that
+# are fed from one side only. In the build of e316e21 two of the south
+# band's nodes above the drain buffer's SRAM made the top's worst static
+# drop (2.03% against 2%), so such nodes move along their row to the
+# nearest M9 pin of the supply, where the drop is least. Moved so by hand,
+# they left 1.93% in sign-off's drop check.
+set node_clearance 2.16
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set straps {}
+foreach bpin [[$block findBTerm VDD] getBPins] {
+  foreach box [$bpin getBoxes] {
+    if {[[$box getTechLayer] getName] eq "M9"} {
+      lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+if {![llength $straps]} {
+  utl::error FLW 129 "no M9 pin on VDD"
+}
+set moved_nodes 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock] || [[$macro getMaster] getName] eq "dot_tile"} {
+    continue
+  }
+  set edge [$macro getBBox]
+  foreach inst [$block getInsts] {
+    if {![regexp {^clock_.*(root|node_\d+_\d+)$} [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] < [$edge yMax] || [$box yMin] > [$edge yMax] + $node_clearance * $dbu ||
+        [$box xMax] < [$edge xMin] || [$box xMin] > [$edge xMax]} {
+      continue
+    }
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set nearest [lindex [lsort -integer [lmap strap $straps {expr {abs($strap - $centre)}}]] 0]
+    foreach strap $straps {
+      if {abs($strap - $centre) == $nearest} {
+        $inst setLocation [expr {$strap - [$box dx] / 2}] [$box yMin]
+      }
+    }
+    utl::info FLW 130 [format "%s moved by %.2f um to an M9 pin of VDD" [$inst getName] \
+      [expr {double($nearest) / $dbu}]]
+    incr moved_nodes
+  }
+}
+utl::info FLW 131 "$moved_nodes clock nodes moved off the rows above an SRAM"
+
 if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_last_gasp} message]} {
   if {![string match *RSZ-0074* $message]} {
     error $message
@@ -43,12 +92,12 @@ add_tile_hold_margins
 hold_repair $hold_margin
 remove_tile_hold_margins
 
-# Only new and resized cells may move.
+# Only new, resized and moved cells may move.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name] &&
-      [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName] &&
+      [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] &&
       [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
