@@ -71,7 +71,7 @@ foreach macro [$block getInsts] {
     set nearest [lindex [lsort -integer [lmap strap $straps {expr {abs($strap - $centre)}}]] 0]
     foreach strap $straps {
       if {abs($strap - $centre) == $nearest} {
-        $inst setLocation [expr {$strap - [$box dx] / 2}] [$box yMin]
+        $inst setLocation [expr {$strap - [$box getDX] / 2}] [$box yMin]
       }
     }
     utl::info FLW 130 [format "%s moved by %.2f um to an M9 pin of VDD" [$inst getName] \
