@@ -64,7 +64,8 @@ foreach macro [$block getInsts] {
     }
     set box [$inst getBBox]
     if {[$box yMin] < [$edge yMax] || [$box yMin] > [$edge yMax] + $node_clearance * $dbu ||
-        [$box xMax] < [$edge xMin] || [$box xMin] > [$edge xMax]} {
+        [$box xMax] < [$edge xMin] - $node_clearance * $dbu ||
+        [$box xMin] > [$edge xMax] + $node_clearance * $dbu} {
       continue
     }
     set centre [expr {([$box xMin] + [$box xMax]) / 2}]
