@@ -426,8 +426,8 @@ beside each branch root to level the branches, and an ECO step that sets
 the tile leads again by resizing one buffer at each crossing. It was
 reviewed from the specification, the plan, the release 1.3 figures and one
 trial of each new step, and the review ran no tools. Findings J1 and J2 led
-to the second build of the change (fe1f9ae). The last column names the run
-that covers each fix.
+to the later builds of the change (fe1f9ae to a6ff846). The last column
+names the run that covers each fix.
 
 .. list-table::
    :header-rows: 1
@@ -449,8 +449,8 @@ that covers each fix.
        feed, a driver beside it takes the others, and a gate's leaf
        buffer hangs on the gate without a node between. The trial was also
        measured wrongly: the feeds kept the ordering step's RC, which read
-       the north band 46 ps late. The second build's clock tree stage
-       levels all branches near 510 ps on the calibrated RC.
+       the north band 46 ps late. Release 1.4 has its latest sink at
+       583.3 ps at SS (an input SRAM).
      - own-clock-top on the routed top
    * - J2
      - The levelling uses M6's RC, which routing does not follow.
@@ -469,10 +469,12 @@ that covers each fix.
        at 17.2 and 15.8 ps at SS or FF, because a lead made by wire is
        corrected by cells whose delay differs between corners.
      - medium
-     - The ordering on the calibrated RC leaves smaller errors for the ECO.
-       On the routed tree of 516d9d8 the leads went from 1.4 to 18.3 ps to
-       5.2 to 8.4 ps at SS and 4.6 to 12.9 ps at FF. The leads are not
-       measured again by the ECO after its own routing.
+     - The ordering on the calibrated RC leaves smaller errors for the ECO,
+       and the top level is ordered 15 ps short, since it came out 11 and
+       19 ps long in two builds. Release 1.4's routed crossing was still
+       18.8 ps at SS and 16.6 ps at FF, and the ECO set it to 7.2 and
+       14.4 ps. The leads are not measured again by the ECO after its own
+       routing.
      - own-clock-top (tile pairs at SS and FF)
    * - J4
      - Leads between pairs still come from wire.

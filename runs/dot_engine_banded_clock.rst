@@ -199,3 +199,48 @@ node below it moved SS four times as far as FF. The touch-up now repairs
 setup without new buffers when that error comes, and the top level is
 ordered 15 ps short of its share (2fba870).
 
+Release 1.4
+-----------
+
+The build of 2fba870, finished at e316e21 and then at a6ff846 (run record
+"Release 1.4"), ordered the top crossing for -7.8 ps at the clock tree
+stage. Routed, it still came out 18.8 ps at SS and 16.6 ps at FF, and the
+ECO's resizing of the level-2 node (BUFx24 to BUFx8) set it to 7.2 and
+14.4 ps. The ECO levelled the branches from 534.9, 513.6, 501.2 and
+532.4 ps (tiles, west, south, north) to 534.9, 532.5, 531.4 and 532.4 ps.
+Our flat clock report on the final databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+     - limit
+   * - insertion, latest sink, SS
+     - 661.3 ps
+     - 583.3 ps (an input SRAM)
+     - 595 ps
+   * - skew, SS and FF
+     - 156.6 and 130.8 ps
+     - 79.4 and 76.5 ps
+     - 100 ps
+   * - tile pairs at SS
+     - -6.9 to -25.1 ps
+     - -7.3 to -8.6 ps
+     - 0 to -15 ps
+   * - tile pairs at FF
+     - -4.8 to -22.0 ps
+     - -5.2 to -14.4 ps
+     - 0 to -15 ps
+
+The first finish at e316e21 failed sign-off's static drop check on VDD
+(2.032% against 2%, at ``clock_south_node_1_11``, above the drain buffer's
+lower SRAM). Sign-off's instance powers put the south band's ungated nodes
+at the top of that strip, 25 uW for ``clock_south_gates_node_0_7`` and
+19 uW for ``clock_south_node_1_11``, in rows that are fed from above only.
+With those two moved by hand along their rows to the supply's M9 pins,
+sign-off's drop check (run with ``--only power,ir``) read 1.901% on VDD and
+1.927% on VSS. The touch-up now makes that move for every clock node in
+the rows just above an SRAM (six nodes, 0.95 to 6.50 um).
+

@@ -92,3 +92,15 @@ touch,dot_engine,release_1.3,7605626,0.5,0.0,4.3,,16,,46494,6125,"incremental ro
 final,dot_engine,release_1.3,7605626,0.5,0.0,5.0,,,,46494,6125,"top flops 507.5 to 651.3 ps at SS"
 signoff,dot_engine,release_1.3,7605626,0.5,,5.0,,0,6812.2,46479,6125,"SIGNOFF OPEN: open goals (die area); flat timing passes (hold +2.9 ps at FF); clock 661.3 ps, skew 156.6 ps at SS; recorded"
 signoff,dot_tile,release_1.3,7605626,47.9,,6.3,,0,4054.7,30555,1238,"SIGNOFF PASS, 27 checks, same database as release 1.2; recorded"
+cts,dot_engine,banded_first,516d9d8,-0.2,-0.2,1.4,,,,41724,2223,"a register branch for each band; levelling read the feeds at the ordering's RC (north band 46 ps late)"
+route,dot_engine,banded_first,516d9d8,-21.2,-503.7,-20.7,,,,,,"stopped in the ECO; routed branch means at SS: tiles 545.8, west 575.4, south 523.7, north 544.3 ps"
+cts,dot_engine,banded_second,f4c8322,0.3,0.0,5.0,,,,,,"clock wires at 19 ohm and 0.15 fF a um; root drives the tile trunk and the north feed"
+route,dot_engine,banded_second,f4c8322,-8.2,-12.7,-16.4,,,,,,"top tile crossing 26.4 ps at SS after routing"
+eco,dot_engine,banded_second,e336d98,-4.9,-14.8,-1.1,,,,,,"ECO clock steps: crossing 3 to 4 to 4.5 and 16.6 ps at SS and FF; branches levelled to 539.5 to 544.6 ps"
+touch,dot_engine,banded_second,e336d98,,,,,,,,,"stopped in setup repair with RSZ-0074; build not finished"
+cts,dot_engine,release_1.4,2fba870,0.3,0.0,5.0,,,,,,"top tile level ordered 15 ps short"
+route,dot_engine,release_1.4,2fba870,-5.0,-5.0,-18.2,,,,,,"top tile crossing 18.8 and 16.6 ps at SS and FF"
+eco,dot_engine,release_1.4,2fba870,5.7,0.0,-9.6,,,,,,"crossing set to 7.2 and 14.4 ps; branches levelled to 531.4 to 534.9 ps"
+touch,dot_engine,release_1.4_first_finish,e316e21,5.7,0.0,5.0,,0,,,,"sign-off failed the static drop on VDD only (2.032%)"
+touch,dot_engine,release_1.4,a6ff846,8.1,0.0,4.6,,0,,43782,4109,"six clock nodes above the SRAMs moved to M9 pins of VDD"
+final,dot_engine,release_1.4,a6ff846,8.1,0.0,4.6,,,,43782,4109,"own clock report: 583.3 ps and 79.4 ps at SS, 76.5 ps skew at FF"
