@@ -13,7 +13,7 @@ compaction, the scaling lanes and the output ring.
 
 <img src="runs/pictures/dot_engine.png" width="170" alt="dot_engine routed"> <img src="runs/pictures/dot_tile_slices.png" width="420" alt="dot_tile, cells by column slice">
 
-The routed top of release 1.3 (left: tiles in blue, SRAMs in grey, row
+The routed top of release 1.4 (left: tiles in blue, SRAMs in grey, row
 feeders in orange, column feeder in magenta, clock tree in green, hold cells
 in yellow) and the routed tile (right: cells of even and odd columns in red
 and blue, in their bit slices) are drawn by `make pictures` with
@@ -21,32 +21,31 @@ and blue, in their bit slices) are drawn by `make pictures` with
 
 ## Targets and results
 
-The figures come from release 1.3 (commit 7605626, below), which is release
-1.2 (b32349b, both levels built from RTL in a clean clone by `make
-signoff`) with the top rebuilt from its ECO stage. `make signoff` wrote
-`runs/signoff.csv`. Each row names the run record in `runs/` or the own
-script whose report gave the figure.
+The figures come from release 1.4 (commit a6ff846, below), whose tile is
+release 1.2's and whose top was rebuilt from synthesis by `make signoff` in
+a clean clone. `make signoff` wrote `runs/signoff.csv`. Each row names the
+run record in `runs/` or the own script whose report gave the figure.
 
 | target | limit | measured | status | record |
 |---|---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | met | Release 1.3 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | met | Release 1.4 |
 | tile setup at SS, 5% OCV, extracted | 889 ps | +47.9 ps slack | met | Release 1.2 |
 | tile hold at FF | 0 | +6.3 ps slack | met | Release 1.2 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the die area goal open | open | Release 1.3 |
-| top setup at SS, extracted | 889 ps | +0.5 ps | met | Release 1.3 |
-| top hold at FF, extracted | 0 | +5.0 ps | met | Release 1.3 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the die area goal open | open | Release 1.4 |
+| top setup at SS, extracted | 889 ps | +8.1 ps | met | Release 1.4 |
+| top hold at FF, extracted | 0 | +4.6 ps | met | Release 1.4 |
 | flat timing, both levels, func and shift, SS and FF | 0 | setup +0.5 ps at SS, hold +2.9 ps at FF, in both modes (release 1.2: hold -2.3 ps at FF) | met | own-timing-top |
 | tile-to-tile hops, flat | 0 | setup at least 306 ps at SS, hold at least 77.6 ps at FF | met | own-timing-top |
 | sample interval at N = 27 | about 400 cycles | 384 cycles | met | bench run test=workload |
-| insertion delay, flat, every flop and SRAM pin | 595 ps | 661.3 ps at SS, 437.3 ps at FF (803.4 ps at SS in release 1.1) | missed at SS | own-clock-top |
-| skew across tiles and top, flat | 100 ps | 156.6 ps at SS, 130.8 ps at FF (259.9 ps at SS in release 1.1) | missed | own-clock-top |
-| adjacent tile clock pins, tile t+1 never later, within 15 ps | 0 to -15 ps | all seven in order; tiles 1 to 2, 3 to 4 and 5 to 6 by -18.9, -25.1 and -16.9 ps at SS | missed on 3 of 7 pairs | own-clock-top |
+| insertion delay, flat, every flop and SRAM pin | 595 ps | 583.3 ps at SS, 385.5 ps at FF (661.3 ps at SS in release 1.3) | met | own-clock-top |
+| skew across tiles and top, flat | 100 ps | 79.4 ps at SS, 76.5 ps at FF (156.6 ps at SS in release 1.3) | met | own-clock-top |
+| adjacent tile clock pins, tile t+1 never later, within 15 ps | 0 to -15 ps | -7.3 to -8.6 ps at SS, -5.2 to -14.4 ps at FF | met | own-clock-top |
 | tile insertion and skew | 595 ps, 100 ps | 235.9 ps, 15.3 ps at SS (flat in the tile) | met | own-clock-tile |
-| clock pin slew at TT | 60 ps | at most 41.0 ps | met | Release 1.3 |
-| slew at SS | 0.32 ns | at most 0.2844 ns | met | Release 1.3 |
-| routing markers, DRC, LVS | none, clean | sign-off: 0 shorts and rule violations, DRC and LVS clean at both levels; the router's own count after the top's touch-up stage is 16 | met in sign-off | Release 1.3 |
+| clock pin slew at TT | 60 ps | at most 28.7 ps | met | Release 1.4 |
+| slew at SS | 0.32 ns | at most 0.295 ns | met | Release 1.4 |
+| routing markers, DRC, LVS | none, clean | sign-off: 0 shorts and rule violations, DRC and LVS clean at both levels; the router's own count after the top's touch-up stage is 0 | met | Release 1.4 |
 | static IR drop, tile share | 1% | 0.44% | met | Release 1.2 |
-| static IR drop, top share | 2% | 1.93% | met | Release 1.3 |
+| static IR drop, top share | 2% | 1.98% (2.03% before the touch-up moved six clock nodes) | met | Release 1.4 |
 | SLVT share | 32% of cells | 16.8% tile, 14.3% top | met | own-vt-tile, own-vt-top |
 | utilization, tile | 58% | 57.3% synthesized, 62.7% final | met | dot_tile: hold margin on the north inputs |
 | utilization, top | 46% | 32.1% synthesized, 42.3% final | synthesized missed, final within our +/- 5 | dot_engine: floorplan for the die area goal |
@@ -57,43 +56,43 @@ script whose report gave the figure.
 | four-state reset simulation | no unknown control output | pass at both levels | met | own-xprop-tile, own-xprop-top |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | met | Release 1.2 |
 | mutants, all and control | sign-off's bars | tile 100% and 85%, top 96.7% and 100% | met | Release 1.2 |
-| power at the workload | | 227.2 mW (tiles 8 x 16.62 mW, estimates for the SRAMs) | reported | Release 1.3 |
+| power at the workload | | 225.1 mW (tiles 8 x 16.62 mW, estimates for the SRAMs) | reported | Release 1.4 |
 | cells placed | about 208,000 (estimate) | 8 x 30,555 + 46,479 = 290,919 | planned size corrected | Choosing COLUMNS |
 
 The design is **not signed off**. The tile passes its sign-off at release
-1.3. The top's sign-off is OPEN: every check passes but the die area goal,
-which is in `signoff/pending` after three attempts. Of our own scripts only
-the top's clock report misses, as listed there. The RTL was frozen at ec48fa3 and
-changed once since, to build the packer's flush only where the array width
-needs it (run record "The packer's closing flush in the netlist").
+1.4. The top's sign-off is OPEN: every check passes but the die area goal,
+which is in `signoff/pending` after three attempts. Our own clock report now passes at both corners (run record "Release 1.4"). The RTL was
+frozen at ec48fa3 and changed once since, to build the packer's flush only
+where the array width needs it (run record "The packer's closing flush in
+the netlist").
 
 ## What is open
 
-- Clock insertion and skew miss at SS: the latest sink is at 661.3 ps
-  against 595 ps and the skew is 156.6 ps against 100 ps (130.8 ps at FF).
-  The latest sinks are the drain buffer's, whose clock runs from the root
-  up to the register root in the middle of the west band and back south,
-  about 490 um for a band 155 to 225 um from the clock pin. A balanced
-  branch for each band, as the plan first had it, is the next step (design
-  review finding H2, run record "dot_engine: the register root's wire and
-  the flat gate tree").
-- The tile pins are in order, but three pairs lead by more than 15 ps after
-  routing (18.9, 25.1 and 16.9 ps at SS). The leads that the tile tree
-  makes from wire lengths come out about twice as large as estimated, and
-  part of its upper net is routed on M5.
+- The top crossing of the tile tree (tiles 3 to 4) came out 18.3 to
+  26.4 ps at SS after routing in the three builds with banded register
+  branches, both when it was ordered for 7.5 ps and when it was ordered
+  15 ps shorter. The ECO
+  takes it back by resizing the node below it, and release 1.4 has it at
+  -7.3 ps at SS and -14.4 ps at FF, 0.6 ps inside the limit. We have not
+  found why routing stretches that crossing (run record "dot_engine: a
+  register branch for each band").
+- At the clock tree stage the branches are levelled on an RC fitted to one
+  routed build, which still reads the tile branch and the south band 17 and
+  21 ps late. The ECO levels them again on extracted wires.
 - The top's die is 82,182 um2 against its 80,200 um2 goal, and its
   synthesized cells fill 32.1% of the free core against 46%: narrower west
   bands overflowed global routing (run record "dot_engine: floorplan for the
   die area goal"). CI lists the floorplan step as a known miss for this
   (`tests/known_misses.txt`).
-- The top's setup at SS is +0.5 ps in sign-off and in our flat timing,
-  thin after the hold margins at the tiles' edges (+5.8 ps in release
-  1.2). The tile's utilization passes by 0.3 points.
-- The router counted 16 markers after the top's touch-up stage fell back to
-  a full route (DRT-1231, a pin without an access point on a net that the
-  stage did not touch). Sign-off's routing check, DRC deck and LVS find
-  nothing there, and we did not look into the difference (run record
-  "dot_engine: hold across the tiles' edges").
+- The tile's utilization passes by 0.3 points.
+- In release 1.3 the router counted 16 markers after the top's touch-up
+  stage fell back to a full route, which sign-off's routing check, DRC deck
+  and LVS did not find. We did not look into the difference. In release 1.4
+  the touch-up's route ended with none.
+- The library's detailed route proc leaves its log capture open when the
+  router stops, so the touch-up's fallback closes it itself. Mending that
+  in the library changes a stage input of every stage of both levels, so it
+  waits for the next full build.
 - The budget split of `scan_en` between tile and top is still to be
   settled. Sign-off times `scan_en` in the shift mode at 10 ns.
 - The top's stage scripts (clock tree, global route, route, ECO, touch-up,
@@ -108,19 +107,21 @@ needs it (run record "The packer's closing flush in the netlist").
 
 ## Releases
 
+Release 1.4 is commit a6ff846. It gives each band of the top's registers a
+clock branch of its own, sets the tile leads and levels the branches again
+in the ECO on extracted wires, and moves clock nodes off the rows above the
+SRAMs in the touch-up (run records "Release 1.4" and "dot_engine: a
+register branch for each band"). `make signoff` rebuilt the top from
+synthesis at 2fba870, finished at e316e21 with the top failing only its
+static drop check, and rebuilt the touch-up and later stages at a6ff846; the
+tile was release 1.2's. The tile gave SIGNOFF PASS and the top SIGNOFF OPEN
+on the die area goal. CI passed on a clean clone of a4327b1, whose scripts
+differ from a6ff846's only in the touch-up, with an empty HOME in 16.1
+minutes. `make handoff` was not run on release 1.4.
+
 Release 1.3 is commit 7605626. It is release 1.2 with the top rebuilt from
-its ECO stage, which now repairs hold with margins at the tiles' edges, in
-the same clone: `make signoff` ran at 1090372, stopped in the touch-up
-stage with DRT-1231, and ran again at 7605626, which added the touch-up's
-fallback. The tile gave SIGNOFF PASS and the top SIGNOFF OPEN, and every
-own script passed but the top's clock report (run record "Release 1.3",
-`runs/release_1.3.rst`). `make handoff` on its databases rebuilt the top's
-views, which gave HANDOFF CHECK PASS, reused the tile's views of release
-1.2, and gave MANIFEST PASS with 21 files, marked 7605626-dirty because the
-run had rewritten `runs/signoff.csv` and a picture in the clone. CI
-passed on a clean clone of ccd9f87, whose scripts are those of 7605626, with
-an empty HOME in 17.0 minutes, with the floorplan step failing as its listed
-known miss.
+its ECO stage, which repairs hold with margins at the tiles' edges (run
+record "Release 1.3", `runs/release_1.3.rst`).
 
 Release 1.2 is commit b32349b. `make signoff` built the tile from RTL and
 the top through placement in a clean clone at 0490cae with an empty HOME,
@@ -180,5 +181,5 @@ placed tile and the placed top, the top through placement against the placed
 tile's abstract (`make tile-abstract`), and the floorplan check of both
 levels. A step named in `tests/known_misses.txt` fails as listed without
 failing CI, and fails CI once it passes. On this machine the steps took
-13.6 minutes from a clean checkout of bc2235b with an empty HOME (9 passed,
+16.1 minutes from a clean checkout of a4327b1 with an empty HOME (9 passed,
 0 failed, the floorplan step failing as listed).
