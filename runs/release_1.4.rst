@@ -72,18 +72,49 @@ finishes. The recorded figures are in ``runs/signoff.csv``.
 Own scripts
 -----------
 
-Our flat clock report on the final databases, run by hand from
-``make own-clock-top`` before ``make signoff`` reached its own scripts:
+``make signoff`` ran every own script at a6ff846 and ended with
+``make: *** [Makefile:200: signoff] Error 2``, because the top's
+utilization script failed and the top's verdict is OPEN. The whole run took
+68.8 minutes (``real 68m50.150s``). Every tile script passed again on the
+tile of release 1.2. The top's:
 
-.. code-block:: none
+.. list-table::
+   :header-rows: 1
 
-   insertion delay, latest sink                     583.3 ps        <= 595 ps  ok
-   skew across all sinks                             79.4 ps        <= 100 ps  ok
-   clock entry u_tile_4 - u_tile_3                   -7.3 ps      -15 to 0 ps  ok
+   * - script
+     - ``dot_engine``
+   * - scan shift, every chain
+     - PASS, 40 chains, 7,910 flops, none off a chain
+   * - four-state reset simulation
+     - PASS
+   * - SLVT share
+     - PASS, 15.3%
+   * - utilization and channels
+     - FAIL: 40.6% final against 46% +/- 5 (42.3% in release 1.3);
+       channels 1.13 um and empty
+   * - clock insertion, skew and order
+     - PASS: 583.3 ps and 79.4 ps at SS, skew 76.5 ps at FF, tile pairs
+       -7.3 to -8.6 ps at SS and -5.2 to -14.4 ps at FF
+   * - flat timing
+     - PASS in func and shift at SS and FF: setup +6.2 ps at SS, hold
+       +4.6 ps at FF, hops at least 322.0 ps of setup at SS and 76.6 ps of
+       hold at FF
+   * - slice report
+     - PASS, 2,111 of 2,111
+
+From the reports::
+
    CLOCK REPORT PASS at ss
-   skew across all sinks                             76.5 ps        <= 100 ps  ok
-   clock entry u_tile_4 - u_tile_3                  -14.4 ps      -15 to 0 ps  ok
    CLOCK REPORT PASS at ff
+   FLAT TIMING PASS in func at ss
+   FLAT TIMING PASS in shift at ff
+   standard cells (43767)                   6533.7 um2
+   utilization                               40.6%   target 46% +/- 5
+   UTILIZATION FAIL: 1 figures off target
+
+The utilization miss comes from the smaller clock tree: 2,712 fewer cells
+and 278.5 um2 less than release 1.3 on the same die, which routing sized.
+It is listed in ``signoff/pending``.
 
 CI
 --

@@ -34,8 +34,8 @@ run record in `runs/` or the own script whose report gave the figure.
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the die area goal open | open | Release 1.4 |
 | top setup at SS, extracted | 889 ps | +8.1 ps | met | Release 1.4 |
 | top hold at FF, extracted | 0 | +4.6 ps | met | Release 1.4 |
-| flat timing, both levels, func and shift, SS and FF | 0 | setup +0.5 ps at SS, hold +2.9 ps at FF, in both modes (release 1.2: hold -2.3 ps at FF) | met | own-timing-top |
-| tile-to-tile hops, flat | 0 | setup at least 306 ps at SS, hold at least 77.6 ps at FF | met | own-timing-top |
+| flat timing, both levels, func and shift, SS and FF | 0 | setup +6.2 ps at SS, hold +4.6 ps at FF, in both modes | met | own-timing-top |
+| tile-to-tile hops, flat | 0 | setup at least 322.0 ps at SS, hold at least 76.6 ps at FF | met | own-timing-top |
 | sample interval at N = 27 | about 400 cycles | 384 cycles | met | bench run test=workload |
 | insertion delay, flat, every flop and SRAM pin | 595 ps | 583.3 ps at SS, 385.5 ps at FF (661.3 ps at SS in release 1.3) | met | own-clock-top |
 | skew across tiles and top, flat | 100 ps | 79.4 ps at SS, 76.5 ps at FF (156.6 ps at SS in release 1.3) | met | own-clock-top |
@@ -46,22 +46,22 @@ run record in `runs/` or the own script whose report gave the figure.
 | routing markers, DRC, LVS | none, clean | sign-off: 0 shorts and rule violations, DRC and LVS clean at both levels; the router's own count after the top's touch-up stage is 0 | met | Release 1.4 |
 | static IR drop, tile share | 1% | 0.44% | met | Release 1.2 |
 | static IR drop, top share | 2% | 1.98% (2.03% before the touch-up moved six clock nodes) | met | Release 1.4 |
-| SLVT share | 32% of cells | 16.8% tile, 14.3% top | met | own-vt-tile, own-vt-top |
+| SLVT share | 32% of cells | 16.8% tile, 15.3% top | met | own-vt-tile, own-vt-top |
 | utilization, tile | 58% | 57.3% synthesized, 62.7% final | met | dot_tile: hold margin on the north inputs |
-| utilization, top | 46% | 32.1% synthesized, 42.3% final | synthesized missed, final within our +/- 5 | dot_engine: floorplan for the die area goal |
+| utilization, top | 46% | 32.1% synthesized, 40.6% final (42.3% in release 1.3) | missed, the final 0.4 points under our +/- 5 | own-utilization-top, dot_engine: floorplan for the die area goal |
 | die area (goal of the outline) | 80,200 um2 top, 6,700 um2 tile | 82,182 um2 top, 6,666 um2 tile | top missed | dot_engine: floorplan for the die area goal |
 | plain channels between tiles | 10 um | 1.13 um, empty | met | own-utilization-top |
 | bit slices after routing | every scripted register in its slice | 3,036 of 3,036 in the tile, 2,111 of 2,111 at the top | met | Bit-slice reports after routing |
-| scan chains, shift simulation on the final netlists | every chain passes | 4 chains of the tile, 40 of the top | met | own-scan-tile, own-scan-top (release 1.2) |
+| scan chains, shift simulation on the final netlists | every chain passes | 4 chains of the tile, 40 of the top | met | own-scan-tile, own-scan-top |
 | four-state reset simulation | no unknown control output | pass at both levels | met | own-xprop-tile, own-xprop-top |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | met | Release 1.2 |
 | mutants, all and control | sign-off's bars | tile 100% and 85%, top 96.7% and 100% | met | Release 1.2 |
 | power at the workload | | 225.1 mW (tiles 8 x 16.62 mW, estimates for the SRAMs) | reported | Release 1.4 |
-| cells placed | about 208,000 (estimate) | 8 x 30,555 + 46,479 = 290,919 | planned size corrected | Choosing COLUMNS |
+| cells placed | about 208,000 (estimate) | 8 x 30,555 + 43,767 = 288,207 | planned size corrected | Choosing COLUMNS |
 
 The design is **not signed off**. The tile passes its sign-off at release
 1.4. The top's sign-off is OPEN: every check passes but the die area goal,
-which is in `signoff/pending` after three attempts. Our own clock report now passes at both corners (run record "Release 1.4"). The RTL was
+which is in `signoff/pending` after three attempts. Of our own scripts only the top's utilization misses, as listed there; the clock report now passes at both corners (run record "Release 1.4"). The RTL was
 frozen at ec48fa3 and changed once since, to build the packer's flush only
 where the array width needs it (run record "The packer's closing flush in
 the netlist").
@@ -83,7 +83,9 @@ the netlist").
   synthesized cells fill 32.1% of the free core against 46%: narrower west
   bands overflowed global routing (run record "dot_engine: floorplan for the
   die area goal"). CI lists the floorplan step as a known miss for this
-  (`tests/known_misses.txt`).
+  (`tests/known_misses.txt`). With the smaller clock tree of release 1.4
+  the final cells fill 40.6%, 0.4 points under our +/- 5 band, so our
+  utilization script misses again (42.3% in release 1.3).
 - The tile's utilization passes by 0.3 points.
 - In release 1.3 the router counted 16 markers after the top's touch-up
   stage fell back to a full route, which sign-off's routing check, DRC deck
