@@ -52,8 +52,12 @@ clean-tile:
 # Stage rules
 # A stage reruns when the sha256 of its inputs changes, not their dates. The
 # stamp under hash/ is rewritten only then, and the stage output depends on it.
+# A level adds its own views ($*_VIEWS), environment ($*_ENV) and the
+# scripts that its stages source ($*_FLOORPLAN_TCL, $*_LEVEL_TCL,
+# $*_CLOCK_TCL) to the stamps and runs.
 LIB_TCL := flow/lib/platform.tcl flow/lib/openroad.tcl flow/lib/scan.tcl flow/lib/floorplan.tcl
-LEVEL_ENV = BUILD_DIR=$(BUILD)/$* LEVEL_SETUP=$($*_SETUP)
+LEVEL_ENV = BUILD_DIR=$(BUILD)/$* LEVEL_SETUP=$($*_SETUP) $($*_ENV)
+LEVEL_INPUTS = $($*_SETUP) $($*_SDC) $($*_VIEWS) $(LIB_TCL)
 
 $(BUILD)/%/hash/1_synth: FORCE
 	@$(STAMP) $@ $($*_RTL) $($*_SETUP) flow/lib/synth.tcl flow/lib/platform.tcl
@@ -64,21 +68,21 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/hash/1_synth
 	@cat $(@D)/reports/1_synth_cells.txt
 
 $(BUILD)/%/hash/2_floorplan: $(BUILD)/%/1_synth.v FORCE
-	@$(STAMP) $@ $< $($*_SETUP) $($*_FLOORPLAN) $($*_LEVEL_TCL) $($*_SDC) $(LIB_TCL)
+	@$(STAMP) $@ $< $($*_FLOORPLAN) $($*_FLOORPLAN_TCL) $($*_LEVEL_TCL) $(LEVEL_INPUTS)
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/hash/2_floorplan
 	$(LEVEL_ENV) $(OPENROAD) $($*_FLOORPLAN) > $(@D)/logs/2_floorplan.log
 	@head -3 $(@D)/reports/2_floorplan.rpt
 
 $(BUILD)/%/hash/3_place: $(BUILD)/%/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< $($*_SETUP) flow/lib/place.tcl $($*_LEVEL_TCL) $($*_SDC) $(LIB_TCL)
+	@$(STAMP) $@ $< flow/lib/place.tcl $($*_LEVEL_TCL) $(LEVEL_INPUTS)
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/hash/3_place
 	$(LEVEL_ENV) $(OPENROAD) flow/lib/place.tcl > $(@D)/logs/3_place.log
 	@head -3 $(@D)/reports/3_place.rpt
 
 $(BUILD)/%/hash/check_sdc: $(BUILD)/%/3_place.odb FORCE
-	@$(STAMP) $@ $< $($*_SETUP) flow/lib/check_sdc.tcl $($*_CHECK_SDC) $($*_SDC) $(LIB_TCL)
+	@$(STAMP) $@ $< flow/lib/check_sdc.tcl $($*_CHECK_SDC) $(LEVEL_INPUTS)
 
 $(BUILD)/%/reports/check_sdc.txt: $(BUILD)/%/hash/check_sdc
 	rm -f $@
@@ -87,29 +91,31 @@ $(BUILD)/%/reports/check_sdc.txt: $(BUILD)/%/hash/check_sdc
 	done
 
 $(BUILD)/%/hash/4_cts: $(BUILD)/%/3_place.odb FORCE
-	@$(STAMP) $@ $< $($*_SETUP) flow/lib/cts.tcl $($*_LEVEL_TCL) $($*_CLOCK_TCL) $($*_SDC) $(LIB_TCL)
+	@$(STAMP) $@ $< flow/lib/cts.tcl $($*_LEVEL_TCL) $($*_CLOCK_TCL) $(LEVEL_INPUTS)
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/hash/4_cts
 	$(LEVEL_ENV) $(OPENROAD) flow/lib/cts.tcl > $(@D)/logs/4_cts.log
 	@head -3 $(@D)/reports/4_cts.rpt
 
 $(BUILD)/%/hash/5_1_grt: $(BUILD)/%/4_cts.odb FORCE
-	@$(STAMP) $@ $< $($*_SETUP) flow/lib/global_route.tcl $($*_SDC) $(LIB_TCL)
+	@$(STAMP) $@ $< flow/lib/global_route.tcl $(LEVEL_INPUTS)
 
 $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/hash/5_1_grt
 	$(LEVEL_ENV) $(OPENROAD) flow/lib/global_route.tcl > $(@D)/logs/5_1_grt.log
 	@head -3 $(@D)/reports/5_1_grt.rpt
 
 $(BUILD)/%/hash/5_route: $(BUILD)/%/5_1_grt.odb FORCE
-	@$(STAMP) $@ $< $($*_SETUP) flow/lib/route.tcl $($*_SDC) $(LIB_TCL)
+	@$(STAMP) $@ $< flow/lib/route.tcl $(LEVEL_INPUTS)
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/hash/5_route
 	$(LEVEL_ENV) $(OPENROAD) flow/lib/route.tcl > $(@D)/logs/5_route.log
 	@head -3 $(@D)/reports/5_route.rpt
 
-# The final stage also writes 6_final.def, 6_final.v and 6_final.spef.
+# The final stage starts from the routed database, or from the last ECO
+# stage of a level that has them, which the level adds as a prerequisite.
+# It also writes 6_final.def, 6_final.v and 6_final.spef.
 $(BUILD)/%/hash/6_final: $(BUILD)/%/5_route.odb FORCE
-	@$(STAMP) $@ $< $($*_SETUP) flow/lib/finish.tcl $($*_LEVEL_TCL) $($*_CLOCK_TCL) $($*_SDC) $(LIB_TCL)
+	@$(STAMP) $@ $(filter %.odb,$^) flow/lib/finish.tcl $($*_LEVEL_TCL) $($*_CLOCK_TCL) $(LEVEL_INPUTS)
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/hash/6_final
 	$(LEVEL_ENV) $(OPENROAD) flow/lib/finish.tcl > $(@D)/logs/6_final.log

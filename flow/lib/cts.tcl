@@ -3,13 +3,20 @@ source [file join [file dirname [info script]] openroad.tcl]
 source $flow_dir/lib/scan.tcl
 
 open_stage $build_dir/3_place.odb $sdc_file
+apply_stage_constraints
 foreach file $cts_sources {
   source $file
 }
 
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on the
-# upper layers, so it is estimated with the RC of its layer.
-set_wire_rc -clock -layer $clock_wire_layer
+# upper layers, so it is estimated with the RC of its layer, or with the
+# level's own RC where its wires change layer.
+if {[info exists clock_wire_rc]} {
+  lassign $clock_wire_rc resistance capacitance
+  set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+} else {
+  set_wire_rc -clock -layer $clock_wire_layer
+}
 
 # clock tree
 foreach command $clock_tree_commands {
@@ -21,10 +28,10 @@ estimate_parasitics -placement
 
 # Port budgets follow the tree from here on.
 read_clocked_constraints $sdc_file
-report_clock_tree $report_dir/4_cts_tree.rpt
+$clock_tree_report $report_dir/4_cts_tree.rpt
 
 # setup and hold
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+setup_repair $setup_margin
 hold_repair $hold_margin
 detailed_placement
 check_placement -verbose
@@ -32,6 +39,7 @@ global_connect
 estimate_parasitics -placement
 
 # stage checks
+check_macros
 check_vt_limits
 check_supplies
 check_constrained

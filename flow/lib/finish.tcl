@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] openroad.tcl]
 source $flow_dir/lib/scan.tcl
 
-open_stage $build_dir/5_route.odb $sdc_file
+open_stage $build_dir/$final_input_stage.odb $sdc_file
 foreach file $final_sources {
   source $file
 }

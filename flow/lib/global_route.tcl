@@ -6,7 +6,18 @@ open_stage $build_dir/4_cts.odb $sdc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
-global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt -verbose
+# A level that allows congestion leaves the gcells still over capacity
+# after its extra rounds to detailed routing, up to a limit.
+set first_route_options {}
+set incremental_route_options {}
+if {[info exists congestion_iterations]} {
+  set first_route_options [list -allow_congestion -congestion_iterations $congestion_iterations]
+  set incremental_route_options -allow_congestion
+}
+file delete -force $report_dir/5_1_grt_congestion.rpt $report_dir/5_1_grt_congestion_repair.rpt
+global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt -verbose {*}$first_route_options
+count_overflow $report_dir/5_1_grt_congestion.rpt
+
 estimate_parasitics -global_routing
 read_clocked_constraints $sdc_file
 report_stage 5_1_grt_before_repair
@@ -14,11 +25,13 @@ report_stage 5_1_grt_before_repair
 # repair on global route parasitics
 # Each round is legalized and the nets that moved are routed again.
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+setup_repair $setup_margin
 hold_repair $hold_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repair.rpt \
+  {*}$incremental_route_options
+count_overflow $report_dir/5_1_grt_congestion_repair.rpt
 estimate_parasitics -global_routing
 
 # antennas
@@ -38,6 +51,7 @@ if {$antenna_layers} {
 # stage checks
 check_placement -verbose
 global_connect
+check_macros
 check_vt_limits
 check_supplies
 check_constrained

@@ -15,8 +15,26 @@ if {![info exists thread_count]} {
 }
 set_thread_count $thread_count
 
-if {![info exists released_cases]} {
-  set released_cases {}
+# Settings that a level gives only where it differs. Stage constraints are
+# commands applied after each reading of the SDC in the stages, not in the
+# views.
+foreach {name value} {
+  released_cases {}
+  stage_constraints {}
+  place_sources {}
+  pre_place_commands {}
+  post_place_commands {}
+  stitch_commands {{stitch_scan_chains {scan_in[*]} {scan_out[*]}}}
+  clock_tree_report report_clock_tree
+  keep_route_markers 0
+  final_input_stage 5_route
+  final_sources {}
+  final_checks {}
+  final_reports {}
+} {
+  if {![info exists $name]} {
+    set $name $value
+  }
 }
 
 set primary_tag [dict get $vt_suffix [lindex $synth_vts 0]]
@@ -116,6 +134,26 @@ proc read_clocked_constraints {sdc} {
   set ::clock_tree_built 1
   read_constraints $sdc
   set_propagated_clock [all_clocks]
+  apply_stage_constraints
+}
+
+proc apply_stage_constraints {} {
+  foreach command $::stage_constraints {
+    uplevel #0 $command
+  }
+}
+
+# Rebuffering on incremental global routes can stop on a net whose guides
+# miss some of its pins (RSZ-0074). Setup is then repaired without new
+# buffers.
+proc setup_repair {margin} {
+  if {[catch {repair_timing -setup -setup_margin $margin -skip_last_gasp} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    utl::warn FLW 128 "rebuffering stopped on a global route, setup is repaired without new buffers"
+    repair_timing -setup -setup_margin $margin -skip_last_gasp -skip_buffering
+  }
 }
 
 proc hold_repair {margin} {
@@ -154,7 +192,10 @@ proc read_stage_parasitics {spef sdc} {
 proc detailed_route_markers {stage} {
   global report_dir
   utl::teeStringBegin
-  detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
+  if {[catch {detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1} message]} {
+    utl::teeStringEnd
+    error $message
+  }
   set log [utl::teeStringEnd]
   set counts [regexp -all -inline -line {Number of violations = (\d+)} $log]
   if {![llength $counts]} {
@@ -164,16 +205,50 @@ proc detailed_route_markers {stage} {
 }
 
 # An ECO's route keeps its markers, so that the later stages and sign-off
-# report them.
-proc route_eco {stage} {
+# report them. The router can stop on a pin that it finds no access point
+# for, on a net that the ECO did not touch (DRT-1231). With retry set, every
+# signal net is then routed again from its guides.
+proc route_eco {stage {retry 0}} {
   global report_dir
-  set markers [detailed_route_markers $stage]
+  if {[catch {detailed_route_markers $stage} markers]} {
+    if {!$retry || ![string match *DRT-1231* $markers]} {
+      error $markers
+    }
+    utl::warn FLW 126 "a pin without access point, every signal net is routed again"
+    destroy_signal_wires
+    set markers [detailed_route_markers $stage]
+  }
   if {![design_is_routed]} {
     utl::error FLW 81 "unrouted nets, see $report_dir/${stage}_drc.rpt"
   }
   if {$markers} {
     utl::warn FLW 82 "$markers routing violations kept, see $report_dir/${stage}_drc.rpt"
   }
+}
+
+proc destroy_signal_wires {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# gcells over capacity, from the router's congestion report
+# The router writes no report when nothing is congested, so each report is
+# deleted before its route.
+proc count_overflow {report} {
+  if {![file exists $report]} {
+    utl::info FLW 118 "no congested gcell left by global routing"
+    return
+  }
+  set stream [open $report]
+  set count [regexp -all {violation type} [read $stream]]
+  close $stream
+  if {$count > 500} {
+    utl::error FLW 117 "$count congested gcells left by global routing"
+  }
+  utl::info FLW 118 "$count congested gcells left by global routing"
 }
 
 proc save_stage {name} {
@@ -237,7 +312,8 @@ proc vt_counts {} {
 }
 
 # Endpoint slacks are read as well, because a port with only one of -max
-# and -min passes check_setup.
+# and -min passes check_setup. A macro input that the design ties off has
+# no path to time and is counted apart.
 proc check_constrained {} {
   utl::teeStringBegin
   check_setup -verbose
@@ -247,16 +323,34 @@ proc check_constrained {} {
   }
   set endpoints [concat [all_outputs] [all_registers -data_pins] [get_pins -quiet */ENA]]
   set open {}
+  set tied 0
   foreach endpoint $endpoints {
-    foreach side {slack_max slack_min} {
-      if {[get_property $endpoint $side] eq "INF"} {
-        lappend open "[get_full_name $endpoint] ($side)"
-      }
+    if {[get_property $endpoint slack_max] ne "INF" && [get_property $endpoint slack_min] ne "INF"} {
+      continue
+    }
+    if {[is_tied_off [get_full_name $endpoint]]} {
+      incr tied
+    } else {
+      lappend open [get_full_name $endpoint]
     }
   }
   if {[llength $open]} {
     utl::error FLW 4 "[llength $open] endpoints unconstrained, first [lindex $open 0]"
   }
+  utl::info FLW 12 "every endpoint constrained but $tied tied-off macro inputs"
+}
+
+proc is_tied_off {pin_name} {
+  set iterm [[ord::get_db_block] findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # stage report

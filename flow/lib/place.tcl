@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] openroad.tcl]
 source $flow_dir/lib/scan.tcl
 
 open_stage $build_dir/2_floorplan.odb $sdc_file
+apply_stage_constraints
 foreach file $place_sources {
   source $file
 }
@@ -14,9 +15,15 @@ set_max_fanout $max_fanout [current_design]
 foreach command $pre_place_commands {
   eval $command
 }
-global_placement -density $place_density -timing_driven -routability_driven
+set padding {}
+if {[info exists place_padding]} {
+  set padding [list -pad_left $place_padding -pad_right $place_padding]
+}
+global_placement -density $place_density -timing_driven -routability_driven {*}$padding
 
-stitch_scan_chains {scan_in[*]} {scan_out[*]}
+foreach command $stitch_commands {
+  eval $command
+}
 
 # Outputs already leave through the buffers that synthesis put on them, and
 # repair_design leaves nets driven by a port alone, so only inputs get one.
@@ -25,7 +32,7 @@ buffer_ports -inputs
 repair_design
 repair_tie_fanout -separation 1 ${tie_low_stem}$primary_tag/L
 repair_tie_fanout -separation 1 ${tie_high_stem}$primary_tag/H
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+setup_repair $setup_margin
 
 detailed_placement
 check_placement -verbose

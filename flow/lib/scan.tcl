@@ -194,11 +194,12 @@ proc remove_dangling_ties {} {
   }
 }
 
-# Scan inputs and output ports reached from a net through buffers and
-# inverters only: {SI iterms} {port names}. The ports include functional
-# outputs that the net also feeds.
+# Scan inputs, block scan inputs and output ports reached from a net
+# through buffers and inverters only: {SI iterms} {block iterms} {port
+# names}. The ports include functional outputs that the net also feeds.
 proc scan_loads {net} {
   set sis {}
+  set blocks {}
   set ports {}
   set nets [list $net]
   while {[llength $nets]} {
@@ -212,10 +213,13 @@ proc scan_loads {net} {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set master_name [[[$iterm getInst] getMaster] getName]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
+      set master [[$iterm getInst] getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
         lappend sis $iterm
-      } elseif {[regexp {^(BUF|HB|INV)} $master_name]} {
+      } elseif {[$master isBlock] && [string match scan_in* $pin]} {
+        lappend blocks $iterm
+      } elseif {[regexp {^(BUF|HB|INV)} [$master getName]]} {
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
@@ -224,16 +228,20 @@ proc scan_loads {net} {
       }
     }
   }
-  return [list $sis $ports]
+  return [list $sis $blocks $ports]
 }
 
-# Follows every chain from its scan_in port to its scan_out port and fails
-# unless each scan flop lies on exactly one chain.
+# Follows every chain from its scan_in port to its scan_out port. A chain
+# that enters a hard block at its scan_in[j] pin goes on from the block's
+# scan_out[j] pin, whose chain the block's own flow has traced. Fails unless
+# every scan flop lies on exactly one chain and every block chain is
+# entered once.
 proc check_scan_chains {in_pattern out_pattern} {
   set block [ord::get_db_block]
   set ins [ports_by_name $in_pattern]
   set outs [ports_by_name $out_pattern]
   set seen {}
+  set block_chains {}
   set lengths {}
   foreach in $ins out $outs {
     set in_name [get_full_name $in]
@@ -241,13 +249,25 @@ proc check_scan_chains {in_pattern out_pattern} {
     set net [[$block findBTerm $in_name] getNet]
     set length 0
     while {1} {
-      lassign [scan_loads $net] sis ports
-      if {[llength $sis] > 1} {
-        utl::error FLW 22 "chain from $in_name forks after $length flops"
+      lassign [scan_loads $net] sis entries ports
+      if {[llength $sis] + [llength $entries] > 1} {
+        utl::error FLW 22 "chain from $in_name forks after $length stages"
+      }
+      if {[llength $entries]} {
+        set entry [lindex $entries 0]
+        set key "[[$entry getInst] getName] [[$entry getMTerm] getName]"
+        if {[dict exists $block_chains $key]} {
+          utl::error FLW 27 "block chain $key entered twice"
+        }
+        dict set block_chains $key 1
+        regsub {^scan_in} [[$entry getMTerm] getName] scan_out out_pin
+        set net [[[$entry getInst] findITerm $out_pin] getNet]
+        incr length
+        continue
       }
       if {[llength $sis] == 0} {
         if {$out_name ni $ports} {
-          utl::error FLW 23 "chain from $in_name breaks after $length flops"
+          utl::error FLW 23 "chain from $in_name breaks after $length stages"
         }
         break
       }
@@ -265,6 +285,19 @@ proc check_scan_chains {in_pattern out_pattern} {
   if {[dict size $seen] != $flops} {
     utl::error FLW 25 "chains hold [dict size $seen] of $flops scan flops"
   }
-  utl::info FLW 26 "scan chains traced: [join $lengths {, }] flops"
+  set block_inputs 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[string match scan_in* [[$iterm getMTerm] getName]]} {
+          incr block_inputs
+        }
+      }
+    }
+  }
+  if {[dict size $block_chains] != $block_inputs} {
+    utl::error FLW 28 "[dict size $block_chains] of $block_inputs block chains entered"
+  }
+  utl::info FLW 26 "scan chains traced: [join $lengths {, }] stages, $flops flops and $block_inputs block chains"
   return $lengths
 }

@@ -1018,16 +1018,6 @@ proc report_top_clock_tree {file} {
   close $stream
 }
 
-# Routed wires move each branch by its own amount, so the ECO levels the
-# branches' mean arrivals at SS again on extracted parasitics, finer than
-# whole delay buffers: the delay buffers of every other branch are resized,
-# the last first, to the sizes that bring it nearest the latest branch, the
-# one without delay buffers. Resizing keeps every net as routed. On
-# estimated parasitics it does not, since a resized cell's nets lose their
-# estimate, so the clock tree stage does not use it.
-set branch_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
-  BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-
 # Mean clock arrival at SS of a branch, over at most about 200 of its
 # registers, since the branch is timed again for every size tried
 proc branch_mean {branch pins tile_latency} {
@@ -1048,6 +1038,13 @@ proc branch_mean {branch pins tile_latency} {
   return [expr {$total / $count}]
 }
 
+# Routed wires move each branch by its own amount, so the ECO levels the
+# branches' mean arrivals at SS again on extracted parasitics, finer than
+# whole delay buffers: the delay buffers of every other branch are resized,
+# the last first, to the cells of branch_delay_cells that bring it nearest
+# the latest branch, the one without delay buffers. Resizing keeps every net
+# as routed. On estimated parasitics it does not, since a resized cell's
+# nets lose their estimate, so the clock tree stage does not use it.
 proc rebalance_branches {} {
   global tile_tree_report branch_delay_cells tile_stack
   set block [ord::get_db_block]

@@ -4,7 +4,6 @@
 source [file join [file dirname [info script]] .. lib openroad.tcl]
 source $flow_dir/lib/scan.tcl
 source $flow_dir/top/slices.tcl
-source $flow_dir/top/checks.tcl
 source $flow_dir/top/margins.tcl
 source $flow_dir/tile/clock.tcl
 source $flow_dir/top/clock.tcl
@@ -12,17 +11,15 @@ source $flow_dir/top/clock.tcl
 open_stage $build_dir/5_route.odb $sdc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
 extract_stage_parasitics $build_dir/5_route.spef $sdc_file
-foreach command $scan_enable_commands {
-  eval $command
-}
 report_stage 5_2_eco_before
 global_route -start_incremental
 correct_tile_leads $top_tile_order_step
 
-# Here the delay buffers may also take the library's delay cells, which are
-# slower than BUFx4: on the routed database of 516d9d8 the south branch
-# stayed 21 ps early with buffers alone.
-lappend branch_delay_cells HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+# The branches' delay buffers may also take the library's delay cells,
+# which are slower than BUFx4: on the routed database of 516d9d8 the south
+# branch stayed 21 ps early with buffers alone.
+set branch_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 rebalance_branches
 
 # The tiles' scan_out pins drive the top's ports straight, and every port
@@ -113,7 +110,7 @@ utl::info FLW 123 "$unbuffered hold cells taken off failing setup paths"
 
 # Routing every net again from its guides moved slacks by up to about 14 ps
 # on a trial build, so the repairs here aim above zero.
-repair_timing -setup -setup_margin [expr {$setup_margin + 10}] -skip_last_gasp
+setup_repair [expr {$setup_margin + 10}]
 add_tile_hold_margins
 hold_repair [expr {$hold_margin + 5}]
 remove_tile_hold_margins
@@ -129,11 +126,8 @@ route_eco 5_2_eco
 # stage checks
 check_macros
 check_supplies
-check_top_chains
+check_scan_chains {scan_in[*]} {scan_out[*]}
 save_stage 5_2_eco
 extract_stage_parasitics $build_dir/5_2_eco.spef $sdc_file
-foreach command $scan_enable_commands {
-  eval $command
-}
-check_top_constrained
+check_constrained
 report_stage 5_2_eco

@@ -1,4 +1,4 @@
-# dot_engine hold margins and rerouting for the repairs on the routed database
+# dot_engine hold margins for the repairs on the routed database
 
 # The tile's views carry no OCV derate, so hold across a tile's edge read
 # 7 to 16 ps better at this level than in flat timing in release 1.2. Hold
@@ -37,12 +37,4 @@ proc add_tile_hold_margins {} {
 proc remove_tile_hold_margins {} {
   global tile_margin_pins
   unset_clock_uncertainty -hold $tile_margin_pins
-}
-
-proc destroy_signal_wires {} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
 }

@@ -35,10 +35,10 @@ set shift_sdc_file constraints/dot_engine_shift.sdc
 set released_cases {scan_en 100}
 
 # A tile asks for scan_en about 600 ps before the clock (its SE tree and its
-# clock latency), which no path from the port meets at 889 ps. The place
-# stage and its report therefore time scan_en as shift uses it, with setup
+# clock latency), which no path from the port meets at 889 ps. The stages
+# and their reports therefore time scan_en as shift uses it, with setup
 # over the 10 ns shift period (11 cycles) and hold at the same edge.
-set scan_enable_commands {
+set stage_constraints {
   {set_multicycle_path -setup 11 -from [get_ports scan_en]}
   {set_multicycle_path -hold 10 -from [get_ports scan_en]}
 }
@@ -91,6 +91,10 @@ set place_density 0.55
 set place_padding 1
 set max_fanout 24
 set setup_margin 0
+set place_sources [list $flow_dir/top/slices.tcl $flow_dir/top/placement.tcl]
+set pre_place_commands {place_feeder_registers place_reset_register}
+set stitch_commands {stitch_top_chains}
+set post_place_commands {{report_feeder_slices $report_dir/3_place_slices.rpt}}
 
 # routing and power: signals up to M7, M8 and M9 for the supplies
 set max_routing_layer M7
@@ -132,15 +136,6 @@ set tile_lead_wire_rc {0.025 0.15}
 # than the ECO's resizing can take out at both corners, so that level is
 # ordered 15 ps short of its share.
 set top_tile_lead_offsets {0 0 -15}
-set hold_margin 5
-
-# routing
-# Signals stay at or below M7, and M1 is left to the cells. The tree is
-# routed on M6 and M7 only.
-set thread_count 8
-set signal_layers M2-M7
-set clock_layers M6-M7
-set layer_adjustment 0.15
 set top_leaf_size 16
 set top_leaf_buffer BUFx12f_ASAP7_75t_L
 set top_trim_step 25.0
@@ -150,3 +145,25 @@ set top_node_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 set top_repeater_pitch 60.0
 set top_gate_cell ICGx3_ASAP7_75t_L
 set top_gated_leaf_size 24
+set hold_margin 5
+set cts_sources [list $flow_dir/top/slices.tcl $flow_dir/tile/clock.tcl $flow_dir/top/clock.tcl]
+set clock_tree_commands {build_top_clock_tree hang_srams_on_tree}
+set clock_tree_report report_top_clock_tree
+
+# routing
+# Signals stay at or below M7, and M1 is left to the cells. The tree is
+# routed on M6 and M7 only.
+set thread_count 8
+set signal_layers M2-M7
+set clock_layers M6-M7
+set layer_adjustment 0.15
+# A few gcells in the west band, where the input SRAMs' read data runs
+# down to its muxes, stay over capacity through every extra round, so the
+# router stops after 20 and leaves them to detailed routing.
+set congestion_iterations 20
+set keep_route_markers 1
+
+# final stage, after the ECO and the touch-up
+set final_input_stage 5_3_touch
+set final_sources $cts_sources
+set final_reports {{report_top_clock_tree $report_dir/6_final_tree.rpt}}

@@ -12,7 +12,8 @@ if {![info exists ::env(OWN_DB)]} {
 }
 set db_file $::env(OWN_DB)
 set netlist_file [synth_netlist $db_file]
-set setup_file [file join [file dirname [file normalize [info script]]] setup.tcl]
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set setup_file $flow_dir/top/setup.tcl
 if {[info exists ::env(OWN_SETUP)]} {
   set setup_file $::env(OWN_SETUP)
 }

@@ -4,9 +4,7 @@ source [file join [file dirname [info script]] .. lib openroad.tcl]
 
 set stage $::env(STAGE)
 open_stage $build_dir/$stage.odb $sdc_file
-foreach command $scan_enable_commands {
-  eval $command
-}
+apply_stage_constraints
 estimate_parasitics -placement
 
 # Unit of a pin: the first level of its instance name, or the port.

@@ -4,7 +4,6 @@
 source [file join [file dirname [info script]] .. lib openroad.tcl]
 source $flow_dir/lib/scan.tcl
 source $flow_dir/top/slices.tcl
-source $flow_dir/top/checks.tcl
 source $flow_dir/top/margins.tcl
 source $flow_dir/tile/clock.tcl
 source $flow_dir/top/clock.tcl
@@ -12,9 +11,6 @@ source $flow_dir/top/clock.tcl
 open_stage $build_dir/5_2_eco.odb $sdc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_stage_parasitics $build_dir/5_2_eco.spef $sdc_file
-foreach command $scan_enable_commands {
-  eval $command
-}
 report_stage 5_3_touch_before
 
 # cells and nets as routed
@@ -28,9 +24,6 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [llength [$net getITerms]]
 }
 
-# Repairs on extracted wires. Rebuffering on the incremental global routes
-# can stop on a net whose guides miss some of its pins (RSZ-0074, after the
-# ECO of f4c8322), and setup is then repaired without new buffers.
 global_route -start_incremental
 
 # Clock nodes in the rows just above an SRAM's top edge draw on rails that
@@ -39,8 +32,7 @@ global_route -start_incremental
 # drop (2.03% against 2%), so such nodes move along their row to the
 # nearest M9 pin of the supply, where the drop is least. Moved so by hand,
 # they left 1.93% in sign-off's drop check.
-set node_clearance 2.16
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set node_clearance [expr {round(2.16 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 set straps {}
 foreach bpin [[$block findBTerm VDD] getBPins] {
   foreach box [$bpin getBoxes] {
@@ -52,43 +44,44 @@ foreach bpin [[$block findBTerm VDD] getBPins] {
 if {![llength $straps]} {
   utl::error FLW 129 "no M9 pin on VDD"
 }
-set moved_nodes 0
+set sram_edges {}
 foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock] || [[$macro getMaster] getName] eq "dot_tile"} {
+  if {[[$macro getMaster] isBlock] && [[$macro getMaster] getName] ne "dot_tile"} {
+    lappend sram_edges [$macro getBBox]
+  }
+}
+set moved_nodes 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clock_.*(root|node_\d+_\d+)$} [$inst getName]]} {
     continue
   }
-  set edge [$macro getBBox]
-  foreach inst [$block getInsts] {
-    if {![regexp {^clock_.*(root|node_\d+_\d+)$} [$inst getName]]} {
-      continue
+  set box [$inst getBBox]
+  set above 0
+  foreach edge $sram_edges {
+    if {[$box yMin] >= [$edge yMax] && [$box yMin] <= [$edge yMax] + $node_clearance &&
+        [$box xMax] >= [$edge xMin] - $node_clearance && [$box xMin] <= [$edge xMax] + $node_clearance} {
+      set above 1
     }
-    set box [$inst getBBox]
-    if {[$box yMin] < [$edge yMax] || [$box yMin] > [$edge yMax] + $node_clearance * $dbu ||
-        [$box xMax] < [$edge xMin] - $node_clearance * $dbu ||
-        [$box xMin] > [$edge xMax] + $node_clearance * $dbu} {
-      continue
-    }
-    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-    set nearest [lindex [lsort -integer [lmap strap $straps {expr {abs($strap - $centre)}}]] 0]
-    foreach strap $straps {
-      if {abs($strap - $centre) == $nearest} {
-        $inst setLocation [expr {$strap - [$box getDX] / 2}] [$box yMin]
-      }
-    }
-    utl::info FLW 130 [format "%s moved by %.2f um to an M9 pin of VDD" [$inst getName] \
-      [expr {double($nearest) / $dbu}]]
-    incr moved_nodes
   }
+  if {!$above} {
+    continue
+  }
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set nearest ""
+  foreach strap $straps {
+    if {$nearest eq "" || abs($strap - $centre) <= abs($nearest - $centre)} {
+      set nearest $strap
+    }
+  }
+  $inst setLocation [expr {$nearest - [$box getDX] / 2}] [$box yMin]
+  utl::info FLW 130 [format "%s moved by %.2f um to an M9 pin of VDD" [$inst getName] \
+    [to_microns [expr {abs($nearest - $centre)}]]]
+  incr moved_nodes
 }
 utl::info FLW 131 "$moved_nodes clock nodes moved off the rows above an SRAM"
 
-if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_last_gasp} message]} {
-  if {![string match *RSZ-0074* $message]} {
-    error $message
-  }
-  utl::warn FLW 128 "rebuffering stopped on a global route, setup is repaired without new buffers"
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffering
-}
+# repairs on extracted wires
+setup_repair $setup_margin
 add_tile_hold_margins
 hold_repair $hold_margin
 remove_tile_hold_margins
@@ -146,27 +139,13 @@ utl::info FLW 124 "$rerouted nets routed again"
 global_connect
 global_route -end_incremental -allow_congestion
 
-# The router can stop on a pin that it finds no access point for, on a net
-# that this stage did not touch (DRT-1231). Every signal net is then routed
-# again from its guides, as in the ECO.
-if {[catch {route_eco 5_3_touch} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  catch {utl::teeStringEnd}
-  utl::warn FLW 126 "a pin without access point, every signal net is routed again"
-  destroy_signal_wires
-  route_eco 5_3_touch
-}
+route_eco 5_3_touch 1
 
 # stage checks
 check_macros
 check_supplies
-check_top_chains
+check_scan_chains {scan_in[*]} {scan_out[*]}
 save_stage 5_3_touch
 extract_stage_parasitics $build_dir/5_3_touch.spef $sdc_file
-foreach command $scan_enable_commands {
-  eval $command
-}
-check_top_constrained
+check_constrained
 report_stage 5_3_touch

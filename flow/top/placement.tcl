@@ -1,16 +1,4 @@
-# dot_engine placement: feeder slices, global placement, top scan chains, legal placement
-
-source [file join [file dirname [info script]] .. lib openroad.tcl]
-source $flow_dir/lib/scan.tcl
-source $flow_dir/top/slices.tcl
-source $flow_dir/top/checks.tcl
-
-open_stage $build_dir/2_floorplan.odb $sdc_file
-foreach command $scan_enable_commands {
-  eval $command
-}
-
-place_feeder_registers
+# dot_engine placement steps: the reset pin register and the top scan chains
 
 # Places a cell FIRM on the free site nearest to a height in the west band,
 # clear of the hold-cell room, within 20 um of that height.
@@ -43,13 +31,9 @@ proc port_y {name} {
 # out_valid at the south edge, 450 um apart, and the placer pulled it to the
 # north end. It goes beside the rst_n pin instead, which sits low enough to
 # give out_valid, with its 90 ps less of budget, the shorter wire.
-place_in_west_band [[ord::get_db_block] findInst reset_pin_q] [port_y rst_n]
-
-# High-fanout nets (scan enable, resets) get buffer trees instead of chains.
-set_max_fanout $max_fanout [current_design]
-
-global_placement -timing_driven -routability_driven -density $place_density \
-  -pad_left $place_padding -pad_right $place_padding
+proc place_reset_register {} {
+  place_in_west_band [[ord::get_db_block] findInst reset_pin_q] [port_y rst_n]
+}
 
 # Top chains. The tiles' chains already run port to port, so only the top's
 # own flops are stitched here, in eight bands from the north, each chain
@@ -165,25 +149,3 @@ proc nearest_entry {located x y} {
   }
   return $best
 }
-
-stitch_top_chains
-
-estimate_parasitics -placement
-buffer_ports -inputs
-repair_design
-repair_tie_fanout -separation 1 ${tie_low_stem}$primary_tag/L
-repair_tie_fanout -separation 1 ${tie_high_stem}$primary_tag/H
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-
-detailed_placement
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
-
-check_macros
-check_vt_limits
-check_supplies
-check_top_constrained
-report_feeder_slices $report_dir/3_place_slices.rpt
-report_stage 3_place
-save_stage 3_place
