@@ -74,6 +74,7 @@ step packer_flush python3 tests/packer_flush.py build/dot_engine/1_synth.v
 step early_dot_engine partial build/signoff/ci_dot_engine_early signoff/dot_engine.toml -D tile_views=$abstract \
   --early build/dot_engine/3_place.odb
 step floorplan make check-floorplan TILE_VIEWS=$abstract
+step stage_checks make check-stages-bad TILE_VIEWS=$abstract
 
 echo
 if [ "$failed" -gt 0 ]; then

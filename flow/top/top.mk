@@ -40,7 +40,8 @@ TOP_SHIFT_SDC := $(dot_engine_CHECK_SDC)
 TOP_ENV = BUILD_DIR=$(TOP) LEVEL_SETUP=$(TOP_SETUP) $(dot_engine_ENV)
 TOP_INPUTS := $(TOP_SETUP) $(TOP_SDC) $(dot_engine_VIEWS) $(LIB_TCL)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-touch top-final top-gds top top-report top-tile-tt check-floorplan check-floorplan-bad
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-touch top-final top-gds top top-report top-tile-tt check-floorplan check-floorplan-bad \
+  check-stages-bad
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -129,3 +130,10 @@ check-floorplan-bad:
 	for figure in "channel below u_tile_0" "orientation u_tile_1" "pins in_" "chains ending"; do \
 	  grep -q "$$figure.*MISS" $(TOP)/logs/check_spoiled.log || { echo "not caught: $$figure"; exit 1; }; \
 	done
+
+# The library's chain trace and endpoint check on spoiled copies of the
+# placed top must stop on each spoil.
+check-stages-bad:
+	@mkdir -p $(TOP)/logs
+	$(TOP_ENV) $(OPENROAD) flow/check/stage_checks_bad.tcl > $(TOP)/logs/stage_checks_bad.log
+	grep "^caught\|not caught\|every spoil" $(TOP)/logs/stage_checks_bad.log
