@@ -31,7 +31,7 @@ OWN_TOP_EXPORTED := $(if $(filter $(OWN_TOP_EXPORT).v,$(OWN_TOP_NETLIST)),own-ex
 .PHONY: own own-tile own-top own-export-tile own-export-top own-cts-sample own-bad \
   own-scan-tile own-scan-top own-xprop-tile own-xprop-top own-vt-tile own-vt-top \
   own-utilization-tile own-utilization-top own-clock-tile own-clock-top \
-  own-timing-tile own-timing-top own-slices-tile own-slices-top own-slices-picture \
+  own-timing-tile own-timing-top own-scan-enable-top own-slices-tile own-slices-top own-slices-picture \
   own-bad-scan own-bad-xprop own-bad-vt own-bad-utilization own-bad-clock own-bad-timing own-bad-missing \
   own-bad-slices
 
@@ -136,6 +136,18 @@ own-timing-top: $(OWN_TOP_EXPORTED) $(OWN_TILE_EXPORTED)
 	    $(OWN_RUN) $(OWN_REPORTS)/timing_top_$${mode}_$$corner.txt $(OWN_TOP_STA) OWN_CORNER=$$corner \
 	      OWN_MODE=$$mode OWN_SDC=constraints/dot_engine_$$mode.sdc $(OWN_STA) flow/own/flat_timing.tcl || status=1; \
 	  done; \
+	done; \
+	exit $$status
+
+# Budget of scan_en in shift mode, the top flat and the tile alone at each
+# corner. The tile alone gives the latest arrival at its pin that it takes.
+own-scan-enable-top: $(OWN_TOP_EXPORTED) $(OWN_TILE_EXPORTED)
+	status=0; \
+	for corner in ss ff; do \
+	  $(OWN_RUN) $(OWN_REPORTS)/scan_enable_top_$$corner.txt $(OWN_TOP_STA) OWN_CORNER=$$corner \
+	    OWN_SDC=constraints/dot_engine_shift.sdc $(OWN_STA) flow/own/scan_enable_budget.tcl || status=2; \
+	  $(OWN_RUN) $(OWN_REPORTS)/scan_enable_tile_$$corner.txt $(OWN_TILE_STA) OWN_CORNER=$$corner \
+	    OWN_SDC=constraints/dot_tile_shift.sdc $(OWN_STA) flow/own/scan_enable_budget.tcl || status=2; \
 	done; \
 	exit $$status
 

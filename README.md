@@ -95,8 +95,6 @@ the netlist").
   router stops, so the touch-up's fallback closes it itself. Mending that
   in the library changes a stage input of every stage of both levels, so it
   waits for the next full build.
-- The budget split of `scan_en` between tile and top is still to be
-  settled. Sign-off times `scan_en` in the shift mode at 10 ns.
 - The top's stage scripts (clock tree, global route, route, ECO, touch-up,
   final) still repeat parts of the library's stages. The detailed route and
   its checks, the reading of a stage's SPEF and the copy of a clock driver
