@@ -535,3 +535,78 @@ names the run that covers each fix.
        flat.
      - own-clock-top
 
+Review of the tile branch column
+--------------------------------
+
+The change put to review moved the tile branch of the top's clock tree from
+x = 23 um to x = 34 um, beside the tiles' west edge, kept the west and north
+register feeds at x = 23 um, and ordered the top level 10 ps short instead
+of 15. It was reviewed from the specification, the plan and the figures of
+one trial, and the review ran no tools. The change was not adopted (run
+record "dot_engine: the top crossing of the tile tree"), so the last column
+says where each finding stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 30 8 24 16
+
+   * -
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The ECO may pick a size that leaves a crossing outside 0 to 15 ps.
+     - In release 1.4 one resize moved the 3 to 4 lead by 11.5 ps at SS and
+       2.2 ps at FF, and the ECO keeps the size nearest 7.5 ps at the worse
+       corner even when no size reaches the window. The review also read
+       release 1.4's -7.3 and -14.4 ps as a broken rule. They are arrival at
+       tile 4 less arrival at tile 3, so tile 4 is clocked earlier, as the
+       rule asks. The change description gave leads in both signs.
+     - medium
+     - Not done. The ECO should take only sizes that keep every lead in the
+       window at both corners, and stop when none does.
+     - own-clock-top
+   * - K2
+     - The top node's legs are long unrepeated wires.
+     - With the top level ordered short the node moves south, and its north
+       leg grows to about 142 um at -10 ps. Its edge at the level-2 node
+       reads near 96 ps at SS by scaling, and 132 ps was seen routed.
+     - medium
+     - Not done. A repeater in each leg keeps every unrepeated leg under
+       about 105 um.
+     - Sign-off slew, own-clock-top
+   * - K3
+     - Setup before the ECO fell from -5.0 to -19.3 ps in the trial.
+     - The detour had delayed tiles 0 to 3, which helped paths into them.
+     - medium
+     - The trials stopped before the ECO, so the repair was not shown.
+     - None
+   * - K4
+     - The tile branch's gain in speed was overstated.
+     - The trial's tile pins average 283.5 ps at SS, about 10 ps earlier
+       than at the same stage of release 1.4, not 22 ps.
+     - low
+     - Compare builds at the same stage.
+     - None
+   * - K5
+     - The register feeds stay in the crowded column.
+     - The west band's root and the north feed share x = 23 um with about
+       14 other nets on M7, so they can detour as the tile branch did.
+     - low
+     - Seen in trial 2, where the north feed lost 88 um to lower layers.
+       Keeping every clock net on M6 and M7 is the open fix.
+     - Run record "dot_engine: the top crossing of the tile tree"
+   * - K6
+     - The documents disagree in places.
+     - The plan puts ``rst_n`` and ``scan_en`` level with tile 3, the flow's
+       notes with tile 4, and the plan has the input interface beside tiles
+       0 to 2, the flow's notes in the north band.
+     - low
+     - Mended in the documents: the pins sit level with tile 4 (y = 230.1
+       um, the middle of tile 4), and the placed input interface lies in
+       the west band from y = 407.7 to 467.9 um, beside tile 0 and up to
+       the north edge (placed database of release 1.4).
+     - Pin table of the integration notes
+

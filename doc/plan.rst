@@ -903,7 +903,7 @@ leaves on the south.
    * - west column
      - the four input SRAMs stacked from the north end and mirrored so that
        their pins face east. Between them and the tiles, the west band with
-       the input interface beside tiles 0 to 2, rows 0 to 13 of the row
+       the input interface beside tile 0, rows 0 to 13 of the row
        feeder and room for hold cells in front of the SRAM pins. Rows 14 and
        15 of the row feeder below the stack, beside tile 7
      - 16.72 um of SRAM and an 18.49 um band
@@ -927,7 +927,7 @@ leaves on the south.
    * - ``clk``
      - south edge, 1 um from the south-west corner
    * - ``rst_n``, ``scan_en``
-     - west edge, level with the middle of tile 3
+     - west edge, level with the middle of tile 4
    * - ``scan_in``, ``scan_out``
      - west edge, the chains of tile t at the foot of tile t and the top's
        chains below the SRAM stack

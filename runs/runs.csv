@@ -104,3 +104,5 @@ eco,dot_engine,release_1.4,2fba870,5.7,0.0,-9.6,,,,,,"crossing set to 7.2 and 14
 touch,dot_engine,release_1.4_first_finish,e316e21,5.7,0.0,5.0,,0,,,,"sign-off failed the static drop on VDD only (2.032%)"
 touch,dot_engine,release_1.4,a6ff846,8.1,0.0,4.6,,0,,43782,4109,"six clock nodes above the SRAMs moved to M9 pins of VDD"
 final,dot_engine,release_1.4,a6ff846,8.1,0.0,4.6,,,,43782,4109,"own clock report: 583.3 ps and 79.4 ps at SS, 76.5 ps skew at FF"
+route,dot_engine,tile_branch_x34_offset0,2f2448a,-19.3,-59.8,-6.1,0,0,,,,"trial: tile branch at x = 34 um; top crossing 17.0 and 14.6 ps at SS and FF"
+route,dot_engine,tile_branch_x34_offset10,2f2448a,-11.5,-11.5,-19.1,0,0,,,,"trial: as above, top level ordered 10 ps short; every crossing 2.6 to 8.7 ps; north feed 88 um below M6"

@@ -1,0 +1,90 @@
+dot_engine: the top crossing of the tile tree
+=============================================
+
+In every build with banded register branches the crossing between tiles 3
+and 4 came out 18 to 26 ps longer after routing than the tree had ordered
+it, while the six other crossings landed within a few ps. Release 1.4
+orders that level 15 ps short and lets the ECO resize the node below it,
+which leaves 7.3 ps at SS and 14.4 ps at FF, 0.6 ps inside the 15 ps
+window. This record finds the cause and tries one fix. The fix is not
+adopted.
+
+Cause
+-----
+
+We read release 1.4's databases (4_cts, 5_1_grt, 5_route with its SPEF) in
+OpenROAD sessions of our own, outside the flow. The crossing is set by the
+top node's two legs: ``clock_tile_3_0`` at y = 194 um drives the level-2
+nodes at y = 328 (north, tiles 0 to 3) and y = 129 (south, tiles 4 to 7),
+all at x = 23 um. The north leg passes x = 22.8 to 23.9 um between y = 226
+and 300 um, where M7 already carries 14 nets: SRAM read data, row feeder
+words, and three nets of the west band's register branch, whose root stands
+at (24.9, 232.7) um and whose feed runs up the same x. The global router
+took the leg off the clock layers, on M3 and M5 for 56 um and over a 10 um
+detour across the SRAM column, and the detailed router kept the guides.
+
+========================================= ============ ============
+``clock_tile_3_0_net``, release 1.4       estimated    routed
+========================================= ============ ============
+length                                    199.8 um     222.7 um
+of it below M6                            0            76 um
+resistance to the north leg's end         about 1.2 k  2,881 ohm
+wire delay of the north leg at SS         24.9 ps      40.5 ps
+slew at the north level-2 node at SS      86 ps        132 ps
+lead 3 to 4 at SS (FF)                    -6.7 ps      +18.8 (16.6)
+========================================= ============ ============
+
+The south leg (83 um, all on M7) routed 3.4 ps faster than estimated. Of
+the 25.5 ps stretch at SS, 15.6 ps is the north leg's wire and 6.7 ps the
+slower edge at the level-2 node. Most of it is wire, which is about equal
+at SS and FF, while a resized node changes the two corners by different
+amounts. That is why the ECO could not bring both corners near 7.5 ps.
+
+Trials
+------
+
+Two trials moved the whole tile branch to x = 34 um, beside the tiles'
+west edge, where M7 carries one or two nets, and kept the west and north
+register feeds at x = 23 um. Both started from release 1.4's placement and
+ran the clock tree, global route and detailed route stages on eight
+threads. Leads are arrival at tile t less arrival at tile t+1, so the rule
+asks for 0 to 15 ps.
+
+=========================================== ========== ========== ===========
+after detailed route                        1.4        trial 1    trial 2
+=========================================== ========== ========== ===========
+top level offset                            -15 ps     0          -10 ps
+``clock_tile_3_0_net`` below M6             76 um      4.1 um     93.1 um
+lead 3 to 4 at SS, FF                       18.8, 16.6 17.0, 14.6 4.8, 4.2
+other leads at SS                           within     4.3 to 8.6 2.6 to 8.7
+                                            a few ps
+north band mean at SS                       532.3 ps   515.7 ps   554.5 ps
+``clock_north_feed_2_net`` below M6         --         --         88.2 um
+setup at SS, hold at FF (before the ECO)    -5.0, -18.2 -19.3, -6.1 -11.5, -19.1
+=========================================== ========== ========== ===========
+
+In trial 1 the top node's net routed on M7 (194.4 of 206.7 um) and the
+crossing stretched by 9.6 ps, still over the window. Trial 2, ordered 10 ps
+short, landed every crossing inside 0 to 15 ps at both corners before the
+ECO. But in trial 2 the same net left the clock layers again for 93 um,
+and the north band's feed, still at x = 23 um, lost 88 um to lower layers
+and put the north band 22 ps later than in release 1.4. In both trials 12
+to 14 of the 2,270 clock nets that drive no register ran more than 5 um
+below M6, all in the west and south bands. Which of them detour changes
+from build to build, so a move of the column only shifts the problem.
+
+The review of the move (design review, "Review of the tile branch column")
+also found that the top node's north leg is about 140 um of unrepeated wire
+with an edge near 100 ps, which makes its delay depend on how it is routed.
+
+What we keep
+------------
+
+Release 1.5 keeps release 1.4's tree. The next step is to keep the clock
+nets on M6 and M7 in global routing, which the layer setting of the router
+does not do under congestion, and to repeat the top node's legs so that no
+unrepeated leg exceeds about 105 um. Neither was tried.
+
+Not checked: the trials did not run the ECO, the touch-up, the static drop
+check or the flat clock report, and the global router's handling of the
+clock layer range was not traced in its source.
