@@ -13,7 +13,7 @@ compaction, the scaling lanes and the output ring.
 
 <img src="runs/pictures/dot_engine.png" width="170" alt="dot_engine routed"> <img src="runs/pictures/dot_tile_slices.png" width="420" alt="dot_tile, cells by column slice">
 
-The routed top of release 1.4 (left: tiles in blue, SRAMs in grey, row
+The routed top of release 1.4, identical in release 1.5 (left: tiles in blue, SRAMs in grey, row
 feeders in orange, column feeder in magenta, clock tree in green, hold cells
 in yellow) and the routed tile (right: cells of even and odd columns in red
 and blue, in their bit slices) are drawn by `make pictures` with
@@ -21,19 +21,20 @@ and blue, in their bit slices) are drawn by `make pictures` with
 
 ## Targets and results
 
-The figures come from release 1.4 (commit a6ff846, below), whose tile is
-release 1.2's and whose top was rebuilt from synthesis by `make signoff` in
-a clean clone. `make signoff` wrote `runs/signoff.csv`. Each row names the
-run record in `runs/` or the own script whose report gave the figure.
+The figures come from release 1.5 (commit 2f2448a, below), which one
+`make signoff` built from RTL at both levels in a clean clone. Its databases
+are bit for bit those of release 1.4, so the records of releases 1.2 and 1.4
+still explain them. `make signoff` wrote `runs/signoff.csv`. Each row names
+the run record in `runs/` or the own script whose report gave the figure.
 
 | target | limit | measured | status | record |
 |---|---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | met | Release 1.4 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | met | Release 1.5 |
 | tile setup at SS, 5% OCV, extracted | 889 ps | +47.9 ps slack | met | Release 1.2 |
 | tile hold at FF | 0 | +6.3 ps slack | met | Release 1.2 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the die area goal open | open | Release 1.4 |
-| top setup at SS, extracted | 889 ps | +8.1 ps | met | Release 1.4 |
-| top hold at FF, extracted | 0 | +4.6 ps | met | Release 1.4 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the die area goal open | open | Release 1.5 |
+| top setup at SS, extracted | 889 ps | +8.1 ps | met | Release 1.5 |
+| top hold at FF, extracted | 0 | +4.6 ps | met | Release 1.5 |
 | flat timing, both levels, func and shift, SS and FF | 0 | setup +6.2 ps at SS, hold +4.6 ps at FF, in both modes | met | own-timing-top |
 | tile-to-tile hops, flat | 0 | setup at least 322.0 ps at SS, hold at least 76.6 ps at FF | met | own-timing-top |
 | sample interval at N = 27 | about 400 cycles | 384 cycles | met | bench run test=workload |
@@ -41,11 +42,11 @@ run record in `runs/` or the own script whose report gave the figure.
 | skew across tiles and top, flat | 100 ps | 79.4 ps at SS, 76.5 ps at FF (156.6 ps at SS in release 1.3) | met | own-clock-top |
 | adjacent tile clock pins, tile t+1 never later, within 15 ps | 0 to -15 ps | -7.3 to -8.6 ps at SS, -5.2 to -14.4 ps at FF | met | own-clock-top |
 | tile insertion and skew | 595 ps, 100 ps | 235.9 ps, 15.3 ps at SS (flat in the tile) | met | own-clock-tile |
-| clock pin slew at TT | 60 ps | at most 28.7 ps | met | Release 1.4 |
-| slew at SS | 0.32 ns | at most 0.295 ns | met | Release 1.4 |
-| routing markers, DRC, LVS | none, clean | sign-off: 0 shorts and rule violations, DRC and LVS clean at both levels; the router's own count after the top's touch-up stage is 0 | met | Release 1.4 |
+| clock pin slew at TT | 60 ps | at most 28.7 ps | met | Release 1.5 |
+| slew at SS | 0.32 ns | at most 0.295 ns | met | Release 1.5 |
+| routing markers, DRC, LVS | none, clean | sign-off: 0 shorts and rule violations, DRC and LVS clean at both levels; the router's own count after the top's touch-up stage is 0 | met | Release 1.5 |
 | static IR drop, tile share | 1% | 0.44% | met | Release 1.2 |
-| static IR drop, top share | 2% | 1.98% (2.03% before the touch-up moved six clock nodes) | met | Release 1.4 |
+| static IR drop, top share | 2% | 1.98% (2.03% before the touch-up moved six clock nodes in release 1.4) | met | Release 1.5 |
 | SLVT share | 32% of cells | 16.8% tile, 15.3% top | met | own-vt-tile, own-vt-top |
 | utilization, tile | 58% | 57.3% synthesized, 62.7% final | met | dot_tile: hold margin on the north inputs |
 | utilization, top | 46% | 32.1% synthesized, 40.6% final (42.3% in release 1.3) | missed, the final 0.4 points under our +/- 5 | own-utilization-top, dot_engine: floorplan for the die area goal |
@@ -56,26 +57,29 @@ run record in `runs/` or the own script whose report gave the figure.
 | four-state reset simulation | no unknown control output | pass at both levels | met | own-xprop-tile, own-xprop-top |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | met | Release 1.2 |
 | mutants, all and control | sign-off's bars | tile 100% and 85%, top 96.7% and 100% | met | Release 1.2 |
-| power at the workload | | 225.1 mW (tiles 8 x 16.62 mW, estimates for the SRAMs) | reported | Release 1.4 |
+| power at the workload | | 225.1 mW (tiles 8 x 16.62 mW, estimates for the SRAMs) | reported | Release 1.5 |
 | cells placed | about 208,000 (estimate) | 8 x 30,555 + 43,767 = 288,207 | planned size corrected | Choosing COLUMNS |
 
 The design is **not signed off**. The tile passes its sign-off at release
-1.4. The top's sign-off is OPEN: every check passes but the die area goal,
-which is in `signoff/pending` after three attempts. Of our own scripts only the top's utilization misses, as listed there; the clock report now passes at both corners (run record "Release 1.4"). The RTL was
+1.5. The top's sign-off is OPEN: every check passes but the die area goal,
+which is in `signoff/pending` after three attempts. Of our own scripts only
+the top's utilization misses, as listed there (run record "Release 1.5").
+The RTL was
 frozen at ec48fa3 and changed once since, to build the packer's flush only
 where the array width needs it (run record "The packer's closing flush in
 the netlist").
 
 ## What is open
 
-- The top crossing of the tile tree (tiles 3 to 4) came out 18.3 to
-  26.4 ps at SS after routing in the three builds with banded register
-  branches, both when it was ordered for 7.5 ps and when it was ordered
-  15 ps shorter. The ECO
-  takes it back by resizing the node below it, and release 1.4 has it at
-  -7.3 ps at SS and -14.4 ps at FF, 0.6 ps inside the limit. We have not
-  found why routing stretches that crossing (run record "dot_engine: a
-  register branch for each band").
+- The top crossing of the tile tree (tiles 3 to 4) comes out 18 to 26 ps
+  long after routing, because the global router takes the top node's north
+  leg off the clock layers in a crowded M7 column of the west band. The ECO
+  takes it back by resizing the node below it, and release 1.5 has it at
+  -7.3 ps at SS and -14.4 ps at FF, 0.6 ps inside the limit. Moving the
+  tile branch to a free column routed that leg on M7 in one trial, but other
+  clock nets then left the clock layers instead, so the move was not
+  adopted (run record "dot_engine: the top crossing of the tile tree").
+  Keeping every clock net on M6 and M7 is the open fix.
 - At the clock tree stage the branches are levelled on an RC fitted to one
   routed build, which still reads the tile branch and the south band 17 and
   21 ps late. The ECO levels them again on extracted wires.
@@ -91,14 +95,13 @@ the netlist").
   stage fell back to a full route, which sign-off's routing check, DRC deck
   and LVS did not find. We did not look into the difference. In release 1.4
   the touch-up's route ended with none.
-- The library's detailed route proc leaves its log capture open when the
-  router stops, so the touch-up's fallback closes it itself. Mending that
-  in the library changes a stage input of every stage of both levels, so it
-  waits for the next full build.
-- The top's stage scripts (clock tree, global route, route, ECO, touch-up,
-  final) still repeat parts of the library's stages. The detailed route and
-  its checks, the reading of a stage's SPEF and the copy of a clock driver
-  are now shared procs.
+- In the engine's fast Liberty model of release 1.5 the minimum clock tree
+  path (287.6 ps) is larger than the maximum (233.5 ps). We have not found
+  why, and chip timing with that model should not rely on the two figures
+  (integration notes, "Clock").
+- In shift mode sign-off reads +4,558.8 ps of setup for the top and our
+  flat timing +4,525.5 ps, on `scan_en` paths into tile 4. The 33 ps
+  between them is not traced.
 - The design invariants are bound into the benches from `tb/`. The sign-off
   bench does not accept a bench that reaches inside the design, so they run
   in CI's invariants step and the unit benches, not in sign-off's bench.
@@ -106,6 +109,13 @@ the netlist").
   at 15 columns" and "Coverage".
 
 ## Releases
+
+Release 1.5 is commit 2f2448a. The top now runs on the library's stage
+scripts and the shared stage rules, with its own settings as hooks, and
+only its floorplan, ECO and touch-up are scripts of its own. `make signoff`
+built both levels from RTL in one run in a clean clone with an empty HOME,
+and every database came out bit for bit as in release 1.4 (run record
+"Release 1.5"). `make handoff` ran on it.
 
 Release 1.4 is commit a6ff846. It gives each band of the top's registers a
 clock branch of its own, sets the tile leads and levels the branches again
@@ -168,6 +178,8 @@ GNU make, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
 | `make signoff` | both levels rebuilt as needed, then sign-off and our own scripts on the final databases; fails unless all pass |
 | `make own` | our own sign-off scripts |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of both levels with a manifest, in `build/handoff/` |
+| `make check-stages-bad` | the library's chain trace and endpoint check on spoiled copies of the placed top |
+| `make own-scan-enable-top` | the `scan_en` budget in shift mode, flat and in the tile alone |
 | `make pictures` | the layout pictures in `runs/pictures/` |
 | `signoff run signoff/dot_tile.toml` | the tile's sign-off |
 | `signoff run signoff/dot_engine.toml` | the top's sign-off |
