@@ -106,3 +106,5 @@ touch,dot_engine,release_1.4,a6ff846,8.1,0.0,4.6,,0,,43782,4109,"six clock nodes
 final,dot_engine,release_1.4,a6ff846,8.1,0.0,4.6,,,,43782,4109,"own clock report: 583.3 ps and 79.4 ps at SS, 76.5 ps skew at FF"
 route,dot_engine,tile_branch_x34_offset0,2f2448a,-19.3,-59.8,-6.1,0,0,,,,"trial: tile branch at x = 34 um; top crossing 17.0 and 14.6 ps at SS and FF"
 route,dot_engine,tile_branch_x34_offset10,2f2448a,-11.5,-11.5,-19.1,0,0,,,,"trial: as above, top level ordered 10 ps short; every crossing 2.6 to 8.7 ps; north feed 88 um below M6"
+final,dot_engine,release_1.5,2f2448a,8.1,0.0,4.6,,0,,43782,4109,"one make signoff from RTL; every database bit for bit release 1.4's"
+final,dot_tile,release_1.5,2f2448a,47.9,,6.3,,0,4054.7,30555,1238,"rebuilt from RTL; bit for bit release 1.2's; SIGNOFF PASS, 27 checks"
