@@ -190,8 +190,9 @@ the design invariants bound in (each one fired once on a planted fault),
 tile through placement, the check that the packer's flush is gone from the
 top's synthesized netlist, `signoff run --early` on the
 placed tile and the placed top, the top through placement against the placed
-tile's abstract (`make tile-abstract`), and the floorplan check of both
-levels. A step named in `tests/known_misses.txt` fails as listed without
-failing CI, and fails CI once it passes. On this machine the steps took
-16.1 minutes from a clean checkout of a4327b1 with an empty HOME (9 passed,
-0 failed, the floorplan step failing as listed).
+tile's abstract (`make tile-abstract`), the floorplan check of both
+levels and the library's stage checks on spoiled copies of the placed top
+(`make check-stages-bad`). A step named in `tests/known_misses.txt` fails
+as listed without failing CI, and fails CI once it passes. On this machine
+the steps took 13.0 minutes from a clean checkout of a3f33aa with an empty
+HOME (10 passed, 0 failed, the floorplan step failing as listed).
