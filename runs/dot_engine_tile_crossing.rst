@@ -77,14 +77,54 @@ The review of the move (design review, "Review of the tile branch column")
 also found that the top node's north leg is about 140 um of unrepeated wire
 with an edge near 100 ps, which makes its delay depend on how it is routed.
 
+Where the router leaves the clock layers
+----------------------------------------
+
+The guides of these nets in ``5_1_grt.odb`` already hold the long runs on
+M2 to M5, and the detailed router keeps 99 to 100% of their wire inside
+same-layer guides, so the global router decides it. We ran global routing
+again on a copy of release 1.5's ``4_cts.odb`` in scratch sessions (four
+threads). The flow's own setting reproduced the stage's log exactly (0
+overflow, 575,670 um of wire).
+
+=============================================== ========== ======== ==========
+global route of release 1.5's placed tree       clock nets overflow vias
+                                                with a run
+                                                below M6
+                                                over 5 um
+=============================================== ========== ======== ==========
+as the flow (clock layers M6-M7, 20 rounds)     16         0        381,494
+without ``-allow_congestion``                   16         0        381,494
+no clock layer range                            129        0        352,463
+layer adjustment 0.30                           0          333      428,384
+adjustment 0 on M6 and M7                       9          0        380,460
+``-resistance_aware``                           0          0        392,731
+=============================================== ========== ======== ==========
+
+The clock range does act, but where the first rounds reach zero overflow
+some clock nets are left on lower layers, and they stay on M6 and M7 only
+where overflow is left there instead, or with ``-resistance_aware``. With
+that option the longest run below M6 of any tree net was 3.4 um.
+
+We then routed release 1.5's placed tree with ``-resistance_aware`` through
+the global route and detailed route stages (eight threads, 0 markers). One
+tree net kept a 5.1 um run below M6. The top crossing came out -8.0 ps at
+SS and -6.2 ps at FF, within 1.3 ps of the -6.7 ps that the tree had
+ordered with its 15 ps offset, so the offset is no longer needed. The other
+crossings read 2.4 to 10.1 ps at SS. Every branch came out later than in
+release 1.5 at the same stage (tiles by 12 ps, the west band by 31 ps at
+SS), and setup before the ECO read -48.8 ps (release 1.5: -5.0 ps), which
+was not traced.
+
 What we keep
 ------------
 
-Release 1.5 keeps release 1.4's tree. The next step is to keep the clock
-nets on M6 and M7 in global routing, which the layer setting of the router
-does not do under congestion, and to repeat the top node's legs so that no
-unrepeated leg exceeds about 105 um. Neither was tried.
+Release 1.5 keeps release 1.4's tree and routing. A build with
+``-resistance_aware`` at the top and the offset back at 0 runs on the branch
+``trial/resistance-aware`` (commit 4611298) and had not finished when this
+record was written. Repeating the top node's legs so that no unrepeated leg
+exceeds about 105 um was not tried.
 
 Not checked: the trials did not run the ECO, the touch-up, the static drop
-check or the flat clock report, and the global router's handling of the
-clock layer range was not traced in its source.
+check or the flat clock report, and the global router's source was not
+read.

@@ -79,7 +79,10 @@ the netlist").
   tile branch to a free column routed that leg on M7 in one trial, but other
   clock nets then left the clock layers instead, so the move was not
   adopted (run record "dot_engine: the top crossing of the tile tree").
-  Keeping every clock net on M6 and M7 is the open fix.
+  Global routing with `-resistance_aware` kept the tree on M6 and M7 in a
+  trial route, and the crossing then came out within 1.3 ps of its order. A
+  build with it runs on the branch `trial/resistance-aware` and has not been
+  signed off.
 - At the clock tree stage the branches are levelled on an RC fitted to one
   routed build, which still reads the tile branch and the south band 17 and
   21 ps late. The ECO levels them again on extracted wires.
