@@ -64,10 +64,9 @@ The design is **not signed off**. The tile passes its sign-off at release
 1.5. The top's sign-off is OPEN: every check passes but the die area goal,
 which is in `signoff/pending` after three attempts. Of our own scripts only
 the top's utilization misses, as listed there (run record "Release 1.5").
-The RTL was
-frozen at ec48fa3 and changed once since, to build the packer's flush only
-where the array width needs it (run record "The packer's closing flush in
-the netlist").
+The RTL was frozen at ec48fa3 and changed once since, to build the packer's
+flush only where the array width needs it (run record "The packer's closing
+flush in the netlist").
 
 ## What is open
 
