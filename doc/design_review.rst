@@ -610,3 +610,73 @@ says where each finding stands.
        the north edge (placed database of release 1.4).
      - Pin table of the integration notes
 
+Review of resistance-aware global routing
+-----------------------------------------
+
+The change put to review routes the top globally with the router's
+``-resistance_aware`` option (also in the ECO's and touch-up's incremental
+reroutes) and orders the tile tree's top level at its full share again. It
+was reviewed from the specification, the plan, the flow's notes, the run
+record "dot_engine: the top crossing of the tile tree" and one trial route
+that stopped after detailed routing, and the review ran no tools. The change
+is built on the branch ``trial/resistance-aware`` and not released, so the
+last column says where each finding stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 30 8 24 16
+
+   * -
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Insertion may pass 595 ps once the branches are levelled.
+     - Every branch routed at least 12 ps later than in release 1.5, whose
+       latest sink is 583.3 ps, and the ECO raises the other branches to
+       the latest, so 595.3 to 614.3 ps follows unless the common delay is
+       found.
+     - high
+     - Trace the common 12 ps and judge the build by its flat clock report
+       after the touch-up.
+     - own-clock-top on the trial build
+   * - L2
+     - Most of the setup loss before the ECO is untraced.
+     - Setup fell from -5.0 to -48.8 ps. Uneven branch moves explain at most
+       19 ps of it, and the ECO gained only 13.1 ps in release 1.5.
+     - high
+     - Compare the failing paths of both builds at the same stage.
+     - Sign-off timing on the trial build
+   * - L3
+     - Offset 0 lengthens the top node's unrepeated north leg.
+     - The node moves about 27 um south, the leg grows to about 161 um and
+       its edge to 110 to 125 ps at SS by scaling.
+     - medium
+     - A repeater in each leg, and a stage check that fails when a tree net
+       runs more than 5 um below M6.
+     - None
+   * - L4
+     - Nothing after detailed routing was shown.
+     - The trial route ran no ECO, touch-up, drop check or clock report, and
+       the drop is 1.98% against 2%.
+     - medium
+     - Adopt only after the full build passes.
+     - Trial build
+   * - L5
+     - The evidence was overstated.
+     - The scratch route left runs under 3.4 um, but the routed trial kept
+       one of 5.1 um.
+     - low
+     - Mended in the run record.
+     - Run record
+   * - L6
+     - The record's resistance figures did not reconcile.
+     - It gave about 1.2 kohm as the estimate for the north leg, which is the
+       routed south leg's figure. At 25 ohm a um the estimate is about
+       3.3 kohm.
+     - low
+     - Mended in the run record, which now compares the two legs.
+     - Run record
+

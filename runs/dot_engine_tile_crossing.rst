@@ -28,17 +28,22 @@ detour across the SRAM column, and the detailed router kept the guides.
 ========================================= ============ ============
 length                                    199.8 um     222.7 um
 of it below M6                            0            76 um
-resistance to the north leg's end         about 1.2 k  2,881 ohm
+wire capacitance                          30 fF        41.9 fF
 wire delay of the north leg at SS         24.9 ps      40.5 ps
 slew at the north level-2 node at SS      86 ps        132 ps
 lead 3 to 4 at SS (FF)                    -6.7 ps      +18.8 (16.6)
 ========================================= ============ ============
 
-The south leg (83 um, all on M7) routed 3.4 ps faster than estimated. Of
-the 25.5 ps stretch at SS, 15.6 ps is the north leg's wire and 6.7 ps the
-slower edge at the level-2 node. Most of it is wire, which is about equal
-at SS and FF, while a resized node changes the two corners by different
-amounts. That is why the ECO could not bring both corners near 7.5 ps.
+The tree is ordered with 25 ohm a um on both legs. Routed, the north leg
+has 2,881 ohm, 24.6 ohm for each um of its Manhattan length, while the
+clean south leg (83 um, all on M7) has 1,212 ohm, 14.7 ohm a um, and came
+out 3.4 ps faster than estimated. The difference between the legs, not the
+north leg's own resistance, breaks the order, together with the extra
+coupling capacitance and the slower edge. Of the 25.5 ps stretch at SS,
+15.6 ps is the north leg's wire and 6.7 ps the slower edge at the level-2
+node. Most of it is wire, which is about equal at SS and FF, while a
+resized node changes the two corners by different amounts. That is why the
+ECO could not bring both corners near 7.5 ps.
 
 Trials
 ------
