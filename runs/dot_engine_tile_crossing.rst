@@ -121,13 +121,40 @@ release 1.5 at the same stage (tiles by 12 ps, the west band by 31 ps at
 SS), and setup before the ECO read -48.8 ps (release 1.5: -5.0 ps), which
 was not traced.
 
+The trial build
+---------------
+
+``make signoff`` then built the branch ``trial/resistance-aware`` (commit
+4611298: ``-resistance_aware`` in the top's global route and in the ECO's
+and touch-up's reroutes, the top level's offset back at 0) in a clean clone.
+The tile's folder was copied in from release 1.5, its global route stage
+ran again and gave the same databases, and the top was built from RTL. At
+the clock tree stage the tile pins were ordered 7.4 to 7.6 ps apart at SS.
+
+================================== =============== =========================
+tile pin leads at SS (FF), ps      release 1.5     trial build
+================================== =============== =========================
+after detailed route, 3 to 4       18.8 (16.6)     13.6 (12.5)
+after detailed route, others       4.6 to 9.6      0.1 to 7.5 (2.3 to 7.7)
+final, 3 to 4                      7.3 (14.4)      5.3 (11.6)
+final, others                      7.5 to 8.6      4.8 to 11.1 (5.2 to 6.5)
+================================== =============== =========================
+
+Every crossing ends inside 0 to 15 ps with at least 3.4 ps to spare at
+either edge, against 0.6 ps in release 1.5. But the whole tree came out
+later. The final tile pins sit at 304.0 to 357.4 ps at SS, which with the
+tile's own tree puts tile 0's latest flops near 593 ps, and the west and
+south bands reach 576.7 and 575.2 ps. The flow's own report after the
+touch-up reads setup +0.3 ps at SS and hold -1.1 ps at FF (release 1.5:
++8.1 and +4.6 ps). So the option mends the crossing and costs insertion and
+timing margin, as design review findings L1 and L2 expected. The common
+delay of about 20 ps has not been traced.
+
 What we keep
 ------------
 
-Release 1.5 keeps release 1.4's tree and routing. A build with
-``-resistance_aware`` at the top and the offset back at 0 runs on the branch
-``trial/resistance-aware`` (commit 4611298) and had not finished when this
-record was written. Repeating the top node's legs so that no unrepeated leg
+Release 1.5 keeps release 1.4's tree and routing. The trial's sign-off and
+own scripts were still running when this record was written. Repeating the top node's legs so that no unrepeated leg
 exceeds about 105 um was not tried.
 
 Not checked: the trials did not run the ECO, the touch-up, the static drop

@@ -78,10 +78,11 @@ flush in the netlist").
   tile branch to a free column routed that leg on M7 in one trial, but other
   clock nets then left the clock layers instead, so the move was not
   adopted (run record "dot_engine: the top crossing of the tile tree").
-  Global routing with `-resistance_aware` kept the tree on M6 and M7 in a
-  trial route, and the crossing then came out within 1.3 ps of its order. A
-  build with it runs on the branch `trial/resistance-aware` and has not been
-  signed off.
+  Global routing with `-resistance_aware` keeps the tree on M6 and M7. A
+  build with it (branch `trial/resistance-aware`) ended every crossing with
+  at least 3.4 ps to spare, but its whole tree came out about 20 ps later
+  (tile 0's flops near 593 ps) and the flow read hold -1.1 ps after the
+  touch-up, so it is not released.
 - At the clock tree stage the branches are levelled on an RC fitted to one
   routed build, which still reads the tile branch and the south band 17 and
   21 ps late. The ECO levels them again on extracted wires.
