@@ -153,8 +153,16 @@ delay of about 20 ps has not been traced.
 What we keep
 ------------
 
-Release 1.5 keeps release 1.4's tree and routing. The trial's sign-off and
-own scripts were still running when this record was written. Repeating the top node's legs so that no unrepeated leg
+The trial's sign-off gave the tile SIGNOFF PASS and the top SIGNOFF FAIL
+on one hold path at FF::
+
+   fail hold/func/FF: -0.001094 ns (at least 0), u_drain_buffer.drain_q[57]/QN to u_drain_buffer.u_low.u_macro/wd_in[57]; 1 of 22274 endpoints miss, by 0.001094 ns in all
+
+Setup passed by 0.3 ps at SS, the static drop by 1.949% on VDD and 1.927%
+on VSS, and clock pin slew by 22.4 ps at TT. The own scripts were still
+running when this record was written.
+
+Release 1.5 keeps release 1.4's tree and routing. Repeating the top node's legs so that no unrepeated leg
 exceeds about 105 um was not tried.
 
 Not checked: the trials did not run the ECO, the touch-up, the static drop

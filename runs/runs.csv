@@ -109,3 +109,4 @@ route,dot_engine,tile_branch_x34_offset10,2f2448a,-11.5,-11.5,-19.1,0,0,,,,"tria
 final,dot_engine,release_1.5,2f2448a,8.1,0.0,4.6,,0,,43782,4109,"one make signoff from RTL; every database bit for bit release 1.4's"
 final,dot_tile,release_1.5,2f2448a,47.9,,6.3,,0,4054.7,30555,1238,"rebuilt from RTL; bit for bit release 1.2's; SIGNOFF PASS, 27 checks"
 route,dot_engine,resistance_aware,2848c9b,-48.8,-150.3,-19.0,0,0,,,,"trial from release 1.5's 4_cts: global route -resistance_aware; one tree net 5.1 um below M6; top crossing -8.0 and -6.2 ps at SS and FF with the 15 ps offset"
+signoff,dot_engine,resistance_aware_build,4611298,0.3,,-1.1,0,0,,,,"trial branch: every tile crossing 3.4 ps or more inside its window; SIGNOFF FAIL on one hold path (drain_q[57] to the low drain SRAM); drop 1.949%"

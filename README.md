@@ -81,8 +81,8 @@ flush in the netlist").
   Global routing with `-resistance_aware` keeps the tree on M6 and M7. A
   build with it (branch `trial/resistance-aware`) ended every crossing with
   at least 3.4 ps to spare, but its whole tree came out about 20 ps later
-  (tile 0's flops near 593 ps) and the flow read hold -1.1 ps after the
-  touch-up, so it is not released.
+  (tile 0's flops near 593 ps) and its sign-off failed one hold path at
+  FF by 1.1 ps, so it is not released.
 - At the clock tree stage the branches are levelled on an RC fitted to one
   routed build, which still reads the tile branch and the south band 17 and
   21 ps late. The ECO levels them again on extracted wires.
