@@ -50,23 +50,23 @@ Trials
 
 Two trials moved the whole tile branch to x = 34 um, beside the tiles'
 west edge, where M7 carries one or two nets, and kept the west and north
-register feeds at x = 23 um. Both started from release 1.4's placement and
-ran the clock tree, global route and detailed route stages on eight
-threads. Leads are arrival at tile t less arrival at tile t+1, so the rule
+register feeds at x = 23 um (branch ``trial/tile-branch-x34``, commits
+cf27d07 and 077755b). Both started from release 1.4's placement and ran the
+clock tree, global route and detailed route stages on eight threads. Leads are arrival at tile t less arrival at tile t+1, so the rule
 asks for 0 to 15 ps.
 
-=========================================== ========== ========== ===========
-after detailed route                        1.4        trial 1    trial 2
-=========================================== ========== ========== ===========
-top level offset                            -15 ps     0          -10 ps
-``clock_tile_3_0_net`` below M6             76 um      4.1 um     93.1 um
-lead 3 to 4 at SS, FF                       18.8, 16.6 17.0, 14.6 4.8, 4.2
-other leads at SS                           within     4.3 to 8.6 2.6 to 8.7
+=========================================== ============ ============ ============
+after detailed route                        1.4          trial 1      trial 2
+=========================================== ============ ============ ============
+top level offset                            -15 ps       0            -10 ps
+``clock_tile_3_0_net`` below M6             76 um        4.1 um       93.1 um
+lead 3 to 4 at SS, FF                       18.8, 16.6   17.0, 14.6   4.8, 4.2
+other leads at SS                           within       4.3 to 8.6   2.6 to 8.7
                                             a few ps
-north band mean at SS                       532.3 ps   515.7 ps   554.5 ps
-``clock_north_feed_2_net`` below M6         --         --         88.2 um
-setup at SS, hold at FF (before the ECO)    -5.0, -18.2 -19.3, -6.1 -11.5, -19.1
-=========================================== ========== ========== ===========
+north band mean at SS                       532.3 ps     515.7 ps     554.5 ps
+``clock_north_feed_2_net`` below M6         --           --           88.2 um
+setup at SS, hold at FF (before the ECO)    -5.0, -18.2  -19.3, -6.1  -11.5, -19.1
+=========================================== ============ ============ ============
 
 In trial 1 the top node's net routed on M7 (194.4 of 206.7 um) and the
 crossing stretched by 9.6 ps, still over the window. Trial 2, ordered 10 ps
@@ -112,7 +112,9 @@ where overflow is left there instead, or with ``-resistance_aware``. With
 that option the longest run below M6 of any tree net was 3.4 um.
 
 We then routed release 1.5's placed tree with ``-resistance_aware`` through
-the global route and detailed route stages (eight threads, 0 markers). One
+the global route and detailed route stages (branch
+``trial/resistance-aware-route``, commit 526ebfb, eight threads, 0
+markers). One
 tree net kept a 5.1 um run below M6. The top crossing came out -8.0 ps at
 SS and -6.2 ps at FF, within 1.3 ps of the -6.7 ps that the tree had
 ordered with its 15 ps offset, so the offset is no longer needed. The other
@@ -142,29 +144,33 @@ final, others                      7.5 to 8.6      4.8 to 11.1 (5.2 to 6.5)
 
 Every crossing ends inside 0 to 15 ps with at least 3.4 ps to spare at
 either edge, against 0.6 ps in release 1.5. But the whole tree came out
-later. The final tile pins sit at 304.0 to 357.4 ps at SS, which with the
-tile's own tree puts tile 0's latest flops near 593 ps, and the west and
-south bands reach 576.7 and 575.2 ps. The flow's own report after the
-touch-up reads setup +0.3 ps at SS and hold -1.1 ps at FF (release 1.5:
-+8.1 and +4.6 ps). So the option mends the crossing and costs insertion and
-timing margin, as design review findings L1 and L2 expected. The common
-delay of about 20 ps has not been traced.
-
-What we keep
-------------
-
-The trial's sign-off gave the tile SIGNOFF PASS and the top SIGNOFF FAIL
-on one hold path at FF::
+later. The flow's own report after the touch-up read setup +0.3 ps at SS
+and hold -1.1 ps at FF (release 1.5: +8.1 and +4.6 ps). The trial's
+sign-off gave the tile SIGNOFF PASS and the top SIGNOFF FAIL on one hold
+path at FF::
 
    fail hold/func/FF: -0.001094 ns (at least 0), u_drain_buffer.drain_q[57]/QN to u_drain_buffer.u_low.u_macro/wd_in[57]; 1 of 22274 endpoints miss, by 0.001094 ns in all
 
 Setup passed by 0.3 ps at SS, the static drop by 1.949% on VDD and 1.927%
-on VSS, and clock pin slew by 22.4 ps at TT. The own scripts were still
-running when this record was written.
+on VSS, and clock pin slew by 22.4 ps at TT. Our flat clock report
+(own-clock-top on the trial's final netlists) missed insertion at SS::
 
-Release 1.5 keeps release 1.4's tree and routing. Repeating the top node's legs so that no unrepeated leg
-exceeds about 105 um was not tried.
+   insertion delay, latest sink                     597.2 ps        <= 595 ps  MISS
+   skew across all sinks                             78.1 ps        <= 100 ps  ok
+   clock entry u_tile_4 - u_tile_3                   -5.2 ps      -15 to 0 ps  ok
 
-Not checked: the trials did not run the ECO, the touch-up, the static drop
-check or the flat clock report, and the global router's source was not
-read.
+At FF it passed (387.4 ps, skew 70.3 ps, tile pairs -5.3 to -11.7 ps). So
+the option mends the crossing and costs insertion and timing margin, as
+design review findings L1 and L2 expected. The common delay of about 20 ps
+has not been traced. The trial's flat timing script was still running when
+this record was written.
+
+What we keep
+------------
+
+Release 1.5 keeps release 1.4's tree and routing. Repeating the top node's
+legs so that no unrepeated leg exceeds about 105 um was not tried.
+
+Not checked: the two trials of the moved column and the trial route stopped
+after detailed routing, so they ran no ECO, touch-up, drop check or clock
+report. The global router's source was not read.

@@ -119,8 +119,8 @@ CI
 ``.ci/run`` passed on clean clones of 8bc7032 (16.5 minutes, beside the
 release run) and of a3f33aa, which holds these records (13.0 minutes), each
 with an empty HOME: 10 passed, 0 failed, the floorplan step failing as its
-listed known miss. The new step ``stage_checks`` runs ``make check-stages-bad``, which
-spoils the placed top four ways (a flop off its chain, a tile chain left
+listed known miss. The new step ``stage_checks`` runs
+``make check-stages-bad``, which spoils the placed top four ways (a flop off its chain, a tile chain left
 out, a tile chain entered twice, a register without a path) and passed by
 catching each.
 

@@ -104,9 +104,9 @@ eco,dot_engine,release_1.4,2fba870,5.7,0.0,-9.6,,,,,,"crossing set to 7.2 and 14
 touch,dot_engine,release_1.4_first_finish,e316e21,5.7,0.0,5.0,,0,,,,"sign-off failed the static drop on VDD only (2.032%)"
 touch,dot_engine,release_1.4,a6ff846,8.1,0.0,4.6,,0,,43782,4109,"six clock nodes above the SRAMs moved to M9 pins of VDD"
 final,dot_engine,release_1.4,a6ff846,8.1,0.0,4.6,,,,43782,4109,"own clock report: 583.3 ps and 79.4 ps at SS, 76.5 ps skew at FF"
-route,dot_engine,tile_branch_x34_offset0,2f2448a,-19.3,-59.8,-6.1,0,0,,,,"trial: tile branch at x = 34 um; top crossing 17.0 and 14.6 ps at SS and FF"
-route,dot_engine,tile_branch_x34_offset10,2f2448a,-11.5,-11.5,-19.1,0,0,,,,"trial: as above, top level ordered 10 ps short; every crossing 2.6 to 8.7 ps; north feed 88 um below M6"
+route,dot_engine,tile_branch_x34_offset0,cf27d07,-19.3,-59.8,-6.1,0,0,,,,"trial: tile branch at x = 34 um; top crossing 17.0 and 14.6 ps at SS and FF"
+route,dot_engine,tile_branch_x34_offset10,077755b,-11.5,-11.5,-19.1,0,0,,,,"trial: as above, top level ordered 10 ps short; every crossing 2.6 to 8.7 ps; north feed 88 um below M6"
 final,dot_engine,release_1.5,2f2448a,8.1,0.0,4.6,,0,,43782,4109,"one make signoff from RTL; every database bit for bit release 1.4's"
 final,dot_tile,release_1.5,2f2448a,47.9,,6.3,,0,4054.7,30555,1238,"rebuilt from RTL; bit for bit release 1.2's; SIGNOFF PASS, 27 checks"
-route,dot_engine,resistance_aware,2848c9b,-48.8,-150.3,-19.0,0,0,,,,"trial from release 1.5's 4_cts: global route -resistance_aware; one tree net 5.1 um below M6; top crossing -8.0 and -6.2 ps at SS and FF with the 15 ps offset"
-signoff,dot_engine,resistance_aware_build,4611298,0.3,,-1.1,0,0,,,,"trial branch: every tile crossing 3.4 ps or more inside its window; SIGNOFF FAIL on one hold path (drain_q[57] to the low drain SRAM); drop 1.949%"
+route,dot_engine,resistance_aware,526ebfb,-48.8,-150.3,-19.0,0,0,,,,"trial from release 1.5's 4_cts: global route -resistance_aware; one tree net 5.1 um below M6; top crossing -8.0 and -6.2 ps at SS and FF with the 15 ps offset"
+signoff,dot_engine,resistance_aware_build,4611298,0.3,,-1.1,0,0,,,,"trial branch: every tile crossing 3.4 ps or more inside its window; SIGNOFF FAIL on one hold path (drain_q[57] to the low drain SRAM); drop 1.949%; own clock report 597.2 ps insertion at SS, over 595"

@@ -13,9 +13,9 @@ compaction, the scaling lanes and the output ring.
 
 <img src="runs/pictures/dot_engine.png" width="170" alt="dot_engine routed"> <img src="runs/pictures/dot_tile_slices.png" width="420" alt="dot_tile, cells by column slice">
 
-The routed top of release 1.4, identical in release 1.5 (left: tiles in blue, SRAMs in grey, row
-feeders in orange, column feeder in magenta, clock tree in green, hold cells
-in yellow) and the routed tile (right: cells of even and odd columns in red
+The routed top of release 1.4, identical in release 1.5 (left: tiles in
+blue, SRAMs in grey, row feeders in orange, column feeder in magenta, clock
+tree in green, hold cells in yellow) and the routed tile (right: cells of even and odd columns in red
 and blue, in their bit slices) are drawn by `make pictures` with
 `flow/lib/picture.tcl` and `flow/lib/picture.py`.
 
@@ -81,8 +81,8 @@ flush in the netlist").
   Global routing with `-resistance_aware` keeps the tree on M6 and M7. A
   build with it (branch `trial/resistance-aware`) ended every crossing with
   at least 3.4 ps to spare, but its whole tree came out about 20 ps later
-  (tile 0's flops near 593 ps) and its sign-off failed one hold path at
-  FF by 1.1 ps, so it is not released.
+  (latest sink 597.2 ps at SS, over the 595 ps limit) and its sign-off
+  failed one hold path at FF by 1.1 ps, so it is not released.
 - At the clock tree stage the branches are levelled on an RC fitted to one
   routed build, which still reads the tile branch and the south band 17 and
   21 ps late. The ECO levels them again on extracted wires.
