@@ -680,3 +680,97 @@ last column says where each finding stands.
      - Mended in the run record, which now compares the two legs.
      - Run record
 
+
+Review of the margin and band trim
+----------------------------------
+
+The change put to review trims the top's die to the outline goal without
+narrowing the west band's nominal width. The core margin goes from 1.08 to
+0.54 um on every side, the south band from 55.56 to 54.48 um and the north
+band from 16.2 to 12.42 um, with the whole cut in the north band (11.34 um,
+south band kept) as an alternative of the same die. Because the tile origin snaps to the 1.728 um
+grid, the tiles move from x = 36.288 to 34.56 um, so the band between the
+SRAM column and the tiles becomes 17.30 um wide instead of 18.49 um. The die
+is 172.260 x 464.940 um (80,091 um2). The review was given the
+specification, the plan, the integration notes and the change, with the
+release 1.5 densities and routing figures, and it ran no tools.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 30 8 24 16
+
+   * -
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The west band was never routed at the new width.
+     - The free width for north-south wires beside the SRAMs falls from
+       19.57 um (band and margin, zero overflow) to 17.84 um, between the
+       routed 19.57 and the 16.11 um that left 4,877 overflows. A straight
+       line through the two failures reaches zero at 16.76 um.
+     - medium
+     - Global route and placed timing judged on the trimmed floorplan before
+       it is adopted. Both splits routed globally with zero overflow.
+     - Run record "dot_engine: floorplan for the die area goal"
+   * - M2
+     - The two horizontal bands get denser.
+     - Column 14's feeder slice rises from 44% to about 59% of its rows, and
+       the strip above the south macros from about 49% to 56%. No split of
+       the remaining height keeps both under 57.7%.
+     - medium
+     - Both splits were placed and routed globally. With the split of the
+       change, setup read -12.2 ps at global route in the scaling lanes of
+       the south band, and +0.2 ps with the whole cut in the north band,
+       whose paths are short register hops. The north band takes the cut,
+       and its deepest slice is about 65% full.
+     - Run record "dot_engine: floorplan for the die area goal", slice
+       report of the routed top
+   * - M3
+     - The static drop may pass its 2% share.
+     - The top's cells keep their power in about 9% less free core, and the
+       worst VDD point (1.978%) sits in the south-west region, which gets
+       denser.
+     - medium
+     - Measured by sign-off on the routed trimmed top before release.
+     - Sign-off IR of the top
+   * - M4
+     - The FF lead at the top crossing has little room.
+     - At tiles 3 to 4 the lead is 7.3 ps at SS and 14.4 ps at FF, a ratio
+       of 1.97. A new tree that lands at 7.6 ps or more at SS gives over
+       15 ps at FF if the ratio holds.
+     - medium
+     - The ECO already sizes each crossing for the worse of its SS and FF
+       leads. It now stops with FLW-0132 when no size keeps both inside 0 to
+       15 ps, instead of keeping the nearest size.
+     - ``make check-lead-window-bad`` (an impossible window stops the ECO),
+       own clock report of the routed top
+   * - M5
+     - The high drain macro has no stated position.
+     - Left at x = 140.18 um it would overrun the new core edge at
+       171.72 um by 1.71 um.
+     - medium
+     - The floorplan places both drain macros from the core's east edge,
+       the high one at 138.46 to 171.71 um and the low one 31.28 um west of
+       it as before. The gap between the ring and the low macro, where the
+       output pins stand, narrows from 41.32 to 40.14 um, and its 275 pins
+       stay 0.14 um apart.
+     - Floorplan of the trimmed top
+   * - M6
+     - The utilization figure of the change was wrong.
+     - The free core loses 1,389 um2, not the die's 2,090 um2, so the final
+       cells would fill about 44.4%, not 46%.
+     - low
+     - Corrected. 44.4% is inside 46% +/- 5.
+     - Own utilization report of the routed top
+   * - M7
+     - Pins and the integration notes move with the die.
+     - The input stream pins would partly fall beyond the new north edge
+       (464.94 um) if left at 424.96 to 469.41 um.
+     - low
+     - Every pin is placed from the objects it serves, and the pin and
+       supply tables of the integration notes are written again from the
+       new database.
+     - Integration notes, hand-off check

@@ -16,9 +16,14 @@
 # register tree afterwards, beside the leaf buffer nearest to it.
 
 # A clock buffer at a point moved out of any macro, which the legalizer
-# could not reach
+# could not reach. The move stays inside the core, since a macro on the core
+# edge would otherwise push the buffer past the die.
 proc top_buffer {name pins x y cell} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [[ord::get_db_block] getCoreArea]
+  lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
+    expr {$value / double($dbu)}
+  }] core_x0 core_y0 core_x1 core_y1
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -29,8 +34,14 @@ proc top_buffer {name pins x y cell} {
     set bottom [expr {[$box yMin] / double($dbu) - 1.0}]
     set top [expr {[$box yMax] / double($dbu) + 1.0}]
     if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
-      set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
-        [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+      set moves {}
+      foreach move [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+          [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]] {
+        lassign $move - move_x move_y
+        if {$move_x >= $core_x0 && $move_x <= $core_x1 && $move_y >= $core_y0 && $move_y <= $core_y1} {
+          lappend moves $move
+        }
+      }
       lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
     }
   }
@@ -547,7 +558,7 @@ proc tile_leads {north_tile south_tile} {
 }
 
 proc correct_tile_leads {step} {
-  global tile_lead_cells
+  global tile_lead_cells top_tile_lead_window
   set block [ord::get_db_block]
   set crossings {
     {clock_tile_leaf_7 clock_tile_leaf_6 u_tile_7 u_tile_6}
@@ -578,6 +589,15 @@ proc correct_tile_leads {step} {
     $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
     utl::info FLW 106 [format "%s to %s lead %.1f and %.1f ps at SS and FF: %s from %s to %s, now %.1f and %.1f ps" \
       $north_tile $south_tile {*}$leads [$inst getName] $original [lindex $best 1] {*}[lindex $best 2]]
+
+    # A size that leaves either corner outside the order window stops the
+    # stage rather than going on to a clock report that would miss it.
+    foreach lead [lindex $best 2] {
+      if {$lead < [lindex $top_tile_lead_window 0] || $lead > [lindex $top_tile_lead_window 1]} {
+        utl::error FLW 132 [format "%s to %s: no size of %s keeps the leads inside %s ps" \
+          $north_tile $south_tile [$inst getName] $top_tile_lead_window]
+      }
+    }
   }
   foreach corner {ss ff} {
     set arrivals [tile_pin_arrivals 0 $corner]

@@ -67,11 +67,13 @@ set extra_libs [dict create \
     $tile_views/dot_tile_ff.lib]]
 
 # floorplan
+# The north band is sized for the column feeder's deepest slice at about
+# 60% rather than 46%, which brings the die under its outline goal.
 set core_utilization 0.46
-set core_margin 1.08
+set core_margin 0.54
 set macro_row_halo 1.08
 set tile_channel 1.08
-set north_band 16.2
+set north_band 11.34
 set south_band 55.56
 set west_band 17.28
 set compaction_band 16.2
@@ -122,9 +124,11 @@ set top_delay_buffer BUFx4_ASAP7_75t_L
 # SRAM column and the tiles' west edge.
 set tile_branch_x 23.0
 set top_trunk_step 120.0
-# lead of each tile pin over the one north of it at SS, and the leaf
-# buffer of the earlier tile of each pair
+# lead of each tile pin over the one north of it at SS, the window that
+# every lead must end in at SS and FF, and the leaf buffer of the earlier
+# tile of each pair
 set top_tile_order_step 7.5
+set top_tile_lead_window {0.0 15.0}
 set top_tile_early_leaf BUFx12f_ASAP7_75t_L
 # The tile branch's leads come from wire. Routed, they came out up to 19 ps
 # longer than estimated on M6's RC in release 1.3, whose tree read within

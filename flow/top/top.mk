@@ -41,7 +41,7 @@ TOP_ENV = BUILD_DIR=$(TOP) LEVEL_SETUP=$(TOP_SETUP) $(dot_engine_ENV)
 TOP_INPUTS := $(TOP_SETUP) $(TOP_SDC) $(dot_engine_VIEWS) $(LIB_TCL)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-touch top-final top-gds top top-report top-tile-tt check-floorplan check-floorplan-bad \
-  check-stages-bad
+  check-stages-bad check-lead-window-bad
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -137,3 +137,10 @@ check-stages-bad:
 	@mkdir -p $(TOP)/logs
 	$(TOP_ENV) $(OPENROAD) flow/check/stage_checks_bad.tcl > $(TOP)/logs/stage_checks_bad.log
 	grep "^caught\|not caught\|every spoil" $(TOP)/logs/stage_checks_bad.log
+
+# on a routed top only
+check-lead-window-bad:
+	@mkdir -p $(TOP)/logs
+	$(TOP_ENV) $(OPENROAD) flow/check/lead_window_bad.tcl > $(TOP)/logs/lead_window_bad.log \
+	  || { tail -5 $(TOP)/logs/lead_window_bad.log; exit 1; }
+	grep "^caught" $(TOP)/logs/lead_window_bad.log
