@@ -899,14 +899,14 @@ leaves on the south.
    * - north band
      - column feeder, each column's skew registers above that column's
        tile-0 pins
-     - 16.2 um high
+     - 11.34 um high
    * - west column
      - the four input SRAMs stacked from the north end and mirrored so that
        their pins face east. Between them and the tiles, the west band with
        the input interface beside tile 0, rows 0 to 13 of the row
        feeder and room for hold cells in front of the SRAM pins. Rows 14 and
        15 of the row feeder below the stack, beside tile 7
-     - 16.72 um of SRAM and an 18.49 um band
+     - 16.72 um of SRAM and a 17.30 um band
    * - south band
      - the output ring at the west end, then the two drain buffer macros
        facing each other with the compaction between them. The scale tables,
@@ -969,8 +969,11 @@ a die of 137.16 x 48.6 um, at 57.7% (run record "Tile synthesis settings for
 *North band.* Column c of the column feeder has c + 1 register stages of 8
 bits, and the shared valid line adds one flop a column. The deepest column
 (14) thus holds 121 flops, about 51 um2 with their inverters and clock gates.
-At 46% that is 111 um2, or 12.2 um of height over a 9.07 um slice, and
-2.1 um of rows cut above tile 0 bring the band to 16.2 um.
+At 46% that would take 12.2 um of height over a 9.07 um slice, and 2.1 um
+of rows cut above tile 0 would bring the band to 16.2 um. The band is
+11.34 um instead, 11.46 um of rows on the row grid, so that the die meets
+its outline goal. The deepest slice is then filled well above 46%, which
+the feeder can take because its paths are single register hops.
 
 *West column.* The input SRAM (``fakeram_256x128``) is 16.72 x 84 um, and the
 stack of four, with 1.08 um between them, is 339.24 um tall. Each half of the
@@ -983,9 +986,9 @@ hold-cell room, at least 3.2 um of feeder rows and 1.08 um of rows cut at the
 tile). By routing it needs more: about 1,100 nets run north and south beside
 the SRAMs and tiles, which block every layer up to M4 and M6, and at 7.56 um
 global routing failed with 241,735 overflows, and at 13.3 and 14.9 um it
-still overflowed. The band is therefore 17.28 um, 18.49 um on the tile grid
-(run records "dot_engine: global route" and "dot_engine: floorplan for the
-die area goal").
+still overflowed. The band is therefore 17.28 um, 17.30 um once the tile
+origin snaps to its grid (run records "dot_engine: global route" and
+"dot_engine: floorplan for the die area goal").
 
 *South band.* The drain buffer and ring macros (``fakeram7_64x256``) are
 33.25 x 46.8 um. Their height, 1.08 um of cut rows and a strip of about 8 um
@@ -996,15 +999,15 @@ for tile 7's drain registers, their hold cells and the output side make the
 channel needs no more height than keeps the two tiles' pins apart. It is
 1.08 um, 1.128 um on the tile grid.
 
-*Die.* The width is the 1.08 um core margin, the SRAM column, the west band,
-the tile and the margin again, 1.08 + 16.72 + 17.28 + 137.16 + 1.08 =
-173.32 um, which the 1.728 um tile grid brings to 174.528 um. The height is
-1.08 + 55.56 + 8 x 48.6 + 7 x 1.128 + 16.2 + 1.08 = 470.8 um, which the tile
-grid and the row height bring to 470.880 um. The die is 174.528 x 470.880 um,
-82,182 um2 against the goal of 80,200 um2 (run record "dot_engine: floorplan
-for the die area goal"). The top synthesizes to about 32,900 cells, whose
-5,171 um2, with every flop counted as its scan flop, fill 32.1% of the core
-less the tiles, channels and SRAMs.
+*Die.* The width is the 0.54 um core margin, the SRAM column, the west band,
+the tile and the margin again, 0.54 + 16.72 + 17.28 + 137.16 + 0.54 =
+172.24 um, which the 1.728 um tile grid brings to 172.260 um. The height is
+0.54 + 55.56 + 8 x 48.6 + 7 x 1.128 + 11.34 + 0.54 = 464.28 um, which the
+tile grid and the row height bring to 464.940 um. The die is
+172.260 x 464.940 um, 80,091 um2 against the goal of 80,200 um2 (run record
+"dot_engine: floorplan for the die area goal"). The top synthesizes to about
+32,900 cells, whose 5,171 um2, with every flop counted as its scan flop,
+fill 35.2% of the core less the tiles, channels and SRAMs.
 
 The earlier floorplans are in the run records: 164.16 x 495.45 um at 40.5%
 ("dot_engine: first placement with the tile abstract"), then

@@ -146,15 +146,80 @@ group sit together, and a 1.08 um gap parts the stacked input SRAMs. The die
 is 174.528 x 470.880 um, 82,182 um2, which misses the goal by 2.5%, and the
 synthesized cells fill 32.1% of the free core.
 
-What limits it
---------------
+What limited it
+---------------
 
 The band carries about 1,000 wires north and south at its busiest height,
 and with the tiles blocking M1 to M6 only the band and the SRAM column can
 carry them. The goal would need the band narrower by two tile-grid steps
 (3.5 um), or a tile abstract that leaves room to route over the tiles below
-M7. Neither was tried. The die area goal stays in ``signoff/pending`` with
-the figure of D.
+M7. Neither was tried, and the die area goal stayed in ``signoff/pending``
+with the figure of D until the trim below.
 
 Not checked: the probes ran five rounds of global routing without the clock
 tree, so the routed figures of D are those of the full build.
+
+Trimming the margin and the north band
+--------------------------------------
+
+D wasted space outside the band. The core margin was 1.08 um on every side,
+and the tile origin, which must sit on the 1.728 um grid common to the sites
+and the M4 to M7 tracks, snapped from 35.08 to 36.288 um, so the band was
+18.49 um wide for a nominal 17.28. The north band was sized for the column
+feeder's deepest slice (column 14, 121 flops) at the top's 46%, and on the
+routed database of release 1.5 it was 23% full overall and 44% in that
+slice. The strip above the south macros was already about 50% full.
+
+With a margin of 0.54 um the tiles snap to x = 34.56 um, which narrows the
+die by 2.268 um and leaves the band at 17.30 um, still wider than C's
+15.03 um. The height that the goal still needs then comes from the north
+band. Two splits of the same die were built through the flow's own clock
+tree and global route stages (eight threads, release 1.5's tile):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - margin (um)
+     - north band (um)
+     - south band (um)
+     - die (um)
+     - area (um2)
+     - global route overflow
+     - setup at global route (ps)
+   * - D, release 1.5
+     - 1.08
+     - 16.2
+     - 55.56
+     - 174.528 x 470.880
+     - 82,182
+     - 0
+     - -6.4
+   * - E
+     - 0.54
+     - 12.42
+     - 54.48
+     - 172.260 x 464.940
+     - 80,091
+     - 0
+     - -12.2
+   * - F
+     - 0.54
+     - 11.34
+     - 55.56
+     - 172.260 x 464.940
+     - 80,091
+     - 0
+     - +0.2
+
+E's worst paths ran inside the scaling lanes in the south band
+(``u_scale_tables.u_lane0``), whose strip lost a micron. F keeps the south
+band and puts the whole cut in the north band, where the feeder's paths are
+single register hops, so the top is built on F. Its synthesized cells fill
+35.2% of the free core. Global routing used M7 for 20.2% of its capacity
+against 17.0% in D, and M3 for 47.3% against 43.0%.
+
+The root clock buffer is placed beside the ``clk`` pin and moved out of any
+macro it lands in. With the ring macro 0.54 um from the die edge, the nearest
+way out of it lay below the die, and the clock tree stage stopped with
+RSZ-0086. The move now only takes positions inside the core.
