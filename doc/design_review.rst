@@ -744,7 +744,13 @@ release 1.5 densities and routing figures, and it ran no tools.
      - medium
      - The ECO already sizes each crossing for the worse of its SS and FF
        leads. It now stops with FLW-0132 when no size keeps both inside 0 to
-       15 ps, instead of keeping the nearest size.
+       15 ps, instead of keeping the nearest size. The first build of the
+       trimmed die stopped there: the top node's north leg stayed on the
+       clock layers, so the crossing, ordered 15 ps short for the old die's
+       detour, came out at -7.8 ps at SS and -6.6 ps at FF. Ordered at its
+       full share, the leg left the clock layers and the crossing came out
+       at +29.9 and +24.9 ps, which the ECO could not mend either. The top
+       level is now ordered 7.5 ps short, which routed to 10.9 and 13.9 ps.
      - ``make check-lead-window-bad`` (an impossible window stops the ECO),
        own clock report of the routed top
    * - M5

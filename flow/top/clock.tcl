@@ -16,14 +16,14 @@
 # register tree afterwards, beside the leaf buffer nearest to it.
 
 # A clock buffer at a point moved out of any macro, which the legalizer
-# could not reach. The move stays inside the core, since a macro on the core
-# edge would otherwise push the buffer past the die.
+# could not reach. The move stays on the die, since a macro near its edge
+# would otherwise push the buffer past it.
 proc top_buffer {name pins x y cell} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set core [[ord::get_db_block] getCoreArea]
-  lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
+  set die [[ord::get_db_block] getDieArea]
+  lassign [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
     expr {$value / double($dbu)}
-  }] core_x0 core_y0 core_x1 core_y1
+  }] die_x0 die_y0 die_x1 die_y1
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -38,7 +38,7 @@ proc top_buffer {name pins x y cell} {
       foreach move [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
           [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]] {
         lassign $move - move_x move_y
-        if {$move_x >= $core_x0 && $move_x <= $core_x1 && $move_y >= $core_y0 && $move_y <= $core_y1} {
+        if {$move_x >= $die_x0 && $move_x <= $die_x1 && $move_y >= $die_y0 && $move_y <= $die_y1} {
           lappend moves $move
         }
       }

@@ -135,13 +135,14 @@ set top_tile_early_leaf BUFx12f_ASAP7_75t_L
 # 2 ps of its routed leads at all but one crossing with 25 ohm and 0.15 fF
 # a um. Its nodes are set on that RC.
 set tile_lead_wire_rc {0.025 0.15}
-# The top node's crossing (tiles 3 to 4) came out 11 to 27 ps long on the
-# die of release 1.5, where routing took the node's north leg off the clock
-# layers, and was ordered 15 ps short there. On the trimmed die the leg
-# routed as estimated, the crossing came out 7.8 ps the wrong way and no
-# size of the ECO could mend it at both corners, so every level is ordered
-# at its full share again.
-set top_tile_lead_offsets {0 0 0}
+# How far routing stretches the top node's crossing (tiles 3 to 4) depends
+# on whether the router takes the node's north leg off the clock layers.
+# Ordered 15 ps short, the trimmed die's crossing came out at -7.8 ps (SS)
+# with the leg on M6 and M7, and at full share at +29.9 ps with the leg
+# partly on M5. Neither could be mended by the ECO at both corners. Half
+# the offset left the ECO room at both (run record "dot_engine: the top
+# crossing of the tile tree").
+set top_tile_lead_offsets {0 0 -7.5}
 set top_leaf_size 16
 set top_leaf_buffer BUFx12f_ASAP7_75t_L
 set top_trim_step 25.0
