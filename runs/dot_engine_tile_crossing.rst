@@ -171,6 +171,41 @@ What we keep
 Release 1.5 keeps release 1.4's tree and routing. Repeating the top node's
 legs so that no unrepeated leg exceeds about 105 um was not tried.
 
+On the trimmed die
+------------------
+
+The die trimmed for the outline goal (run record "dot_engine: floorplan for
+the die area goal") moves the tiles 1.7 um west and shortens the stack's
+surroundings, so the router met a different west band. The ECO now stops
+with FLW-0132 when no size of the node keeps a crossing inside 0 to 15 ps
+at both corners (design review K1), and it stopped twice before an offset
+was found that it could finish. Each build below ran the clock tree,
+global route, detailed route and the ECO's lead correction on eight
+threads, on the same placement:
+
+==================================  ===========  ===========  ===========
+top level's offset                  -15 ps       0            -7.5 ps
+==================================  ===========  ===========  ===========
+top node at, of the way north       0.42         0.33         0.37
+lead 3 to 4 ordered at SS           -7.6         +7.5         -0.2
+top node's net, guides on M5        37 um        76 um        22 um
+lead 3 to 4 routed at SS (FF)       -7.8 (-6.6)  29.9 (24.9)  10.9 (13.9)
+after the ECO                       FLW-0132     FLW-0132     10.9 (13.9)
+==================================  ===========  ===========  ===========
+
+At -15 ps the leg stayed on M6 and M7 and the crossing came out as
+ordered, 15 ps short. Resizing the north level-2 node moves the lead much
+more at SS than at FF (BUFx8 adds 12.3 ps at SS and 1.5 ps at FF, BUFx4
+adds 37.7 and 10.7 ps), so no size brought FF above zero with SS under
+15 ps. At full share the top node sat 0.09 of its span further south, the
+leg's guides ran 76 um on M5 in the band at x = 23 um, and the crossing
+stretched by 22 ps. At half the offset the crossing came out 11 ps longer than ordered
+and needed no resizing, with 1.1 ps to spare at FF. The stretch still
+depends on how the router treats the leg, so the margin at FF stays small,
+and the ECO's check is what keeps a bad draw out of a release. A build at
+-5 ps was stopped after the ECO's lead correction, which left the crossing
+at 8.4 ps at SS and 14.8 ps at FF.
+
 Not checked: the two trials of the moved column and the trial route stopped
 after detailed routing, so they ran no ECO, touch-up, drop check or clock
 report. The global router's source was not read.
