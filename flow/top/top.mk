@@ -138,7 +138,8 @@ check-stages-bad:
 	$(TOP_ENV) $(OPENROAD) flow/check/stage_checks_bad.tcl > $(TOP)/logs/stage_checks_bad.log
 	grep "^caught\|not caught\|every spoil" $(TOP)/logs/stage_checks_bad.log
 
-# on a routed top only
+# On a routed top only. It runs the ECO script up to its lead correction,
+# which writes the ECO's before report again.
 check-lead-window-bad:
 	@mkdir -p $(TOP)/logs
 	$(TOP_ENV) $(OPENROAD) flow/check/lead_window_bad.tcl > $(TOP)/logs/lead_window_bad.log \
