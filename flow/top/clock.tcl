@@ -557,7 +557,20 @@ proc tile_leads {north_tile south_tile} {
   return $leads
 }
 
-proc correct_tile_leads {step} {
+proc leads_inside {leads {margin 0.0}} {
+  global top_tile_lead_window
+  lassign $top_tile_lead_window low high
+  foreach lead $leads {
+    if {$lead < $low + $margin || $lead > $high - $margin} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# With a margin, only the crossings that lie within it of the window's
+# edges are set again.
+proc correct_tile_leads {step {margin ""}} {
   global tile_lead_cells top_tile_lead_window
   set block [ord::get_db_block]
   set crossings {
@@ -572,6 +585,9 @@ proc correct_tile_leads {step} {
   foreach crossing $crossings {
     lassign $crossing south_node north_node south_tile north_tile
     set leads [tile_leads $north_tile $south_tile]
+    if {$margin ne "" && [leads_inside $leads $margin]} {
+      continue
+    }
     set inst [$block findInst [expr {[lindex $leads 0] > $step ? $south_node : $north_node}]]
     if {$inst eq "NULL"} {
       utl::error FLW 105 "no tile tree node for $crossing"
@@ -592,11 +608,9 @@ proc correct_tile_leads {step} {
 
     # A size that leaves either corner outside the order window stops the
     # stage rather than going on to a clock report that would miss it.
-    foreach lead [lindex $best 2] {
-      if {$lead < [lindex $top_tile_lead_window 0] || $lead > [lindex $top_tile_lead_window 1]} {
-        utl::error FLW 132 [format "%s to %s: no size of %s keeps the leads inside %s ps" \
-          $north_tile $south_tile [$inst getName] $top_tile_lead_window]
-      }
+    if {![leads_inside [lindex $best 2]]} {
+      utl::error FLW 132 [format "%s to %s: no size of %s keeps the leads inside %s ps" \
+        $north_tile $south_tile [$inst getName] $top_tile_lead_window]
     }
   }
   foreach corner {ss ff} {

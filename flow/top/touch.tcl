@@ -26,6 +26,11 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# The ECO's full reroute can move a tile lead that it set by a few ps. A
+# crossing that ended outside its window, or within 1 ps of its edges, is
+# set again here, where only the resized node's nets are routed again.
+correct_tile_leads $top_tile_order_step 1.0
+
 # Clock nodes in the rows just above an SRAM's top edge draw on rails that
 # are fed from one side only. In the build of e316e21 two of the south
 # band's nodes above the drain buffer's SRAM made the top's worst static
