@@ -222,4 +222,75 @@ against 17.0% in D, and M3 for 47.3% against 43.0%.
 The root clock buffer is placed beside the ``clk`` pin and moved out of any
 macro it lands in. With the ring macro 0.54 um from the die edge, the nearest
 way out of it lay below the die, and the clock tree stage stopped with
-RSZ-0086. The move now only takes positions inside the core.
+RSZ-0086. The move now only takes positions on the die, which leaves the
+choice on release 1.5's die as it was (not rebuilt to show it).
+
+The trial build
+---------------
+
+F was built to GDS with release 1.5's tile on eight threads: by make from
+synthesis through the ECO with the scripts of 9403246, then the touch-up
+and final stages by hand with those of 51ca3ef, whose only stage change is
+the touch-up's second look at the tile crossings. Two builds before it
+stopped in the ECO on the tile crossing (run record "dot_engine: the top
+crossing of the tile tree"). The ECO's full reroute then moved the crossing
+of tiles 5 and 6 from 11.1 to 15.7 ps at SS, which our clock report read as
+a miss, and the touch-up now sets such a crossing again on extracted wires.
+Sign-off of the top ran with ``--record`` beside release 1.5's tile
+sign-off::
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        2 of 2 items passed
+   SIGNOFF PASS dot_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5 (D)
+     - trial build (F)
+   * - die
+     - 82,182 um2
+     - 80,091 um2
+   * - final cells in the free core (own-utilization-top)
+     - 40.6%
+     - 44.4%
+   * - setup at SS, hold at FF (sign-off)
+     - +8.1, +4.6 ps
+     - +0.1, +4.9 ps
+   * - static drop, VDD and VSS
+     - 1.978%, 1.927%
+     - 1.720%, 1.848%
+   * - clock pin slew at TT, slew at SS
+     - 28.7 ps, 0.295 ns
+     - 37.2 ps, 0.313 ns
+   * - insertion and skew at SS (own-clock-top)
+     - 583.3, 79.4 ps
+     - 585.0, 81.7 ps
+   * - tile crossings at SS, FF
+     - 7.3 to 8.6, 5.2 to 14.4 ps
+     - 7.3 to 10.5, 2.6 to 12.9 ps
+   * - power at the workload
+     - 225.1 mW
+     - 224.9 mW
+
+The worst setup path at sign-off enters tile 2's scan input from its port
+through two HB4 hold cells, which the port's hold budget at FF asked for.
+Our own scripts for the top ran on the trial build's final netlists. Scan
+shift (40 chains), four-state reset, SLVT share (14.9%), utilization
+(44.4%) and the clock report at SS and FF pass. Flat timing passes in
+shift mode and in func mode at FF, and misses setup in func mode at SS::
+
+   all paths                              -27.9 ps      17.8 ps
+       max at u_tile_0/g_row[0].g_col[0].u_pe.b_data[0]/SI
+   FLAT TIMING FAIL: 1 negative slacks in func at ss
+
+The path runs from ``scan_in[0]`` through two HB4 hold cells at the top and
+one in the tile (306 ps in all) to the first scan flop of tile 0. Sign-off
+times the tile by its Liberty view and reads these ports at +0.1 ps or
+better, while flat timing also derates the tile's own clock tree early.
+Release 1.5 passed here at +6.2 ps. In func mode ``scan_en`` is held at 0,
+so the flop never captures its scan input, but the constraints carry no
+exception for it, and one needs a proof before it may. The bit-slice report
+passes too (2,111 of 2,111 registers inside their slices).

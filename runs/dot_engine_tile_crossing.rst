@@ -206,6 +206,32 @@ and the ECO's check is what keeps a bad draw out of a release. A build at
 -5 ps was stopped after the ECO's lead correction, which left the crossing
 at 8.4 ps at SS and 14.8 ps at FF.
 
+The build at -7.5 ps went on to GDS. After the ECO's lead correction it
+repairs and routes every net again from its guides, and that moved the
+crossing of tiles 5 and 6, which the correction had set to 11.1 ps, to
+15.7 ps at SS (our clock report read -15.9 ps, a miss). The touch-up now
+measures the crossings again on the ECO's extracted wires and sets any that
+lies outside its window, or within 1 ps of an edge, by the same resizing.
+Only the resized node's nets are routed again there. In the trial build it
+resized ``clock_tile_1_0`` to BUFx8, which gave 8.7 ps at SS and 7.3 ps at
+FF, and our clock report on the final netlists reads:
+
+=====================  ===============  ===============
+crossing               SS (ps)          FF (ps)
+=====================  ===============  ===============
+tiles 0 to 1           -8.7             -5.5
+tiles 1 to 2           -7.6             -2.6
+tiles 2 to 3           -8.5             -7.4
+tiles 3 to 4           -9.3             -12.9
+tiles 4 to 5           -8.8             -5.8
+tiles 5 to 6           -10.5            -8.3
+tiles 6 to 7           -7.3             -6.2
+=====================  ===============  ===============
+
+Our report reads the crossing that the touch-up set 1.8 ps longer than the
+touch-up did on the ECO's wires, before its own reroute. The closest edge
+is 2.1 ps away (tiles 3 to 4 at FF).
+
 Not checked: the two trials of the moved column and the trial route stopped
 after detailed routing, so they ran no ECO, touch-up, drop check or clock
 report. The global router's source was not read.

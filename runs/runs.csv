@@ -110,3 +110,10 @@ final,dot_engine,release_1.5,2f2448a,8.1,0.0,4.6,,0,,43782,4109,"one make signof
 final,dot_tile,release_1.5,2f2448a,47.9,,6.3,,0,4054.7,30555,1238,"rebuilt from RTL; bit for bit release 1.2's; SIGNOFF PASS, 27 checks"
 route,dot_engine,resistance_aware,526ebfb,-48.8,-150.3,-19.0,0,0,,,,"trial from release 1.5's 4_cts: global route -resistance_aware; one tree net 5.1 um below M6; top crossing -8.0 and -6.2 ps at SS and FF with the 15 ps offset"
 signoff,dot_engine,resistance_aware_build,4611298,0.3,,-1.1,0,0,,,,"trial branch: every tile crossing 3.4 ps or more inside its window; SIGNOFF FAIL on one hold path (drain_q[57] to the low drain SRAM); drop 1.949%; own clock report 597.2 ps insertion at SS, over 595"
+grt,dot_engine,trim_E,e8521d3,-12.2,-38.6,3.7,0,,,,,"trial: core margin 0.54, north band 12.42, south band 54.48 um, die 80,091 um2; worst paths in the scaling lanes"
+grt,dot_engine,trim_F,5392a1a,0.2,0.0,0.6,0,,,,,"core margin 0.54, north band 11.34 um, die 80,091 um2; adopted"
+eco,dot_engine,trim_F_offset15,5392a1a,,,,,,,,,"ECO stopped with FLW-0132: tiles 3 to 4 routed -7.8/-6.6 ps at SS/FF, top node's leg on M6/M7"
+eco,dot_engine,trim_F_offset0,e31be27,,,,,,,,,"ECO stopped with FLW-0132: tiles 3 to 4 routed +29.9/+24.9 ps, leg partly on M5"
+eco,dot_engine,trim_F_offset5,064adbf,,,,,,,,,"trial stopped after the lead correction: tiles 3 to 4 at 8.4/14.8 ps"
+eco,dot_engine,trim_F_offset7.5,9403246,-1.9,-1.9,0.0,,,,,4258,"every crossing inside its window after the lead correction (3 to 4 at 10.9/13.9 ps); the full reroute moved 5 to 6 to 15.7 ps at SS"
+signoff,dot_engine,trim_trial_build,51ca3ef,0.1,,4.9,0,0,6532.0,43937,,"trial build: touch-up reset 5 to 6 to 8.7/7.3 ps; SIGNOFF PASS, 29 checks; drop 1.72%/1.85%; own clock report 585.0 ps, skew 81.7 ps; utilization 44.4%"

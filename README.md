@@ -13,86 +13,104 @@ compaction, the scaling lanes and the output ring.
 
 <img src="runs/pictures/dot_engine.png" width="170" alt="dot_engine routed"> <img src="runs/pictures/dot_tile_slices.png" width="420" alt="dot_tile, cells by column slice">
 
-The routed top of release 1.4, identical in release 1.5 (left: tiles in
-blue, SRAMs in grey, row feeders in orange, column feeder in magenta, clock
-tree in green, hold cells in yellow) and the routed tile (right: cells of even and odd columns in red
-and blue, in their bit slices) are drawn by `make pictures` with
-`flow/lib/picture.tcl` and `flow/lib/picture.py`.
+The routed top of the trial build on the trimmed die (left: tiles in blue,
+SRAMs in grey, row feeders in orange, column feeder in magenta, clock tree
+in green, hold cells in yellow) and the routed tile of release 1.5 (right:
+cells of even and odd columns in red and blue, in their bit slices) are
+drawn by `make pictures` with `flow/lib/picture.tcl` and
+`flow/lib/picture.py`.
 
 ## Targets and results
 
-The figures come from release 1.5 (commit 2f2448a, below), which one
-`make signoff` built from RTL at both levels in a clean clone. Its databases
-are bit for bit those of release 1.4, so the records of releases 1.2 and 1.4
-still explain them. `make signoff` wrote `runs/signoff.csv`. Each row names
-the run record in `runs/` or the own script whose report gave the figure.
+The tile's figures come from release 1.5 (commit 2f2448a), which one
+`make signoff` built from RTL at both levels in a clean clone. The top's
+figures come from the trial build of the trimmed die: commit 51ca3ef's
+scripts, run stage by stage by make from synthesis to the ECO (at 9403246,
+whose stage scripts differ only in the touch-up's lead check and a
+refactor of the ECO's lead procedures) and then by hand for the touch-up,
+final and GDS stages, with release 1.5's tile (run record "dot_engine:
+floorplan for the die area goal"). It is not a release: no clean
+`make signoff` has run at a commit with the trimmed die. The trial's
+sign-off ran with `--record` and wrote the top's rows of
+`runs/signoff.csv`. Each row names the run record in `runs/` or the own
+script whose report gave the figure.
 
 | target | limit | measured | status | record |
 |---|---|---|---|---|
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | met | Release 1.5 |
 | tile setup at SS, 5% OCV, extracted | 889 ps | +47.9 ps slack | met | Release 1.2 |
 | tile hold at FF | 0 | +6.3 ps slack | met | Release 1.2 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the die area goal open | open | Release 1.5 |
-| top setup at SS, extracted | 889 ps | +8.1 ps | met | Release 1.5 |
-| top hold at FF, extracted | 0 | +4.6 ps | met | Release 1.5 |
-| flat timing, both levels, func and shift, SS and FF | 0 | setup +6.2 ps at SS, hold +4.6 ps at FF, in both modes | met | own-timing-top |
-| tile-to-tile hops, flat | 0 | setup at least 322.0 ps at SS, hold at least 76.6 ps at FF | met | own-timing-top |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (trial build) | met, not yet in a release | dot_engine: floorplan for the die area goal |
+| top setup at SS, extracted | 889 ps | +0.1 ps (`scan_in[10]` into tile 2) | met | trial build |
+| top hold at FF, extracted | 0 | +4.9 ps | met | trial build |
+| flat timing, both levels, func and shift, SS and FF | 0 | func setup -27.9 ps at SS (`scan_in[0]` into tile 0); hold +4.9 ps at FF, shift setup +4,167.1 ps at SS | missed in func at SS | own-timing-top on the trial build |
+| tile-to-tile hops, flat | 0 | setup at least 322.0 ps at SS, hold at least 76.6 ps at FF (release 1.5) | met | own-timing-top |
 | sample interval at N = 27 | about 400 cycles | 384 cycles | met | bench run test=workload |
-| insertion delay, flat, every flop and SRAM pin | 595 ps | 583.3 ps at SS, 385.5 ps at FF (661.3 ps at SS in release 1.3) | met | own-clock-top |
-| skew across tiles and top, flat | 100 ps | 79.4 ps at SS, 76.5 ps at FF (156.6 ps at SS in release 1.3) | met | own-clock-top |
-| adjacent tile clock pins, tile t+1 never later, within 15 ps | 0 to -15 ps | -7.3 to -8.6 ps at SS, -5.2 to -14.4 ps at FF | met | own-clock-top |
+| insertion delay, flat, every flop and SRAM pin | 595 ps | 585.0 ps at SS, 387.8 ps at FF (661.3 ps at SS in release 1.3) | met | own-clock-top on the trial build |
+| skew across tiles and top, flat | 100 ps | 81.7 ps at SS, 75.9 ps at FF | met | own-clock-top on the trial build |
+| adjacent tile clock pins, tile t+1 never later, within 15 ps | 0 to -15 ps | -7.3 to -10.5 ps at SS, -2.6 to -12.9 ps at FF | met | own-clock-top on the trial build |
 | tile insertion and skew | 595 ps, 100 ps | 235.9 ps, 15.3 ps at SS (flat in the tile) | met | own-clock-tile |
-| clock pin slew at TT | 60 ps | at most 28.7 ps | met | Release 1.5 |
-| slew at SS | 0.32 ns | at most 0.295 ns | met | Release 1.5 |
-| routing markers, DRC, LVS | none, clean | sign-off: 0 shorts and rule violations, DRC and LVS clean at both levels; the router's own count after the top's touch-up stage is 0 | met | Release 1.5 |
+| clock pin slew at TT | 60 ps | at most 37.2 ps | met | trial build |
+| slew at SS | 0.32 ns | at most 0.313 ns | met | trial build |
+| routing markers, DRC, LVS | none, clean | sign-off: 0 shorts and rule violations, DRC and LVS clean at both levels | met | trial build, Release 1.5 for the tile |
 | static IR drop, tile share | 1% | 0.44% | met | Release 1.2 |
-| static IR drop, top share | 2% | 1.98% (2.03% before the touch-up moved six clock nodes in release 1.4) | met | Release 1.5 |
-| SLVT share | 32% of cells | 16.8% tile, 15.3% top | met | own-vt-tile, own-vt-top |
+| static IR drop, top share | 2% | 1.72% VDD, 1.85% VSS (1.98% in release 1.5) | met | trial build |
+| SLVT share | 32% of cells | 16.8% tile, 14.9% top | met | own-vt-tile, own-vt-top |
 | utilization, tile | 58% | 57.3% synthesized, 62.7% final | met | dot_tile: hold margin on the north inputs |
-| utilization, top | 46% | 32.1% synthesized, 40.6% final (42.3% in release 1.3) | missed, the final 0.4 points under our +/- 5 | own-utilization-top, dot_engine: floorplan for the die area goal |
-| die area (goal of the outline) | 80,200 um2 top, 6,700 um2 tile | 82,182 um2 top, 6,666 um2 tile | top missed | dot_engine: floorplan for the die area goal |
+| utilization, top | 46% | 35.2% synthesized, 44.4% final (40.6% in release 1.5) | met at the final stage; the synthesized figure misses the CI floorplan check | own-utilization-top, dot_engine: floorplan for the die area goal |
+| die area (goal of the outline) | 80,200 um2 top, 6,700 um2 tile | 80,091 um2 top (172.260 x 464.940 um), 6,666 um2 tile | met | dot_engine: floorplan for the die area goal |
 | plain channels between tiles | 10 um | 1.13 um, empty | met | own-utilization-top |
-| bit slices after routing | every scripted register in its slice | 3,036 of 3,036 in the tile, 2,111 of 2,111 at the top | met | Bit-slice reports after routing |
+| bit slices after routing | every scripted register in its slice | 3,036 of 3,036 in the tile (release 1.5), 2,111 of 2,111 at the top (trial build) | met | Bit-slice reports after routing, own-slices-top |
 | scan chains, shift simulation on the final netlists | every chain passes | 4 chains of the tile, 40 of the top | met | own-scan-tile, own-scan-top |
 | four-state reset simulation | no unknown control output | pass at both levels | met | own-xprop-tile, own-xprop-top |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | met | Release 1.2 |
 | mutants, all and control | sign-off's bars | tile 100% and 85%, top 96.7% and 100% | met | Release 1.2 |
-| power at the workload | | 225.1 mW (tiles 8 x 16.62 mW, estimates for the SRAMs) | reported | Release 1.5 |
-| cells placed | about 208,000 (estimate) | 8 x 30,555 + 43,767 = 288,207 | planned size corrected | Choosing COLUMNS |
+| power at the workload | | 224.9 mW (tiles 8 x 16.62 mW, estimates for the SRAMs) | reported | trial build |
+| cells placed | about 208,000 (estimate) | 8 x 30,555 + 43,937 = 288,377 | planned size corrected | Choosing COLUMNS |
 
-The design is **not signed off**. The tile passes its sign-off at release
-1.5. The top's sign-off is OPEN: every check passes but the die area goal,
-which is in `signoff/pending` after three attempts. Of our own scripts only
-the top's utilization misses, as listed there (run record "Release 1.5").
-The RTL was frozen at ec48fa3 and changed once since, to build the packer's
-flush only where the array width needs it (run record "The packer's closing
-flush in the netlist").
+The design is **not signed off as a release**. The tile passes its
+sign-off at release 1.5. The trimmed top passes its sign-off in the trial
+build (SIGNOFF PASS, 29 checks, die 80,091 um2). Of our own scripts for
+the top, scan shift, four-state reset, SLVT share, utilization, bit slices
+and the clock report pass on it, and flat timing misses setup in func mode
+at SS by 27.9 ps on a scan input port. No clean `make signoff` has run at
+a commit with the trimmed die. Release 1.5 (the last release) has the top
+at SIGNOFF OPEN on the die area goal. The RTL was frozen at ec48fa3 and
+changed once since, to build the packer's flush only where the array width
+needs it (run record "The packer's closing flush in the netlist").
 
 ## What is open
 
-- The top crossing of the tile tree (tiles 3 to 4) comes out 18 to 26 ps
-  long after routing, because the global router takes the top node's north
-  leg off the clock layers in a crowded M7 column of the west band. The ECO
-  takes it back by resizing the node below it, and release 1.5 has it at
-  -7.3 ps at SS and -14.4 ps at FF, 0.6 ps inside the limit. Moving the
-  tile branch to a free column routed that leg on M7 in one trial, but other
-  clock nets then left the clock layers instead, so the move was not
-  adopted (run record "dot_engine: the top crossing of the tile tree").
-  Global routing with `-resistance_aware` keeps the tree on M6 and M7. A
-  build with it (branch `trial/resistance-aware`) ended every crossing with
-  at least 3.4 ps to spare, but its whole tree came out about 20 ps later
-  (latest sink 597.2 ps at SS, over the 595 ps limit) and its sign-off
-  failed one hold path at FF by 1.1 ps, so it is not released.
+- Release. The trimmed die has been built only as the trial build above.
+  A clean `make signoff` at HEAD is the next step. It was started at
+  9403246 and stopped during the top's global route, so it gave no figures.
+- Flat timing of the trial build misses setup in func mode at SS by 27.9 ps,
+  on `scan_in[0]` into the first scan flop of tile 0. The path carries three
+  HB4 hold cells (two at the top for the port's hold budget, one in the
+  tile for its own input budget), 306 ps in all, and flat timing derates
+  the tile's own clock tree early, which the tile's Liberty view does not,
+  so sign-off reads the same ports at +0.1 ps or better. In func mode
+  `scan_en` is held at 0, so the scan input is never captured there, but no
+  exception says so in the constraints yet, and none may stand without a
+  proof. Release 1.5 passed this check (+6.2 ps).
+- The top's setup slack at sign-off is +0.1 ps, on `scan_in` ports whose
+  paths carry two HB4 hold cells each for the port's hold budget at FF.
+- The tile crossings end inside 0 to 15 ps only with little room (2.1 ps at
+  FF between tiles 3 and 4). Whether routing takes the top node's north leg
+  off the clock layers decides the crossing, and the offset that the tree
+  orders it with was found by three builds (run record "dot_engine: the
+  top crossing of the tile tree"). The ECO and the touch-up now stop with
+  FLW-0132 when no buffer size keeps a crossing inside its window, so that
+  a bad draw cannot reach a release. Repeating the top node's legs was not
+  tried.
 - At the clock tree stage the branches are levelled on an RC fitted to one
   routed build, which still reads the tile branch and the south band 17 and
   21 ps late. The ECO levels them again on extracted wires.
-- The top's die is 82,182 um2 against its 80,200 um2 goal, and its
-  synthesized cells fill 32.1% of the free core against 46%: narrower west
-  bands overflowed global routing (run record "dot_engine: floorplan for the
-  die area goal"). CI lists the floorplan step as a known miss for this
-  (`tests/known_misses.txt`). With the smaller clock tree of release 1.4
-  the final cells fill 40.6%, 0.4 points under our +/- 5 band, so our
-  utilization script misses again (42.3% in release 1.3).
+- The top's synthesized cells fill 35.2% of the free core against 46%:
+  narrower west bands overflowed global routing (run record "dot_engine:
+  floorplan for the die area goal"). CI lists the floorplan step as a known
+  miss for this (`tests/known_misses.txt`). At the final stage the trial
+  build's cells fill 44.4%.
 - The tile's utilization passes by 0.3 points.
 - In release 1.3 the router counted 16 markers after the top's touch-up
   stage fell back to a full route, which sign-off's routing check, DRC deck
@@ -102,9 +120,10 @@ flush in the netlist").
   path (287.6 ps) is larger than the maximum (233.5 ps). We have not found
   why, and chip timing with that model should not rely on the two figures
   (integration notes, "Clock").
-- In shift mode sign-off reads +4,558.8 ps of setup for the top and our
-  flat timing +4,525.5 ps, on `scan_en` paths into tile 4. The 33 ps
-  between them is not traced.
+- In shift mode, on release 1.5, sign-off read +4,558.8 ps of setup for the
+  top and our flat timing +4,525.5 ps, on `scan_en` paths into tile 4. The
+  33 ps between them is not traced. On the trial build the two read
+  +4,155.8 and +4,167.1 ps.
 - The design invariants are bound into the benches from `tb/`. The sign-off
   bench does not accept a bench that reaches inside the design, so they run
   in CI's invariants step and the unit benches, not in sign-off's bench.
@@ -112,6 +131,10 @@ flush in the netlist").
   at 15 columns" and "Coverage".
 
 ## Releases
+
+No release has the trimmed die yet. Its trial build (above) is recorded in
+the run records "dot_engine: floorplan for the die area goal" and
+"dot_engine: the top crossing of the tile tree".
 
 Release 1.5 is commit 2f2448a. The top now runs on the library's stage
 scripts and the shared stage rules, with its own settings as hooks, and
@@ -182,6 +205,7 @@ GNU make, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
 | `make own` | our own sign-off scripts |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of both levels with a manifest, in `build/handoff/` |
 | `make check-stages-bad` | the library's chain trace and endpoint check on spoiled copies of the placed top |
+| `make check-lead-window-bad` | the ECO on the routed top with an impossible tile lead window, which must stop with FLW-0132 |
 | `make own-scan-enable-top` | the `scan_en` budget in shift mode, flat and in the tile alone |
 | `make pictures` | the layout pictures in `runs/pictures/` |
 | `signoff run signoff/dot_tile.toml` | the tile's sign-off |
@@ -197,5 +221,6 @@ tile's abstract (`make tile-abstract`), the floorplan check of both
 levels and the library's stage checks on spoiled copies of the placed top
 (`make check-stages-bad`). A step named in `tests/known_misses.txt` fails
 as listed without failing CI, and fails CI once it passes. On this machine
-the steps took 13.0 minutes from a clean checkout of a3f33aa with an empty
-HOME (10 passed, 0 failed, the floorplan step failing as listed).
+the steps took 19.3 minutes from a clean checkout of 1a1ecbe with an empty
+HOME, beside two layout runs (10 passed, 0 failed, the floorplan step
+failing as listed).
