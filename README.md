@@ -117,9 +117,9 @@ needs it (run record "The packer's closing flush in the netlist").
   and LVS did not find. We did not look into the difference. In release 1.4
   the touch-up's route ended with none.
 - In the engine's fast Liberty model of release 1.5 the minimum clock tree
-  path (287.6 ps) is larger than the maximum (233.5 ps). We have not found
-  why, and chip timing with that model should not rely on the two figures
-  (integration notes, "Clock").
+  path (287.6 ps) is larger than the maximum (233.5 ps). The trial build's
+  model reads 292.2 to 376.2 ps. We have not found why release 1.5's was
+  inverted (integration notes, "Clock").
 - In shift mode, on release 1.5, sign-off read +4,558.8 ps of setup for the
   top and our flat timing +4,525.5 ps, on `scan_en` paths into tile 4. The
   33 ps between them is not traced. On the trial build the two read
