@@ -725,7 +725,7 @@ release 1.5 densities and routing figures, and it ran no tools.
        change, setup read -12.2 ps at global route in the scaling lanes of
        the south band, and +0.2 ps with the whole cut in the north band,
        whose paths are short register hops. The north band takes the cut,
-       and its deepest slice is about 65% full.
+       and its deepest slice is 61% full on the routed trial build.
      - Run record "dot_engine: floorplan for the die area goal", slice
        report of the routed top
    * - M3
