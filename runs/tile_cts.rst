@@ -23,18 +23,18 @@ tree builder now buffers the gated nets, and the ungated flops of a column sit
 behind a chain of a ``BUFx12f`` and two ``BUFx2``, which stands in for the
 gate and its buffer. Other chains were tried on the same placement:
 
-================================ ======= ======= =========== ===========
+================================ ======= ======= ============ ===========
 tree (placement estimates)       skew SS skew FF from mean SS row pair SS
-                                 ps      ps      ps          ps
-================================ ======= ======= =========== ===========
-stock tree builder               22.5    17.2    13.2        12.9
-leaves, gates unbuffered         143.6   81.7    99.7        12.7
-leaves, no chain                 85.1    50.2    76.3        7.3
-chain 3 x BUFx12f                22.6    13.5    18.4        3.7
-chain 4 x BUFx12f                15.1    12.4    8.7         3.7
-chain BUFx12f, 2 x BUFx4         20.5    14.1    11.6        3.7
-chain BUFx12f, 2 x BUFx2         12.0    9.1     8.4         3.7
-================================ ======= ======= =========== ===========
+                                 ps      ps      ps           ps
+================================ ======= ======= ============ ===========
+stock tree builder               22.5    17.2    13.2         12.9
+leaves, gates unbuffered         143.6   81.7    99.7         12.7
+leaves, no chain                 85.1    50.2    76.3         7.3
+chain 3 x BUFx12f                22.6    13.5    18.4         3.7
+chain 4 x BUFx12f                15.1    12.4    8.7          3.7
+chain BUFx12f, 2 x BUFx4         20.5    14.1    11.6         3.7
+chain BUFx12f, 2 x BUFx2         12.0    9.1     8.4          3.7
+================================ ======= ======= ============ ===========
 
 These trials ran on the placement before the functional SDC held
 ``scan_en`` at 0. The chosen tree on the current placement, from
