@@ -24,7 +24,8 @@ Ports of dot_engine
      - input
      - 1
      - 
-     - clock, 889 ps in function and 10 ns in scan shift
+     - clock, 889 ps in function and 10 ns in scan shift. It may stop low
+       at any time, and the engine keeps its state.
    * - ``rst_n``
      - input
      - 1
@@ -250,12 +251,11 @@ For each dropped packet ``in_error`` is high for a single cycle, and the pulses
 come in packet order. The pulse of a packet comes no later than the eighth
 cycle after the handshake of its ``in_last`` beat. With that handshake at edge
 h, the pulse is in cycle h + 7 at the latest and is seen at edge h + 8 at the
-latest. It may come earlier, once the fault is known, but not before the
-packet's header has been accepted. The testbench holds the engine to edge
-h + 8. As built, the pulse is in cycle h + 1, or in cycle h + 2 when one beat
-is queued ahead of the ``in_last`` beat, and never later. Pulses of two
-packets may fall in consecutive cycles, and ``in_error`` is then high for two
-cycles. The number of cycles with ``in_error`` high equals the number of
+latest. It never comes before the handshake of the ``in_last`` beat. The
+testbench holds the engine to edge h + 8. As built, the pulse is in cycle
+h + 1, or in cycle h + 2 when one beat is queued ahead of the ``in_last``
+beat, and never later. Pulses of two packets may fall in consecutive cycles,
+and ``in_error`` is then high for two cycles. The number of cycles with ``in_error`` high equals the number of
 dropped packets, apart from the pulses that a reset may remove (see Reset).
 
 Shared resources
@@ -277,7 +277,8 @@ ports. They only move the cycle at which a beat is taken or offered.
      - input writes, scale and dense copies, array reads
      - not at once. The writer waits for a bank that no committed sample
        uses.
-     - ``in_ready`` low while both banks are taken
+     - ``in_ready`` low once a sample header and the beat after it wait
+       for a bank
    * - drain buffer SRAMs
      - drain writes, compaction reads
      - the drain write wins, the read follows in a later cycle
@@ -298,10 +299,14 @@ ports. They only move the cycle at which a beat is taken or offered.
      - a new sample while fewer than W(N) words are free
      - the sample waits. Running blocks finish and their results stay in
        the ring.
-     - ``in_ready`` falls once both banks hold waiting samples
+     - ``in_ready`` falls as for the input banks once both hold waiting
+       samples
 
-With ``out_ready`` held low the engine keeps accepting input until both banks
-hold samples that cannot start, and then holds ``in_ready`` low. Once
+With ``out_ready`` held low both banks come to hold samples that cannot
+start. The engine still takes packets that need no bank, which are
+configurations, packets of a kind other than 1 or 2 and samples that end on
+their header or on the beat after it. A sample header and the beat after it
+are taken and wait, and ``in_ready`` stays low until a bank is free. Once
 ``out_ready`` rises again the packets come out complete and in order,
 however long the stall.
 
@@ -347,9 +352,9 @@ is lost, which includes a partly received input packet, samples accepted but
 not yet sent and the rest of an output packet under way. An output packet cut
 by reset therefore ends without ``out_last``. A beat taken at E1 writes
 nothing and gives no commit and no ``in_error``, because the input parser
-halts while the first reset register is low. So a malformed packet whose
-``in_last`` beat is taken at E1 gives no pulse. A pulse still due at E1 for
-an earlier beat may appear in the first cycles after E1 or be lost. No pulse
+halts while the first reset register is low. So a packet whose ``in_last``
+beat is not taken before E1 gives no pulse. A packet whose ``in_last`` beat
+is taken at the edge before E1 gives its pulse in cycle E1 or none. No pulse
 for a packet from before E1 appears after EH. The gather engine and the MLP
 are reset by the same ``rst_n``. The gather engine restarts at a packet
 boundary and the MLP discards the partial packet, so both streams realign.

@@ -504,11 +504,13 @@ Band R holds rows 16R to 16R + 15. With i_max(R) = min(16R + 15, N - 1),
 band R needs nb(R) = ceil(i_max(R) / COLUMNS) column blocks when
 i_max(R) >= 16R, and none otherwise. Blocks run band-major, (0,0), then (1,0),
 (1,1) and so on. Block (R,Cb) streams row vectors 16R to 16R + 15 and column
-vectors COLUMNS x Cb to COLUMNS x Cb + COLUMNS - 1 for elements 0 to 127. A
-sample of 16 or fewer vectors needs one block, a sample of 17 to 31 vectors
-three, and a 32-vector sample four. Block (1,2) exists only at N = 32 and
-carries vectors 30 and 31 in columns 0 and 1. The column feeder has no source
-for vectors 32 and above, so columns 2 to 14 of that block read as zero.
+vectors COLUMNS x Cb to COLUMNS x Cb + COLUMNS - 1 for elements 0 to 127.
+With 15 columns a sample of 16 or fewer vectors needs one block, a sample of
+17 to 31 vectors three, and a 32-vector sample four. Block (1,2) exists only
+at N = 32 and carries vectors 30 and 31 in columns 0 and 1. The column feeder
+has no source for vectors 32 and above, so columns 2 to 14 of that block read
+as zero. With 16 columns N = 17 needs two blocks and N = 18 to 32 three, and
+there is no block (1,2).
 
 The sequencer issues a sample (``sample_issue``) only when four things hold:
 
@@ -614,16 +616,25 @@ Intervals
 
 The sample interval is the number of cycles between the first beats of
 consecutive packets in steady traffic, with the input at one beat a cycle and
-the sink ready. It is the larger of the array time, 128 cycles a block, and
-the sample's input beats (149 up to N = 16, 277 above).
+the sink ready. It is the largest of the array time (128 cycles a block), the
+sample's input beats (149 up to N = 16, 277 above) and half the time that a
+bank stays busy, because the two banks take turns. A bank is busy for the
+sample's input beats, about 34 cycles of commit, issue and copies, and the
+sample's array time. Up to N = 16 every other header waits 13 cycles for a
+bank, and the intervals alternate between 162 and 149 cycles, 155.5 on
+average.
 
-======== ======= ============
+======== ======= ===========================
 N        blocks  interval
-======== ======= ============
-2 to 16  1       149 (input)
+======== ======= ===========================
+2 to 16  1       155.5 (162 and 149 in turn)
 17 to 31 3       384
 32       4       512
-======== ======= ============
+======== ======= ===========================
+
+The table is for 15 columns. With 16 columns N = 17 takes two blocks and
+intervals of 289 and 278 cycles in turn (283.5 on average), and N = 18 to 32
+takes three blocks (384).
 
 At N = 27 the column count decides whether the 400-cycle limit is met:
 
