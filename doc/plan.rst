@@ -389,7 +389,7 @@ Top units
    * - output ring
      - ``dot_output_ring``
      - one ``fakeram7_64x256``, 64 words, write and read arbitration, word
-       valid bits, a queue of seven packets
+       valid bits, a queue of eight packets
    * - output interface
      - ``dot_output_if``
      - two-entry FIFO, registered ``out_*`` pins
@@ -458,8 +458,11 @@ Each word has a valid bit, set by its write and cleared by its read. Because
 the first base after reset is 0 and the regions follow each other, the ring
 simply reads the addresses in order from 0 and waits at a word that is not yet
 valid. A queue of the issued packets gives the tag and the last word of the
-packet being read. It holds seven entries, because no more than seven packets
-of at least W(2) = 9 words fit in 64 words.
+packet being read. An entry stays until the packet's last word is read, while
+the sequencer counts each word free once it is read, so the queue holds
+every packet that still has a word in the ring. These are the partly read
+packet at the head, with at least one word, and at most seven whole packets
+of at least W(2) = 9 words in the other 63, so the queue has eight entries.
 
 Sharing the SRAMs
 ~~~~~~~~~~~~~~~~~

@@ -37,7 +37,9 @@ module dot_output_ring
 
   localparam int DENSE_WORDS = 128 * 16 / OUT_BITS;
   localparam int MIN_WORDS = DENSE_WORDS + (MIN_VECTORS * (MIN_VECTORS - 1) * 8 + OUT_BITS - 1) / OUT_BITS;
-  localparam int PACKETS = RING_WORDS / MIN_WORDS;
+  // A partly read packet keeps its entry while its words free up, so the
+  // queue holds one more packet than the ring fits whole ones.
+  localparam int PACKETS = RING_WORDS / MIN_WORDS + 1;
   localparam int PACKET_BITS = $clog2(PACKETS);
 
   // The queue keeps the index of a packet's last word, W(N) - 1 with
