@@ -58,6 +58,7 @@
       "+test=starve",
       "+test=reset",
       "+test=reset_random +seed=3",
+      "+test=ring_stall",
       "+test=cases"
     ]
   },

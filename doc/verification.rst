@@ -110,6 +110,12 @@ bench that reaches inside the design, so its runs go without the checker.
      - random values on every input from the first cycle, then seven resets
        of 8 to 40 edges at random points of random traffic
      - passes
+   * - test=ring_stall
+     - seven packets fill the output ring behind a held sink, the sink takes
+       all but the last four beats of the first packet, and an eighth sample
+       is issued while that packet's last word is still in the ring. The
+       first packet has N = 2, then, after a reset, N = 8 (a 10-word packet).
+     - passes
    * - test=cases
      - scaling corner cases and the generated stream from ``tests/cases/``,
        checked against the model's expected output

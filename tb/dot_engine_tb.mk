@@ -25,6 +25,7 @@ BENCH_RUNS := \
 	"+test=starve" \
 	"+test=reset" \
 	"+test=reset_random +seed=3" \
+	"+test=ring_stall" \
 	"+test=cases"
 
 .PHONY: dot_engine_tb dot_engine_tb_run

@@ -635,6 +635,73 @@ module dot_engine_tb;
     drain(8000);
   endtask
 
+  // Seven packets fill the ring behind a held sink. The sink then takes all
+  // but four beats of the first packet, so that with the output interface
+  // full its last word is the only one left in the ring. That frees room for
+  // an eighth packet while the first is still queued for its tag and last word.
+  task automatic run_ring_stall(int first_count);
+    int taken = packet_words(first_count) - 4;
+    int first_packet = output_packets;
+    int first_committed = committed;
+    int beats_left;
+    int beats_held;
+    int limit;
+    reset_engine(10);
+    sink_hold = 1'b1;
+    stimulus::add_config(input_queue, 6'd2, 16'h0500);
+    for (int pair = 0; pair < 10; pair++) begin
+      int count = (pair == 0) ? first_count : 2;
+      stimulus::add_config(input_queue, 6'(count), 16'h0500 + 16'(pair));
+      stimulus::add_sample(input_queue, count);
+    end
+
+    // nine samples taken, input held off
+    limit = cycle + 8000;
+    while (!(committed - first_committed == 9 && input_wait > 1000 && out_valid) && cycle < limit)
+      @(negedge clk);
+    if (cycle >= limit) begin
+      fail($sformatf("engine never filled: %0d samples taken, in_ready low for %0d cycles",
+                     committed - first_committed, input_wait));
+      sink_hold = 1'b0;
+      drain(8000);
+      return;
+    end
+    $display("N = %0d: nine samples held at cycle %0d, taking %0d beats of the first packet", first_count, cycle,
+             taken);
+
+    // A beat is taken at every edge while out_valid stays high, so the sink
+    // is held again one edge before the last wanted beat.
+    beats_left = input_queue.size() + in_valid;
+    sink_hold = 1'b0;
+    limit = cycle + 100;
+    while (!(output_beat == taken - 1 && out_valid) && cycle < limit)
+      @(negedge clk);
+    sink_hold = 1'b1;
+    idle(4);
+    beats_held = checked_beats;
+    if (output_packets != first_packet || output_beat != taken)
+      fail($sformatf("sink took %0d packets and %0d beats, %0d beats of the first packet intended",
+                     output_packets - first_packet, output_beat, taken));
+    if (input_queue.size() + in_valid != beats_left)
+      fail("in_ready rose while the sink took the first packet's beats");
+
+    // The eighth issue frees a bank, which lets the input go on.
+    limit = cycle + 2000;
+    while (input_queue.size() + in_valid == beats_left && cycle < limit)
+      @(negedge clk);
+    if (cycle >= limit)
+      fail("no input beat taken after the pause, so the eighth sample never issued");
+    else
+      $display("input resumed at cycle %0d with %0d beats of the first packet left", cycle,
+               packet_words(first_count) - output_beat);
+    if (checked_beats != beats_held)
+      fail("output beats taken while the sink was held");
+    sink_hold = 1'b0;
+    drain(8000);
+    if (output_packets - first_packet != 10)
+      fail($sformatf("%0d output packets, 10 expected", output_packets - first_packet));
+  endtask
+
   task automatic wait_input_beat(int packet, int position);
     int limit = cycle + 6000;
     while (!(in_valid && in_ready && input_packets == packet && input_position == position) && cycle < limit)
@@ -818,6 +885,10 @@ module dot_engine_tb;
       "starve": run_starve();
       "reset": run_reset();
       "reset_random": run_reset_random();
+      "ring_stall": begin
+        run_ring_stall(2);
+        run_ring_stall(8);
+      end
       "cases": run_cases();
       default: fail({"unknown test ", test});
     endcase
