@@ -8,10 +8,11 @@ failed=0
 failures=()
 known=()
 
-# steps listed as known misses, with their reasons
+# steps listed as known misses, with their reasons; the floorplan step is
+# listed by figure and judged by tests/floorplan_judge.sh
 declare -A misses
 while read -r name reason; do
-  [[ -z $name || $name == \#* ]] && continue
+  [[ -z $name || $name == \#* || $name == floorplan ]] && continue
   misses[$name]=$reason
 done < tests/known_misses.txt
 
@@ -40,6 +41,34 @@ step() {
     echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
     tail -25 "$log" | sed 's/^/   | /'
   fi
+}
+
+# A step judged figure by figure, whose verdict is printed whole: every miss
+# of both levels, their closing lines and the judgement.
+judged() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  local verdict
+  echo "== $name"
+  verdict=$(bash tests/floorplan_judge.sh "$log" "$@")
+  case $? in
+    0)
+      passed=$((passed + 1))
+      echo "   pass ($((SECONDS - start)) s), judged from $log:"
+      ;;
+    3)
+      known+=("$name")
+      echo "   known miss ($((SECONDS - start)) s), judged from $log:"
+      ;;
+    *)
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "   FAIL ($((SECONDS - start)) s), judged from $log:"
+      ;;
+  esac
+  echo "$verdict" | sed 's/^/   | /'
 }
 
 # signoff exits 0 on PARTIAL; a failed check or a crash must still fail the step
@@ -73,7 +102,9 @@ step flow_dot_engine make top-place TILE_VIEWS=$abstract
 step packer_flush python3 tests/packer_flush.py build/dot_engine/1_synth.v
 step early_dot_engine partial build/signoff/ci_dot_engine_early signoff/dot_engine.toml -D tile_views=$abstract \
   --early build/dot_engine/3_place.odb
-step floorplan make check-floorplan TILE_VIEWS=$abstract
+judged floorplan make check-floorplan TILE_VIEWS=$abstract
+step floorplan_bad make check-floorplan-bad TILE_VIEWS=$abstract
+step floorplan_judge_bad make check-floorplan-judge-bad TILE_VIEWS=$abstract
 step stage_checks make check-stages-bad TILE_VIEWS=$abstract
 
 echo

@@ -41,7 +41,7 @@ TOP_ENV = BUILD_DIR=$(TOP) LEVEL_SETUP=$(TOP_SETUP) $(dot_engine_ENV)
 TOP_INPUTS := $(TOP_SETUP) $(TOP_SDC) $(dot_engine_VIEWS) $(LIB_TCL)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-touch top-final top-gds top top-report top-tile-tt check-floorplan check-floorplan-bad \
-  check-stages-bad check-lead-window-bad
+  check-floorplan-judge-bad check-stages-bad check-lead-window-bad
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -113,13 +113,16 @@ $(TILE_BUILD)/views/dot_tile_tt.lib: $(TOP)/hash/tile_tt
 	BUILD_DIR=$(TILE_BUILD) LEVEL_SETUP=flow/tile/setup.tcl VIEW_DIR=$(@D) \
 	  $(OPENROAD) flow/top/tile_views_tt.tcl > $(TOP)/logs/tile_views_tt.log
 
+# The failure tests swap in a spoiled or missing database at one level.
+CHECK_TILE_DB ?= $(TILE_BUILD)/3_place.odb
+CHECK_TOP_DB ?= $(TOP)/3_place.odb
+
 # floorplan and scan targets of both levels, on their placed databases;
 # both levels print their figures before a miss fails the target
 check-floorplan:
 	status=0; \
-	for level in tile top; do \
-	  CHECK_LEVEL=$$level $(OPENROAD) flow/check/floorplan_check.tcl || status=1; \
-	done; \
+	CHECK_LEVEL=tile CHECK_DB=$(CHECK_TILE_DB) $(OPENROAD) flow/check/floorplan_check.tcl || status=1; \
+	CHECK_LEVEL=top CHECK_DB=$(CHECK_TOP_DB) $(OPENROAD) flow/check/floorplan_check.tcl || status=1; \
 	exit $$status
 
 # The same check on a spoiled copy of the placed top must report each spoil.
@@ -130,6 +133,19 @@ check-floorplan-bad:
 	for figure in "channel below u_tile_0" "orientation u_tile_1" "pins in_" "chains ending"; do \
 	  grep -q "$$figure.*MISS" $(TOP)/logs/check_spoiled.log || { echo "not caught: $$figure"; exit 1; }; \
 	done
+
+# CI's judgement of the floorplan step must fail on the spoiled top, whose
+# misses beside the listed one are not listed.
+check-floorplan-judge-bad:
+	@mkdir -p $(TOP)/logs
+	CHECK_DB=$(TOP)/3_place.odb $(OPENROAD) flow/check/spoil.tcl > $(TOP)/logs/spoil_judge.log
+	status=0; \
+	bash tests/floorplan_judge.sh $(TOP)/logs/check_floorplan_spoiled.log \
+	  $(MAKE) --no-print-directory check-floorplan CHECK_TOP_DB=$(TOP)/check_spoiled.odb \
+	  > $(TOP)/logs/judge_spoiled.log || status=$$?; \
+	cat $(TOP)/logs/judge_spoiled.log; \
+	[ $$status -eq 1 ] && grep -q '^top  orientation u_tile_1 .*MISS$$' $(TOP)/logs/judge_spoiled.log \
+	  || { echo "not failed on the unlisted misses"; exit 1; }
 
 # The library's chain trace and endpoint check on spoiled copies of the
 # placed top must stop on each spoil.

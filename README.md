@@ -108,9 +108,9 @@ needs it (run record "The packer's closing flush in the netlist").
   21 ps late. The ECO levels them again on extracted wires.
 - The top's synthesized cells fill 35.2% of the free core against 46%:
   narrower west bands overflowed global routing (run record "dot_engine:
-  floorplan for the die area goal"). CI lists the floorplan step as a known
-  miss for this (`tests/known_misses.txt`). At the final stage the trial
-  build's cells fill 44.4%.
+  floorplan for the die area goal"). CI lists this figure as a known miss
+  of the floorplan step (`tests/known_misses.txt`). At the final stage the
+  trial build's cells fill 44.4%.
 - The tile's utilization passes by 0.3 points.
 - In release 1.3 the router counted 16 markers after the top's touch-up
   stage fell back to a full route, which sign-off's routing check, DRC deck
@@ -218,9 +218,14 @@ tile through placement, the check that the packer's flush is gone from the
 top's synthesized netlist, `signoff run --early` on the
 placed tile and the placed top, the top through placement against the placed
 tile's abstract (`make tile-abstract`), the floorplan check of both
-levels and the library's stage checks on spoiled copies of the placed top
+levels, its failure test (`make check-floorplan-bad`), the failure test of
+CI's judgement of that check (`make check-floorplan-judge-bad`) and the
+library's stage checks on spoiled copies of the placed top
 (`make check-stages-bad`). A step named in `tests/known_misses.txt` fails
-as listed without failing CI, and fails CI once it passes. On this machine
-the steps took 19.3 minutes from a clean checkout of 1a1ecbe with an empty
-HOME, beside two layout runs (10 passed, 0 failed, the floorplan step
-failing as listed).
+as listed without failing CI, and fails CI once it passes. The floorplan
+step is listed by figure and level instead. It fails CI on a miss of any
+other figure, when a level does not print its closing line, and once a
+listed figure is on target. CI prints every miss of both levels and their
+closing lines. On this machine the steps took 38.5 minutes from an empty
+build folder with an empty HOME, beside one layout run (12 passed, 0 failed,
+the floorplan step failing as listed).
