@@ -46,9 +46,16 @@ set_output_delay {*}$outside -max 445 $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
 
 # reset and scan
+set scan_inputs [get_ports {scan_in[*]}]
 set test_inputs [get_ports {rst_n scan_en scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max 445 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max 445 $test_outputs
 set_output_delay {*}$outside -min 0 $test_outputs
+
+# With scan_en held low no scan_in bit reaches a register, a macro or an
+# output, as make own-scan-func-tile and own-scan-func-top prove on the
+# netlists, so setup is not timed from scan_in in this mode. Hold stays,
+# since a clocked port keeps its hold check.
+set_false_path -setup -from $scan_inputs

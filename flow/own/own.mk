@@ -29,17 +29,17 @@ OWN_TILE_EXPORTED := $(if $(filter $(OWN_TILE_EXPORT).v,$(OWN_TILE_NETLIST)),own
 OWN_TOP_EXPORTED := $(if $(filter $(OWN_TOP_EXPORT).v,$(OWN_TOP_NETLIST)),own-export-top)
 
 .PHONY: own own-tile own-top own-export-tile own-export-top own-cts-sample own-bad \
-  own-scan-tile own-scan-top own-xprop-tile own-xprop-top own-vt-tile own-vt-top \
-  own-utilization-tile own-utilization-top own-clock-tile own-clock-top \
+  own-scan-tile own-scan-top own-scan-func-tile own-scan-func-top own-xprop-tile own-xprop-top \
+  own-vt-tile own-vt-top own-utilization-tile own-utilization-top own-clock-tile own-clock-top \
   own-timing-tile own-timing-top own-scan-enable-top own-slices-tile own-slices-top own-slices-picture \
   own-bad-scan own-bad-xprop own-bad-vt own-bad-utilization own-bad-clock own-bad-timing own-bad-missing \
-  own-bad-slices
+  own-bad-slices own-bad-scan-func
 
 own: own-tile own-top
-own-tile: own-scan-tile own-xprop-tile own-vt-tile own-utilization-tile own-clock-tile own-timing-tile \
-  own-slices-tile
-own-top: own-scan-top own-xprop-top own-vt-top own-utilization-top own-clock-top own-timing-top \
-  own-slices-top
+own-tile: own-scan-tile own-scan-func-tile own-xprop-tile own-vt-tile own-utilization-tile own-clock-tile \
+  own-timing-tile own-slices-tile
+own-top: own-scan-top own-scan-func-top own-xprop-top own-vt-top own-utilization-top own-clock-top \
+  own-timing-top own-slices-top
 
 # Export
 # The databases get no rule here, so that a check never starts a flow
@@ -73,6 +73,16 @@ own-scan-top: $(OWN_TOP_EXPORTED) $(OWN_TILE_EXPORTED)
 	  --top dot_engine --block $(OWN_TILE_NETLIST) $(addprefix --model ,$(OWN_SRAM_MODELS)) \
 	  --work $(OWN_BUILD)/scan_top
 
+# scan inputs in functional mode
+# The top proof takes the tiles as macros and stops at their scan_in pins,
+# which the tile proof covers.
+own-scan-func-tile: $(OWN_TILE_EXPORTED)
+	$(OWN_RUN) $(OWN_REPORTS)/scan_func_tile.txt python3 flow/own/scan_func.py $(OWN_TILE_NETLIST) --top dot_tile
+
+own-scan-func-top: $(OWN_TOP_EXPORTED)
+	$(OWN_RUN) $(OWN_REPORTS)/scan_func_top.txt python3 flow/own/scan_func.py $(OWN_TOP_NETLIST) \
+	  --top dot_engine --block dot_tile
+
 # four-state reset
 own-xprop-tile:
 	$(OWN_RUN) $(OWN_REPORTS)/xprop_tile.txt python3 flow/own/xprop.py --level dot_tile \
@@ -105,7 +115,7 @@ OWN_TOP_STA = env OWN_DESIGN=dot_engine OWN_NETLIST=$(OWN_TOP_NETLIST) OWN_SPEF=
 
 own-clock-tile: $(OWN_TILE_EXPORTED)
 	status=0; \
-	for corner in ss ff; do \
+	for corner in ss tt ff; do \
 	  $(OWN_RUN) $(OWN_REPORTS)/clock_tile_$$corner.txt $(OWN_TILE_STA) OWN_CORNER=$$corner \
 	    OWN_SDC=constraints/dot_tile_func.sdc $(OWN_STA) flow/own/clock_report.tcl || status=1; \
 	done; \
@@ -113,7 +123,7 @@ own-clock-tile: $(OWN_TILE_EXPORTED)
 
 own-clock-top: $(OWN_TOP_EXPORTED) $(OWN_TILE_EXPORTED)
 	status=0; \
-	for corner in ss ff; do \
+	for corner in ss tt ff; do \
 	  $(OWN_RUN) $(OWN_REPORTS)/clock_top_$$corner.txt $(OWN_TOP_STA) OWN_CORNER=$$corner \
 	    OWN_SDC=constraints/dot_engine_func.sdc $(OWN_STA) flow/own/clock_report.tcl || status=1; \
 	done; \
@@ -210,7 +220,7 @@ $(OWN_SAMPLE)/dot_tile.spef:
 OWN_BAD := $(OWN_BUILD)/bad
 
 own-bad: own-bad-scan own-bad-xprop own-bad-vt own-bad-utilization own-bad-clock own-bad-timing own-bad-missing \
-  own-bad-slices
+  own-bad-slices own-bad-scan-func
 
 own-bad-scan: $(OWN_TILE_EXPORTED)
 	mkdir -p $(OWN_BAD)
@@ -218,6 +228,21 @@ own-bad-scan: $(OWN_TILE_EXPORTED)
 	$(OWN_RUN) --expect-miss $(OWN_REPORTS)/bad_scan.txt python3 flow/own/scan_shift.py $(OWN_BAD)/dot_tile.v \
 	  --top dot_tile --work $(OWN_BAD)/scan_tile
 	grep -q "bits wrong" $(OWN_REPORTS)/bad_scan.txt
+
+own-bad-scan-func: $(OWN_TILE_EXPORTED) $(OWN_TOP_EXPORTED)
+	mkdir -p $(OWN_BAD)
+	$(OWN_RUN) --expect-miss $(OWN_REPORTS)/bad_scan_func_high.txt python3 flow/own/scan_func.py \
+	  $(OWN_TILE_NETLIST) --top dot_tile --scan-en 1
+	perl -0pe "s/(SDFHx\d_ASAP7_75t_\w+ [^;]*?\.D\()[^)]*\)/\$${1}scan_in[1])/" $(OWN_TILE_NETLIST) \
+	  > $(OWN_BAD)/scan_func_tile.v
+	$(OWN_RUN) --expect-miss $(OWN_REPORTS)/bad_scan_func.txt python3 flow/own/scan_func.py \
+	  $(OWN_BAD)/scan_func_tile.v --top dot_tile
+	grep -q "^FAIL scan_in\[1\] reaches the next_state of .*pin D)" $(OWN_REPORTS)/bad_scan_func.txt
+	perl -0pe "s/(dot_tile u_tile_3 [^;]*?\.scan_en\()[^)]*\)/\$${1}in_valid)/" $(OWN_TOP_NETLIST) \
+	  > $(OWN_BAD)/scan_func_top.v
+	$(OWN_RUN) --expect-miss $(OWN_REPORTS)/bad_scan_func_top.txt python3 flow/own/scan_func.py \
+	  $(OWN_BAD)/scan_func_top.v --top dot_engine --block dot_tile
+	grep -q "^FAIL scan_en of u_tile_3 is free" $(OWN_REPORTS)/bad_scan_func_top.txt
 
 own-bad-xprop:
 	mkdir -p $(OWN_BAD)
@@ -262,6 +287,8 @@ own-bad-timing: $(OWN_SAMPLE)/dot_tile.spef
 own-bad-missing: $(OWN_SAMPLE)/dot_tile.spef
 	$(OWN_RUN) --expect-error $(OWN_REPORTS)/bad_missing_scan.txt python3 flow/own/scan_shift.py \
 	  $(OWN_BAD)/none.v --top dot_tile --work $(OWN_BAD)/scan_none
+	$(OWN_RUN) --expect-error $(OWN_REPORTS)/bad_missing_scan_func.txt python3 flow/own/scan_func.py \
+	  $(OWN_BAD)/none.v --top dot_tile
 	$(OWN_RUN) --expect-error $(OWN_REPORTS)/bad_missing_vt.txt env OWN_DB=$(OWN_BAD)/none.odb \
 	  $(OWN_OPENROAD) flow/own/vt_share.tcl
 	$(OWN_RUN) --expect-error $(OWN_REPORTS)/bad_missing_clock.txt env OWN_DESIGN=dot_tile OWN_CORNER=ss \
