@@ -272,9 +272,9 @@ proc leaf_registers {inst} {
 }
 
 # Leaves whose registers see the clock early get delay buffers at their
-# input, as many whole steps as the gap to the leaf at the 90th percentile
-# holds at SS. The later tenth is left as it is, so that a few far leaves
-# do not delay all the others.
+# input, as many whole steps as fit in the gap at SS to the leaf of their
+# band at top_trim_quantile. At 1.0 that is the band's latest leaf, so every
+# leaf is trimmed toward it.
 set clock_trims 0
 proc trim_leaves {} {
   global top_delay_buffer top_trim_step top_trim_quantile
