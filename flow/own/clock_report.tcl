@@ -6,6 +6,7 @@ set insertion_limit 595.0
 set skew_limit 100.0
 set tile_step_limit 15.0
 set row_pair_limit 10.0
+set port_window_limit 30.0
 
 # Delays are nominal here. OCV has its own line in the hold budget and is
 # applied by the flat timing run.
@@ -72,6 +73,66 @@ judge "insertion delay, latest sink" [format "%.1f ps" $maximum] [format "<= %.0
 puts [format "%-44s %12s" "insertion delay, earliest sink" [format "%.1f ps" $minimum]]
 judge "skew across all sinks" [format "%.1f ps" [expr {$maximum - $minimum}]] [format "<= %.0f ps" $skew_limit] \
   [expr {$maximum - $minimum <= $skew_limit}]
+
+# Port registers of this level against the mean arrival at its registers,
+# as the port budgets count from it. At the top the tiles' own registers
+# belong to the level below, and the SRAMs are macros, so both stay out.
+# Ports held by case analysis (scan_en in functional mode) start no path.
+proc level_register {name} {
+  global tiles
+  foreach tile $tiles {
+    if {[string first "$tile/" $name] == 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set level_sinks [dict filter $sinks script {name time} {
+  expr {[level_register $name] && ![string match fakeram* [get_property [get_cells -of_objects [get_pins $name]] ref_name]]}
+}]
+if {![dict size $level_sinks]} {
+  fail_to_run "no register of the level found"
+}
+set level_mean [expr {[tcl::mathop::+ {*}[dict values $level_sinks]] / [dict size $level_sinks]}]
+set port_cells [dict create]
+foreach port [all_inputs -no_clocks] {
+  if {[sta::pin_case_logic_value [sta::get_port_pin $port]] in {0 1}} {
+    continue
+  }
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    if {![get_property $pin is_port]} {
+      dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  if {![get_property $pin is_port]} {
+    dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+set port_times {}
+set port_worst ""
+dict for {name time} $level_sinks {
+  set cell [get_full_name [get_cells -of_objects [get_pins $name]]]
+  if {![dict exists $port_cells $cell]} {
+    continue
+  }
+  set offset [expr {$time - $level_mean}]
+  lappend port_times $offset
+  if {$port_worst eq "" || abs($offset) > abs([lindex $port_worst 1])} {
+    set port_worst [list $name $offset]
+  }
+}
+if {![llength $port_times]} {
+  fail_to_run "no port register found"
+}
+puts [format "%-44s %12s" "mean arrival over [dict size $level_sinks] level registers" [format "%.1f ps" $level_mean]]
+judge "[llength $port_times] port registers against the mean" \
+  [format "%+.1f ps" [lindex $port_worst 1]] [format "within %.0f ps" $port_window_limit] \
+  [expr {abs([lindex $port_worst 1]) <= $port_window_limit}]
+puts [format "  from %+.1f to %+.1f ps, worst at %s" [tcl::mathfunc::min {*}$port_times] \
+  [tcl::mathfunc::max {*}$port_times] [lindex $port_worst 0]]
 
 # tile clock entry: the pin itself for a tile macro, else the latest leaf
 # load of the clock net inside the tile

@@ -265,7 +265,8 @@ own-bad-utilization:
 	  $(OWN_OPENROAD) flow/own/utilization.tcl
 
 # The sample misses the row pairs with the stock tree, so this test also
-# asks for the slew line itself to read MISS under a 20 ps clock-path limit.
+# asks for the slew line itself to read MISS under a 20 ps clock-path limit,
+# and then for the port register line with one port register clocked late.
 own-bad-clock: $(OWN_SAMPLE)/dot_tile.spef
 	mkdir -p $(OWN_BAD)
 	cp constraints/dot_tile_func.sdc constraints/dot_tile_common.sdc $(OWN_BAD)/
@@ -274,6 +275,12 @@ own-bad-clock: $(OWN_SAMPLE)/dot_tile.spef
 	  OWN_NETLIST=$(OWN_SAMPLE)/dot_tile.v OWN_SPEF=$(OWN_SAMPLE)/dot_tile.spef \
 	  OWN_SDC=$(OWN_BAD)/dot_tile_func.sdc $(OWN_STA) flow/own/clock_report.tcl
 	grep -q "^slew.*MISS" $(OWN_REPORTS)/bad_clock.txt
+	python3 flow/own/spoil_clock_pin.py $(OWN_SAMPLE)/dot_tile.v $(OWN_BAD)/dot_tile_port_clock.v \
+	  --instance 'g_row[1].g_col[0].u_pe.b_data[0]'
+	$(OWN_RUN) --expect-miss $(OWN_REPORTS)/bad_clock_port.txt env OWN_DESIGN=dot_tile OWN_CORNER=ss \
+	  OWN_NETLIST=$(OWN_BAD)/dot_tile_port_clock.v OWN_SPEF=$(OWN_SAMPLE)/dot_tile.spef \
+	  OWN_SDC=constraints/dot_tile_func.sdc $(OWN_STA) flow/own/clock_report.tcl
+	grep -q "port registers against the mean.*MISS" $(OWN_REPORTS)/bad_clock_port.txt
 
 # The sample passes in shift mode, and a 300 ps shift period must not.
 own-bad-timing: $(OWN_SAMPLE)/dot_tile.spef

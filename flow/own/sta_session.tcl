@@ -32,8 +32,8 @@ proc need_file {path} {
 suppress_msg 1111 1212
 
 set corner [setting OWN_CORNER]
-if {$corner ni {ss ff}} {
-  fail_to_run "OWN_CORNER is $corner, not ss or ff"
+if {$corner ni {ss tt ff}} {
+  fail_to_run "OWN_CORNER is $corner, not ss, tt or ff"
 }
 set design [setting OWN_DESIGN]
 set netlist [need_file [setting OWN_NETLIST]]
