@@ -56,6 +56,8 @@ set_output_delay {*}$outside -min 0 $test_outputs
 
 # With scan_en held low no scan_in bit reaches a register, a macro or an
 # output, as make own-scan-func-tile and own-scan-func-top prove on the
-# netlists, so setup is not timed from scan_in in this mode. Hold stays,
-# since a clocked port keeps its hold check.
-set_false_path -setup -from $scan_inputs
+# netlists. Setup from scan_in is therefore given a second cycle in this
+# mode, and hold stays at the launch edge, since a clocked port keeps its
+# hold check.
+set_multicycle_path -setup 2 -from $scan_inputs
+set_multicycle_path -hold 1 -from $scan_inputs
