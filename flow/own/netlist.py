@@ -226,6 +226,11 @@ def read_netlists(paths):
     return modules
 
 
+def bit_name(bit):
+    name, index = bit
+    return name if index is None else "%s[%d]" % (name, index)
+
+
 def port_bits(module, port):
     if port in module.vectors:
         upper, lower = module.vectors[port]

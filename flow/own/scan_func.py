@@ -10,7 +10,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cell_models import ModelError, load_cells, verilog_expression
-from netlist import NetlistError, Nets, port_bits, read_netlists
+from netlist import NetlistError, Nets, bit_name, port_bits, read_netlists
 
 STANDARD_CELL = re.compile(r"^\w+_ASAP7_75t_(L|R|SL)$")
 CAPTURE_KEYS = ("next_state", "clocked_on", "clear", "preset", "data_in", "enable")
@@ -19,11 +19,6 @@ LISTED = 5
 
 class CheckError(Exception):
     pass
-
-
-def bit_name(bit):
-    name, index = bit
-    return name if index is None else "%s[%d]" % (name, index)
 
 
 def bits_text(bits):

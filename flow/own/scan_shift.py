@@ -11,7 +11,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cell_models import ModelError, cell_model, load_cells, is_sequential, repeater_sense, shift_sense
-from netlist import NetlistError, Nets, port_bits, read_netlists
+from netlist import NetlistError, Nets, bit_name, port_bits, read_netlists
 
 MAX_CHAIN_FLOPS = 1000
 SEARCH_DEPTH = 200
@@ -19,11 +19,6 @@ SEARCH_DEPTH = 200
 
 class CheckError(Exception):
     pass
-
-
-def bit_name(bit):
-    name, index = bit
-    return name if index is None else "%s[%d]" % (name, index)
 
 
 class Level:
