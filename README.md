@@ -23,7 +23,11 @@ drawn by `make pictures` with `flow/lib/picture.tcl` and
 ## Targets and results
 
 The tile's figures come from release 1.5 (commit 2f2448a), which one
-`make signoff` built from RTL at both levels in a clean clone. The top's
+`make signoff` built from RTL at both levels in a clean clone. The run of
+`make signoff` for release 1.6 (commit 1207406, with the output ring
+repair) rebuilt the tile from RTL with the same figures, and its sign-off
+gave SIGNOFF PASS with 27 checks again. Its top was still being built when
+these figures were written (run record "Release 1.6"). The top's
 figures come from the trial build of the trimmed die: commit 51ca3ef's
 scripts, run stage by stage by make from synthesis to the ECO (at 9403246,
 whose stage scripts differ only in the touch-up's lead check and a
@@ -43,13 +47,14 @@ script whose report gave the figure.
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (trial build) | met, not yet in a release | dot_engine: floorplan for the die area goal |
 | top setup at SS, extracted | 889 ps | +0.1 ps (`scan_in[10]` into tile 2) | met | trial build |
 | top hold at FF, extracted | 0 | +4.9 ps | met | trial build |
-| flat timing, both levels, func and shift, SS and FF | 0 | func setup -27.9 ps at SS (`scan_in[0]` into tile 0); hold +4.9 ps at FF, shift setup +4,167.1 ps at SS | missed in func at SS | own-timing-top on the trial build |
+| flat timing, both levels, func and shift, SS and FF | 0 | func setup -27.9 ps at SS (`scan_in[0]` into tile 0); hold +4.9 ps at FF, shift setup +4,167.1 ps at SS | missed in func at SS on the trial build; the functional SDC now gives `scan_in` two cycles for setup, not yet measured on a layout | own-timing-top on the trial build |
 | tile-to-tile hops, flat | 0 | setup at least 322.0 ps at SS, hold at least 76.6 ps at FF (release 1.5) | met | own-timing-top |
 | sample interval at N = 27 | about 400 cycles | 384 cycles | met | bench run test=workload |
 | insertion delay, flat, every flop and SRAM pin | 595 ps | 585.0 ps at SS, 387.8 ps at FF (661.3 ps at SS in release 1.3) | met | own-clock-top on the trial build |
 | skew across tiles and top, flat | 100 ps | 81.7 ps at SS, 75.9 ps at FF | met | own-clock-top on the trial build |
 | adjacent tile clock pins, tile t+1 never later, within 15 ps | 0 to -15 ps | -7.3 to -10.5 ps at SS, -2.6 to -12.9 ps at FF | met | own-clock-top on the trial build |
 | tile insertion and skew | 595 ps, 100 ps | 235.9 ps, 15.3 ps at SS (flat in the tile) | met | own-clock-tile |
+| port registers of each level against their mean arrival, every corner | within 30 ps | tile -10.0 ps at SS, -8.0 ps at TT, -7.0 ps at FF (release 1.6); top 28.5 ps at SS, 33.9 ps at TT, 37.5 ps at FF (trial build, sign-off's clocks check) | missed at the top at TT and FF | own-clock-tile, own-clock-top, dot_engine: port registers against the 30 ps window |
 | clock pin slew at TT | 60 ps | at most 37.2 ps | met | trial build |
 | slew at SS | 0.32 ns | at most 0.313 ns | met | trial build |
 | routing markers, DRC, LVS | none, clean | sign-off: 0 shorts and rule violations, DRC and LVS clean at both levels | met | trial build, Release 1.5 for the tile |
@@ -57,7 +62,7 @@ script whose report gave the figure.
 | static IR drop, top share | 2% | 1.72% VDD, 1.85% VSS (1.98% in release 1.5) | met | trial build |
 | SLVT share | 32% of cells | 16.8% tile, 14.9% top | met | own-vt-tile, own-vt-top |
 | utilization, tile | 58% | 57.3% synthesized, 62.7% final | met | dot_tile: hold margin on the north inputs |
-| utilization, top | 46% | 35.2% synthesized, 44.4% final (40.6% in release 1.5) | met at the final stage; the synthesized figure misses the CI floorplan check | own-utilization-top, dot_engine: floorplan for the die area goal |
+| utilization, top | 46% | 34.9% synthesized (CI at f42b688; 35.2% for the trial build), 44.4% final (40.6% in release 1.5) | met at the final stage; the synthesized figure misses the CI floorplan check | own-utilization-top, dot_engine: floorplan for the die area goal |
 | die area (goal of the outline) | 80,200 um2 top, 6,700 um2 tile | 80,091 um2 top (172.260 x 464.940 um), 6,666 um2 tile | met | dot_engine: floorplan for the die area goal |
 | plain channels between tiles | 10 um | 1.13 um, empty | met | own-utilization-top |
 | bit slices after routing | every scripted register in its slice | 3,036 of 3,036 in the tile (release 1.5), 2,111 of 2,111 at the top (trial build) | met | Bit-slice reports after routing, own-slices-top |
@@ -76,25 +81,35 @@ and the clock report pass on it, and flat timing misses setup in func mode
 at SS by 27.9 ps on a scan input port. No clean `make signoff` has run at
 a commit with the trimmed die. Release 1.5 (the last release) has the top
 at SIGNOFF OPEN on the die area goal. The RTL was frozen at ec48fa3 and
-changed once since, to build the packer's flush only where the array width
-needs it (run record "The packer's closing flush in the netlist").
+changed twice since: to build the packer's flush only where the array width
+needs it (run record "The packer's closing flush in the netlist"), and to
+give the output ring's packet queue an eighth entry, for the partly sent
+packet at its head (specification, section Output ring; bench run
+test=ring_stall).
 
 ## What is open
 
-- Release. The trimmed die has been built only as the trial build above.
-  A clean `make signoff` at HEAD is the next step. It was started at
-  9403246 and stopped during the top's global route, so it gave no figures.
-- Flat timing of the trial build misses setup in func mode at SS by 27.9 ps,
-  on `scan_in[0]` into the first scan flop of tile 0. The path carries three
-  HB4 hold cells (two at the top for the port's hold budget, one in the
-  tile for its own input budget), 306 ps in all, and flat timing derates
-  the tile's own clock tree early, which the tile's Liberty view does not,
-  so sign-off reads the same ports at +0.1 ps or better. In func mode
-  `scan_en` is held at 0, so the scan input is never captured there, but no
-  exception says so in the constraints yet, and none may stand without a
-  proof. Release 1.5 passed this check (+6.2 ps).
-- The top's setup slack at sign-off is +0.1 ps, on `scan_in` ports whose
-  paths carry two HB4 hold cells each for the port's hold budget at FF.
+- Release. The top with the output ring repair is being built by
+  `make signoff` at 1207406 (run record "Release 1.6"). Its global route
+  read -57.4 ps of setup at SS and its detailed route -46.1 ps, on the
+  multiplier of the second scaling lane (`u_scale_tables.u_lane1`, from
+  `partial[1][5]` to `multiply_product[34]` and `[37]`), where the trial
+  build read +0.2 ps at global route. The ECO repairs setup on extracted
+  wires. Until the run ends, the top's figures above are the trial build's.
+- Flat timing of the trial build missed setup in func mode at SS by 27.9 ps,
+  on `scan_in[0]` into the first scan flop of tile 0, and the top's setup
+  at sign-off was +0.1 ps on the same kind of path. The functional SDC now
+  gives `scan_in` a second cycle for setup and keeps its hold at the launch
+  edge, since `make own-scan-func-tile own-scan-func-top` prove on the
+  netlists that no scan input is captured while `scan_en` is low. This has
+  not yet been measured on a finished layout.
+- The top's port registers lie within 28.5 ps of their mean arrival at SS
+  on the trial build, 33.9 ps at TT and 37.5 ps at FF, against the
+  specification's 30 ps. The branches of the top's tree are levelled at SS
+  only, and the south branch's delay buffers shrink more towards FF than
+  the west and north feeds' wires, so the output and input interfaces drift
+  apart by about 24 ps from SS to FF (run record "dot_engine: port
+  registers against the 30 ps window"). Listed in `signoff/pending`.
 - The tile crossings end inside 0 to 15 ps only with little room (2.1 ps at
   FF between tiles 3 and 4). Whether routing takes the top node's north leg
   off the clock layers decides the crossing, and the offset that the tree
@@ -106,7 +121,7 @@ needs it (run record "The packer's closing flush in the netlist").
 - At the clock tree stage the branches are levelled on an RC fitted to one
   routed build, which still reads the tile branch and the south band 17 and
   21 ps late. The ECO levels them again on extracted wires.
-- The top's synthesized cells fill 35.2% of the free core against 46%:
+- The top's synthesized cells fill 34.9% of the free core against 46%:
   narrower west bands overflowed global routing (run record "dot_engine:
   floorplan for the die area goal"). CI lists this figure as a known miss
   of the floorplan step (`tests/known_misses.txt`). At the final stage the
@@ -207,6 +222,8 @@ GNU make, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
 | `make check-stages-bad` | the library's chain trace and endpoint check on spoiled copies of the placed top |
 | `make check-lead-window-bad` | the ECO on the routed top with an impossible tile lead window, which must stop with FLW-0132 |
 | `make own-scan-enable-top` | the `scan_en` budget in shift mode, flat and in the tile alone |
+| `make own-scan-func-tile own-scan-func-top` | the proof that no `scan_in` bit is captured while `scan_en` is low |
+| `make check-floorplan-judge-bad` | CI's judgement of the floorplan check on a spoiled placed top, which must fail |
 | `make pictures` | the layout pictures in `runs/pictures/` |
 | `signoff run signoff/dot_tile.toml` | the tile's sign-off |
 | `signoff run signoff/dot_engine.toml` | the top's sign-off |
@@ -226,6 +243,6 @@ as listed without failing CI, and fails CI once it passes. The floorplan
 step is listed by figure and level instead. It fails CI on a miss of any
 other figure, when a level does not print its closing line, and once a
 listed figure is on target. CI prints every miss of both levels and their
-closing lines. On this machine the steps took 38.5 minutes from an empty
-build folder with an empty HOME, beside one layout run (12 passed, 0 failed,
-the floorplan step failing as listed).
+closing lines. On this machine the steps took 43.8 minutes on a clean
+clone of f42b688 with an empty HOME, beside a layout run (12 passed, 0
+failed, the floorplan step failing as listed).
