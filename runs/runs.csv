@@ -117,3 +117,10 @@ eco,dot_engine,trim_F_offset0,e31be27,,,,,,,,,"ECO stopped with FLW-0132: tiles 
 eco,dot_engine,trim_F_offset5,064adbf,,,,,,,,,"trial stopped after the lead correction: tiles 3 to 4 at 8.4/14.8 ps"
 eco,dot_engine,trim_F_offset7.5,9403246,-1.9,-1.9,0.0,,,,,4258,"every crossing inside its window after the lead correction (3 to 4 at 10.9/13.9 ps); the full reroute moved 5 to 6 to 15.7 ps at SS"
 signoff,dot_engine,trim_trial_build,51ca3ef,0.1,,4.9,0,0,6532.0,43937,,"trial build: touch-up reset 5 to 6 to 8.7/7.3 ps; SIGNOFF PASS, 29 checks; drop 1.72%/1.85%; own clock report 585.0 ps, skew 81.7 ps; utilization 44.4%"
+final,dot_tile,release_1.6,336cd84,47.9,0.0,6.3,,0,4054.7,,1238,"rebuilt from RTL on a new machine at the same stage inputs as 1207406; same stage figures as release 1.5; SIGNOFF PASS, 27 checks; own scripts pass"
+place,dot_engine,release_1.6,1207406,-26.8,-85.2,-35.2,,,,,,"eight-entry packet queue, two-cycle setup from scan_in; 32,881 synthesized cells; 34.9% synthesized utilization"
+cts,dot_engine,release_1.6,1207406,-36.1,-309.9,-1.5,,,,,,"top flops 507.7 to 550.1 ps at SS; port registers -19.4 to +18.8 ps at SS, -20.0 to +21.6 ps at FF from the mean (own session)"
+grt,dot_engine,release_1.6,1207406,-57.4,-386.9,1.8,0,,,,,"second scaling lane's multiplier, partial[1][5] to multiply_product[34]; trial build +0.2 ps"
+route,dot_engine,release_1.6,1207406,-46.1,-466.2,-16.1,,,,,,"same paths"
+eco,dot_engine,release_1.6,1207406,-46.5,-394.0,-17.7,,0,,,,"leads set inside their windows, branches levelled; RSZ-0062 on the multiplier; reroute from guides with no violation"
+touch,dot_engine,release_1.6,1207406,,,,,,,,,"stopped with FLW-0132: tiles 3 to 4 at 15.3/20.4 ps at SS/FF after the ECO's reroute, best size 5.7/18.1 ps"

@@ -26,8 +26,9 @@ The tile's figures come from release 1.5 (commit 2f2448a), which one
 `make signoff` built from RTL at both levels in a clean clone. The run of
 `make signoff` for release 1.6 (commit 1207406, with the output ring
 repair) rebuilt the tile from RTL with the same figures, and its sign-off
-gave SIGNOFF PASS with 27 checks again. Its top was still being built when
-these figures were written (run record "Release 1.6"). The top's
+gave SIGNOFF PASS with 27 checks again, but its top stopped in the
+touch-up, so release 1.6 does not exist (run record "Release 1.6 (run
+stopped in the touch-up)"). The top's
 figures come from the trial build of the trimmed die: commit 51ca3ef's
 scripts, run stage by stage by make from synthesis to the ECO (at 9403246,
 whose stage scripts differ only in the touch-up's lead check and a
@@ -89,13 +90,18 @@ test=ring_stall).
 
 ## What is open
 
-- Release. The top with the output ring repair is being built by
-  `make signoff` at 1207406 (run record "Release 1.6"). Its global route
-  read -57.4 ps of setup at SS and its detailed route -46.1 ps, on the
-  multiplier of the second scaling lane (`u_scale_tables.u_lane1`, from
-  `partial[1][5]` to `multiply_product[34]` and `[37]`), where the trial
-  build read +0.2 ps at global route. The ECO repairs setup on extracted
-  wires. Until the run ends, the top's figures above are the trial build's.
+- Release. The top with the output ring repair has no finished layout.
+  `make signoff` at 1207406 built it through the ECO and stopped in the
+  touch-up with FLW-0132: the ECO's reroute moved the crossing from tile 3
+  to tile 4 to 15.3 and 20.4 ps at SS and FF, and no size of its node keeps
+  both inside 0 to 15 ps (best 5.7 and 18.1 ps). The ECO also left setup at
+  -46.5 ps and hold at -17.7 ps. From global route on, the worst paths run
+  through the multiplier of the second scaling lane
+  (`u_scale_tables.u_lane1`, `partial[1][5]` to `multiply_product[34]` and
+  `[37]`), where the trial build read +0.2 ps at global route; the ECO's
+  sizing cannot mend them. The top's figures above are therefore the trial
+  build's, whose RTL has the seven-entry queue (run record "Release 1.6
+  (run stopped in the touch-up)").
 - Flat timing of the trial build missed setup in func mode at SS by 27.9 ps,
   on `scan_in[0]` into the first scan flop of tile 0, and the top's setup
   at sign-off was +0.1 ps on the same kind of path. The functional SDC now
@@ -116,8 +122,9 @@ test=ring_stall).
   orders it with was found by three builds (run record "dot_engine: the
   top crossing of the tile tree"). The ECO and the touch-up now stop with
   FLW-0132 when no buffer size keeps a crossing inside its window, so that
-  a bad draw cannot reach a release. Repeating the top node's legs was not
-  tried.
+  a bad draw cannot reach a release, and in the release 1.6 run the
+  touch-up stopped so after the ECO's reroute. Repeating the top node's
+  legs was not tried.
 - At the clock tree stage the branches are levelled on an RC fitted to one
   routed build, which still reads the tile branch and the south band 17 and
   21 ps late. The ECO levels them again on extracted wires.
@@ -147,7 +154,8 @@ test=ring_stall).
 
 ## Releases
 
-No release has the trimmed die yet. Its trial build (above) is recorded in
+No release has the trimmed die yet. The run for release 1.6 stopped in the
+top's touch-up (above). Its trial build (above) is recorded in
 the run records "dot_engine: floorplan for the die area goal" and
 "dot_engine: the top crossing of the tile tree".
 
