@@ -59,6 +59,12 @@ to FF than that of a wire. At FF the output interface therefore comes
 later, so the two groups drift apart by about 24 ps. Routing then
 adds its own spread.
 
+On the ECO's database of the same run, timed flat on its extracted wires
+by ``own-clock-top``, the window was -21.2 to +25.8 ps at SS, -28.0 to
++29.5 ps at TT and -31.9 to +31.1 ps at FF, with ``out_data[40]`` of the
+output interface earliest and ``in_data_q[48]`` of the input interface
+latest at FF (run record "Release 1.6 (run stopped in the touch-up)").
+
 Next
 ----
 
@@ -66,5 +72,5 @@ Levelling the branches against both corners (the ECO's resizing of the
 delay buffers could aim at the smallest offset over SS and FF rather than
 at SS alone), or giving the south branch its delay in wire, would take the
 drift out. A finer trim step would narrow each band. None of these was
-built in this session, so the window stands as a listed miss where the
+built yet, so the window stands as a listed miss where the
 report misses it.

@@ -104,6 +104,42 @@ SS, TT and FF (port registers -10.0, -8.0 and -7.0 ps from the mean), flat
 timing in both modes at SS and FF, and 3,036 of 3,036 registers in their
 slices.
 
+Our clock report on the ECO's database
+--------------------------------------
+
+Since no final top exists, we ran ``own-clock-top`` on the ECO's netlist
+and its extracted SPEF (``OWN_STAGE=5_2_eco``), flat with the final tile.
+These are figures of a stage that the touch-up would still have changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - latest sink (at most 595 ps)
+     - 615.3 ps, missed
+     - 479.7 ps
+     - 399.7 ps
+   * - skew (at most 100 ps)
+     - 108.0 ps, missed
+     - 92.5 ps
+     - 86.1 ps
+   * - port registers against the mean (within 30 ps)
+     - -21.2 to +25.8 ps
+     - -28.0 to +29.5 ps
+     - -31.9 to +31.1 ps, missed
+   * - clock entry of tile 4 less tile 3 (0 to -15 ps)
+     - -15.6 ps, missed
+     - -19.1 ps, missed
+     - -20.7 ps, missed
+
+At FF the earliest port register is ``u_output_if.out_data[40]`` and the
+latest ``u_input_if.in_data_q[48]``, the drift between the two interfaces
+that the run record "dot_engine: port registers against the 30 ps window"
+describes.
+
 What it leaves open
 -------------------
 
