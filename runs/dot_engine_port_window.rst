@@ -71,6 +71,6 @@ Next
 Levelling the branches against both corners (the ECO's resizing of the
 delay buffers could aim at the smallest offset over SS and FF rather than
 at SS alone), or giving the south branch its delay in wire, would take the
-drift out. A finer trim step would narrow each band. None of these was
+drift out. A finer trim step would narrow each band. None of these has been
 built yet, so the window stands as a listed miss where the
 report misses it.
