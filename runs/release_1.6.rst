@@ -135,6 +135,12 @@ These are figures of a stage that the touch-up would still have changed:
      - -19.1 ps, missed
      - -20.7 ps, missed
 
+``own-timing-top`` on the same database read setup -46.5 ps in function at
+SS, at ``u_scale_tables.u_lane1.multiply_product[37]``, so the ``scan_in``
+paths no longer lead, and +130.2 ps at FF, +4,668.0 ps in shift at SS. Hold
+read -0.8 ps at SS and -17.7 ps at FF, at ``u_input_banks.block_data[238]/SI``,
+which the touch-up's hold repair would have taken up.
+
 At FF the earliest port register is ``u_output_if.out_data[40]`` and the
 latest ``u_input_if.in_data_q[48]``, the drift between the two interfaces
 that the run record "dot_engine: port registers against the 30 ps window"

@@ -107,8 +107,10 @@ test=ring_stall).
   at sign-off was +0.1 ps on the same kind of path. The functional SDC now
   gives `scan_in` a second cycle for setup and keeps its hold at the launch
   edge, since `make own-scan-func-tile own-scan-func-top` prove on the
-  netlists that no scan input is captured while `scan_en` is low. This has
-  not yet been measured on a finished layout.
+  netlists that no scan input is captured while `scan_en` is low. It has
+  not been measured on a finished layout. On the ECO's database of the
+  release 1.6 run our flat timing no longer finds a `scan_in` path among the
+  worst (setup -46.5 ps at SS in the scaling lane's multiplier).
 - The top's port registers lie within 28.5 ps of their mean arrival at SS
   on the trial build, 33.9 ps at TT and 37.5 ps at FF, against the
   specification's 30 ps. The branches of the top's tree are levelled at SS
