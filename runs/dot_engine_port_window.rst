@@ -17,7 +17,7 @@ The 427 port registers of the top sit in two groups: the input interface
 (132 registers, ``in_*`` and the reset register, at the north end of the
 west band) and the output interface (278 registers, ``out_*``, in the south
 band), with 17 more in the output ring and packer. We timed them on the
-clock tree stage of release 1.6 (``4_cts.odb``, the stage's own estimate
+clock tree stage of the release 1.6 run (``4_cts.odb``, the stage's own estimate
 with the clock wire RC of ``setup.tcl``), in an OpenROAD session of our own
 that is not part of the flow:
 

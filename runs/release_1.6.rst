@@ -102,7 +102,12 @@ netlist and SPEF) all pass: scan shift (4 chains), scan inputs in
 functional mode, four-state reset, SLVT 16.8%, utilization, clock report at
 SS, TT and FF (port registers -10.0, -8.0 and -7.0 ps from the mean), flat
 timing in both modes at SS and FF, and 3,036 of 3,036 registers in their
-slices.
+slices. Those runs used the scripts of 1207406. The scan shift and scan
+input scripts were refactored afterwards (ee31ca9, a helper moved into
+``netlist.py``), and both passed again on the same final tile.
+
+No layout picture was drawn, since ``make pictures`` needs the top's final
+database.
 
 Our clock report on the ECO's database
 --------------------------------------

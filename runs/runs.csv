@@ -122,5 +122,5 @@ place,dot_engine,release_1.6,1207406,-26.8,-85.2,-35.2,,,,,,"eight-entry packet 
 cts,dot_engine,release_1.6,1207406,-36.1,-309.9,-1.5,,,,,,"top flops 507.7 to 550.1 ps at SS; port registers -19.4 to +18.8 ps at SS, -20.0 to +21.6 ps at FF from the mean (own session)"
 grt,dot_engine,release_1.6,1207406,-57.4,-386.9,1.8,0,,,,,"second scaling lane's multiplier, partial[1][5] to multiply_product[34]; trial build +0.2 ps"
 route,dot_engine,release_1.6,1207406,-46.1,-466.2,-16.1,,,,,,"same paths"
-eco,dot_engine,release_1.6,1207406,-46.5,-394.0,-17.7,,0,,,,"leads set inside their windows, branches levelled; RSZ-0062 on the multiplier; reroute from guides with no violation"
+eco,dot_engine,release_1.6,1207406,-46.5,-394.0,-17.7,,0,,,,"leads set inside their windows, branches levelled; RSZ-0062 on the multiplier; reroute from guides with no violation; own-clock-top on it: port registers to 31.9 ps at FF, latest sink 615.3 ps and skew 108.0 ps at SS, tile 4 - tile 3 -15.6 to -20.7 ps"
 touch,dot_engine,release_1.6,1207406,,,,,,,,,"stopped with FLW-0132: tiles 3 to 4 at 15.3/20.4 ps at SS/FF after the ECO's reroute, best size 5.7/18.1 ps"

@@ -79,8 +79,8 @@ sign-off at release 1.5. The trimmed top passes its sign-off in the trial
 build (SIGNOFF PASS, 29 checks, die 80,091 um2). Of our own scripts for
 the top, scan shift, four-state reset, SLVT share, utilization, bit slices
 and the clock report pass on it, and flat timing misses setup in func mode
-at SS by 27.9 ps on a scan input port. No clean `make signoff` has run at
-a commit with the trimmed die. Release 1.5 (the last release) has the top
+at SS by 27.9 ps on a scan input port. The one `make signoff` at a commit
+with the trimmed die (1207406) stopped in the top's touch-up. Release 1.5 (the last release) has the top
 at SIGNOFF OPEN on the die area goal. The RTL was frozen at ec48fa3 and
 changed twice since: to build the packer's flush only where the array width
 needs it (run record "The packer's closing flush in the netlist"), and to
@@ -157,7 +157,7 @@ test=ring_stall).
 ## Releases
 
 No release has the trimmed die yet. The run for release 1.6 stopped in the
-top's touch-up (above). Its trial build (above) is recorded in
+top's touch-up (above). The trial build (above) is recorded in
 the run records "dot_engine: floorplan for the die area goal" and
 "dot_engine: the top crossing of the tile tree".
 
