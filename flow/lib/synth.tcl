@@ -109,6 +109,21 @@ set liberty_args {}
 foreach file $liberty_files {
   lappend liberty_args -liberty $file
 }
+# A level may name source files whose logic ABC maps in a run of its own
+# before the rest. In one run over the whole top, the scaling lanes'
+# stages came out 70 to 110 ps slower at SS than when mapped apart (run
+# record "dot_engine: the scaling lanes' mapping").
+if {[info exists synth_abc_sources]} {
+  foreach pattern $synth_abc_sources {
+    set selected [count_cells a:src=$pattern]
+    if {$selected == 0} {
+      error "no cell comes from $pattern"
+    }
+    log "ABC maps the $selected cells from $pattern on their own"
+    abc -script $abc_script {*}$liberty_args {*}$dont_use_args \
+      -constr $constraint_file -D $clock_period a:src=$pattern
+  }
+}
 abc -script $abc_script {*}$liberty_args {*}$dont_use_args \
   -constr $constraint_file -D $clock_period
 

@@ -10,6 +10,8 @@ set synth_args [list -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_ko
 set abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
 set abc_load_ff 3.898
 set synth_blackboxes {dot_tile}
+# The scaling lanes' logic is mapped by ABC on its own (flow/lib/synth.tcl).
+set synth_abc_sources {*dot_scale_lane.sv*}
 set synth_blackbox_views [list \
   $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
   $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib]
