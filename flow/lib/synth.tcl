@@ -109,19 +109,26 @@ set liberty_args {}
 foreach file $liberty_files {
   lappend liberty_args -liberty $file
 }
-# A level may name source files whose logic ABC maps in a run of its own
-# before the rest. In one run over the whole top, the scaling lanes'
-# stages came out 70 to 110 ps slower at SS than when mapped apart (run
+# A level may name registers whose fan-in logic ABC maps in a run of its
+# own before the rest, each group with its own script. The group's gates
+# are those in the registers' input cones, up to the nearest registers. In
+# one run over the whole top, the scaling lanes' stages came out far slower
+# at SS than the lane mapped on its own, and the kit's area script, which
+# maps for delay with 'map', was faster than the speed script there (run
 # record "dot_engine: the scaling lanes' mapping").
-if {[info exists synth_abc_sources]} {
-  foreach pattern $synth_abc_sources {
-    set selected [count_cells a:src=$pattern]
+set gate_types {$_BUF_ $_NOT_ $_AND_ $_NAND_ $_OR_ $_NOR_ $_XOR_ $_XNOR_ $_ANDNOT_ $_ORNOT_
+  $_MUX_ $_NMUX_ $_MUX4_ $_MUX8_ $_MUX16_ $_AOI3_ $_OAI3_ $_AOI4_ $_OAI4_}
+if {[info exists synth_abc_groups]} {
+  foreach {pattern script} $synth_abc_groups {
+    # the registers' input wires, then back through gates only
+    set selection [list c:$pattern %ci1 c:$pattern %d %ci*:+[join $gate_types ,] {t:$_*_} %i]
+    set selected [count_cells {*}$selection]
     if {$selected == 0} {
-      error "no cell comes from $pattern"
+      error "no gate in the fan-in of $pattern"
     }
-    log "ABC maps the $selected cells from $pattern on their own"
-    abc -script $abc_script {*}$liberty_args {*}$dont_use_args \
-      -constr $constraint_file -D $clock_period a:src=$pattern
+    log "ABC maps the $selected gates in the fan-in of $pattern on their own with $script"
+    abc -script $script {*}$liberty_args {*}$dont_use_args \
+      -constr $constraint_file -D $clock_period {*}$selection
   }
 }
 abc -script $abc_script {*}$liberty_args {*}$dont_use_args \

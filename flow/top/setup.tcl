@@ -10,8 +10,9 @@ set synth_args [list -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_ko
 set abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
 set abc_load_ff 3.898
 set synth_blackboxes {dot_tile}
-# The scaling lanes' logic is mapped by ABC on its own (flow/lib/synth.tcl).
-set synth_abc_sources {*dot_scale_lane.sv*}
+# The scaling lanes' logic is mapped by ABC on its own, with the kit's area
+# script, which maps for delay (flow/lib/synth.tcl).
+set synth_abc_groups [list {u_scale_tables.u_lane*} $::env(FLOW_HOME)/scripts/abc_area.script]
 set synth_blackbox_views [list \
   $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
   $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib]
