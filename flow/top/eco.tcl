@@ -75,36 +75,34 @@ repair_design -slew_margin 20
 # SS) with 66 ps of hold slack left at FF. A cell goes when the path through
 # it keeps 10 ps of hold slack at FF without it.
 set eco_hold_keep_ps 10.0
+# The cells are found in one pass over the failing paths and taken off
+# together: timing those paths again after a removal stopped OpenSTA with
+# an assertion inside the path's points (signal 6, in the build of
+# d0b1f4d). A path gives up at most its first such cell, and the hold
+# repair below restores any hold slack that two removals on one path cost.
 set checked {}
-set unbuffered 0
-while {1} {
-  set found ""
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set cell [get_cells -of_objects $pin]
-      set name [get_full_name $cell]
-      if {[get_property $pin direction] ne "output" || ![string match HB* [get_property $cell ref_name]] ||
-          [lsearch -exact $checked $name] >= 0} {
-        continue
-      }
-      lappend checked $name
-      set input [get_pins -of_objects $cell -filter "direction==input"]
-      set delay [expr {[get_property $pin arrival_min_rise] - [get_property $input arrival_min_rise]}]
-      if {[get_property $pin slack_min] - $delay >= $eco_hold_keep_ps} {
-        set found $name
-        break
-      }
+set removable {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {[get_property $pin direction] ne "output" || ![string match HB* [get_property $cell ref_name]] ||
+        [lsearch -exact $checked $name] >= 0} {
+      continue
     }
-    if {$found ne ""} {
+    lappend checked $name
+    set input [get_pins -of_objects $cell -filter "direction==input"]
+    set delay [expr {[get_property $pin arrival_min_rise] - [get_property $input arrival_min_rise]}]
+    if {[get_property $pin slack_min] - $delay >= $eco_hold_keep_ps} {
+      lappend removable $name
       break
     }
   }
-  if {$found eq ""} {
-    break
-  }
-  remove_buffers $found
-  incr unbuffered
+}
+set unbuffered [llength $removable]
+if {$unbuffered} {
+  remove_buffers {*}$removable
 }
 utl::info FLW 123 "$unbuffered hold cells taken off failing setup paths"
 
