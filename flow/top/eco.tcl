@@ -75,26 +75,37 @@ repair_design -slew_margin 20
 # SS) with 66 ps of hold slack left at FF. A cell goes when the path through
 # it keeps 10 ps of hold slack at FF without it.
 set eco_hold_keep_ps 10.0
-# The cells are found in one pass over the failing paths and taken off
-# together: timing those paths again after a removal stopped OpenSTA with
-# an assertion inside the path's points (signal 6, in the build of
-# d0b1f4d). A path gives up at most its first such cell, and the hold
-# repair below restores any hold slack that two removals on one path cost.
-set checked {}
-set removable {}
+# The hold cells on each failing path are listed first, by name, and
+# judged after: a hold query between the readings of a path's points
+# stopped OpenSTA with an assertion inside them (signal 6, in the build of
+# d0b1f4d), since the search moves the paths that it holds. A path gives up
+# at most its first such cell, all are removed by one call, and the hold
+# repair below restores what two removals on one path might cost.
+set path_cells {}
 foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+  set cells {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     set cell [get_cells -of_objects $pin]
-    set name [get_full_name $cell]
-    if {[get_property $pin direction] ne "output" || ![string match HB* [get_property $cell ref_name]] ||
-        [lsearch -exact $checked $name] >= 0} {
+    if {[get_property $pin direction] eq "output" && [string match HB* [get_property $cell ref_name]]} {
+      lappend cells [get_full_name $cell]
+    }
+  }
+  lappend path_cells $cells
+}
+set checked {}
+set removable {}
+foreach cells $path_cells {
+  foreach name $cells {
+    if {[lsearch -exact $checked $name] >= 0} {
       continue
     }
     lappend checked $name
+    set cell [get_cells $name]
+    set output [get_pins -of_objects $cell -filter "direction==output"]
     set input [get_pins -of_objects $cell -filter "direction==input"]
-    set delay [expr {[get_property $pin arrival_min_rise] - [get_property $input arrival_min_rise]}]
-    if {[get_property $pin slack_min] - $delay >= $eco_hold_keep_ps} {
+    set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+    if {[get_property $output slack_min] - $delay >= $eco_hold_keep_ps} {
       lappend removable $name
       break
     }
