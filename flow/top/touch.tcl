@@ -85,6 +85,81 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 131 "$moved_nodes clock nodes moved off the rows above an SRAM"
 
+# Slews on extracted wires. The ECO's design repair runs on wire load
+# models (EST-0027) and so missed a long net between two placement
+# buffers: in the build of d101970, BUFx3 place6034 drove 171 um of wire
+# to place6033, whose input saw 0.343 ns at SS against the kit's 0.32 ns.
+# The driver of every cell pin within 10% of the kit's limit at SS is
+# sized up to the smallest buffer that clears that margin.
+set touch_slew_limit_ps 320.0
+set touch_slew_margin 0.1
+set touch_slew_buffers {BUFx4_ASAP7_75t BUFx5_ASAP7_75t BUFx6f_ASAP7_75t BUFx8_ASAP7_75t
+  BUFx10_ASAP7_75t BUFx12f_ASAP7_75t BUFx16f_ASAP7_75t BUFx24_ASAP7_75t}
+proc near_slew_limit {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+    set inst [[sta::sta_to_db_pin [get_pins $pin]] getInst]
+    if {![[$inst getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc mend_slews {margin buffers} {
+  global touch_slew_limit_ps
+  set db [ord::get_db]
+  set target [expr {(1.0 - $margin) * $touch_slew_limit_ps}]
+  set sized 0
+  for {set round 0} {$round < 3} {incr round} {
+    # the limit tightened by the margin while the pins are found
+    set_max_transition $target [current_design]
+    set pins [near_slew_limit]
+    set_max_transition 1e6 [current_design]
+    if {![llength $pins]} {
+      break
+    }
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin [get_pins $pin]]
+      set driver ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq ""} {
+        utl::error FLW 143 "no driver for the slow pin $pin"
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^BUF[^_]*_ASAP7_75t_(\S+)$} $master - vt]} {
+        utl::warn FLW 144 "$pin: driver [$inst getName] ($master) is no buffer, left as it is"
+        continue
+      }
+      set before [get_property [get_pins $pin] slew_max]
+      set chosen ""
+      foreach stem $buffers {
+        $inst swapMaster [$db findMaster ${stem}_$vt]
+        if {[get_property [get_pins $pin] slew_max] <= $target} {
+          set chosen ${stem}_$vt
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        set chosen [lindex $buffers end]_$vt
+      }
+      $inst swapMaster [$db findMaster $chosen]
+      utl::info FLW 145 [format "%s at %.1f ps: %s from %s to %s, now %.1f ps" $pin $before [$inst getName] \
+        $master $chosen [get_property [get_pins $pin] slew_max]]
+      incr sized
+    }
+  }
+  utl::info FLW 146 "$sized drivers sized up for slew"
+}
+mend_slews $touch_slew_margin $touch_slew_buffers
+
 # repairs on extracted wires
 setup_repair $setup_margin
 add_tile_hold_margins
