@@ -124,3 +124,15 @@ grt,dot_engine,release_1.6,1207406,-57.4,-386.9,1.8,0,,,,,"second scaling lane's
 route,dot_engine,release_1.6,1207406,-46.1,-466.2,-16.1,,,,,,"same paths"
 eco,dot_engine,release_1.6,1207406,-46.5,-394.0,-17.7,,0,,,,"leads set inside their windows, branches levelled; RSZ-0062 on the multiplier; reroute from guides with no violation; own-clock-top on it: port registers to 31.9 ps at FF, latest sink 615.3 ps and skew 108.0 ps at SS, tile 4 - tile 3 -15.6 to -20.7 ps"
 touch,dot_engine,release_1.6,1207406,,,,,,,,,"stopped with FLW-0132: tiles 3 to 4 at 15.3/20.4 ps at SS/FF after the ECO's reroute, best size 5.7/18.1 ps"
+place,dot_engine,lane_source_file,4869ef3,8.1,0.0,-35.1,,,,33374,,"trial: ABC maps the cells from the lane's source file on their own with the speed script; stopped in detailed routing after the last step of the lane mapping"
+cts,dot_engine,lane_source_file,4869ef3,-5.2,-24.0,0.7,,,,,,"worst path u_output_packer.lane_q[0] into the ring SRAM"
+grt,dot_engine,lane_source_file,4869ef3,-25.9,-60.2,4.5,0,,,,,"lanes' partial products, u_lane0.decode_significand[14] to partial[3][23]"
+place,dot_engine,lane_mapping,d0b1f4d,6.9,0.0,-35.2,,,,33233,,"lanes' fan-in gates mapped by ABC on their own with abc_area.script; 34.9% synthesized utilization; worst path reset_pin_q to out_valid"
+cts,dot_engine,lane_mapping,d0b1f4d,-0.6,-0.6,4.9,,,,,,"out_ready to a clock gate; lanes' stages +18.5 ps or more (own session)"
+grt,dot_engine,lane_mapping,d0b1f4d,4.3,0.0,3.9,0,,,,,"out_ready to a clock gate"
+route,dot_engine,lane_mapping,d0b1f4d,-17.9,-188.4,-19.5,,,,,,"u_lane1.out_valid into the ring SRAM; tile crossings 6.8 to 9.3 ps at SS"
+eco,dot_engine,lane_mapping,d101970,-3.6,-4.4,-9.6,,,,,,"two leaf buffers resized; 0 hold cells taken off; crossings 5.0 to 10.6 ps at SS and 4.9 to 9.0 ps at FF after the reroute; two earlier starts stopped with signal 6 (c62a40a and before)"
+eco,dot_engine,eco_low_target,2d894b6,,,,,,,,,"trial beside it: crossings set at 3.75 ps; stopped with FLW-0132 on tiles 5 to 6 (-0.2 and 6.6 ps at SS and FF)"
+touch,dot_engine,lane_mapping,aaea261,5.0,0.0,2.1,,,,,,"by hand with the rule's command; three drivers sized up for slew; no crossing resized"
+final,dot_engine,lane_mapping,aaea261,5.0,0.0,2.1,,,70122.5,43732,4151,"by hand with the rule's command"
+signoff,dot_engine,lane_mapping,aaea261,5.0,,2.1,0,0,6508.5,43732,4151,"SIGNOFF PASS, 29 checks; drop 1.72%/1.85%; power 224.91 mW; own-clock-top misses: latest sink 605.9 ps and skew 105.5 ps at SS, port registers +33.5/+36.6/+41.5 ps at SS/TT/FF; flat timing, scan, xprop, slices pass"

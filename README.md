@@ -13,141 +13,134 @@ compaction, the scaling lanes and the output ring.
 
 <img src="runs/pictures/dot_engine.png" width="170" alt="dot_engine routed"> <img src="runs/pictures/dot_tile_slices.png" width="420" alt="dot_tile, cells by column slice">
 
-The routed top of the trial build on the trimmed die (left: tiles in blue,
-SRAMs in grey, row feeders in orange, column feeder in magenta, clock tree
-in green, hold cells in yellow) and the routed tile of release 1.5 (right:
-cells of even and odd columns in red and blue, in their bit slices) are
-drawn by `make pictures` with `flow/lib/picture.tcl` and
-`flow/lib/picture.py`.
+The routed top of the build of aaea261 (left: tiles in blue, SRAMs in
+grey, row feeders in orange, column feeder in magenta, clock tree in green,
+hold cells in yellow) and the routed tile of release 1.5 (right: cells of
+even and odd columns in red and blue, in their bit slices) are drawn by
+`make pictures` with `flow/lib/picture.tcl` and `flow/lib/picture.py`.
 
 ## Targets and results
 
-The tile's figures come from release 1.5 (commit 2f2448a), which one
-`make signoff` built from RTL at both levels in a clean clone. The run of
-`make signoff` for release 1.6 (commit 1207406, with the output ring
-repair) rebuilt the tile from RTL with the same figures, and its sign-off
-gave SIGNOFF PASS with 27 checks again, but its top stopped in the
-touch-up, so release 1.6 does not exist (run record "Release 1.6 (run
-stopped in the touch-up)"). The top's
-figures come from the trial build of the trimmed die: commit 51ca3ef's
-scripts, run stage by stage by make from synthesis to the ECO (at 9403246,
-whose stage scripts differ only in the touch-up's lead check and a
-refactor of the ECO's lead procedures) and then by hand for the touch-up,
-final and GDS stages, with release 1.5's tile (run record "dot_engine:
-floorplan for the die area goal"). It is not a release: no clean
-`make signoff` has run at a commit with the trimmed die. The trial's
-sign-off ran with `--record` and wrote the top's rows of
-`runs/signoff.csv`. Each row names the run record in `runs/` or the own
-script whose report gave the figure.
+The tile's figures come from release 1.5 (commit 2f2448a); its sign-off
+ran again on the same databases at d0b1f4d and gave SIGNOFF PASS with 27
+checks. The top's figures come from the build of aaea261 (run record
+"dot_engine: the scaling lanes' mapping"), the first finished top with the
+output ring's eight-entry queue. Its stages ran by `make top top-tile-tt`
+in a clean clone: synthesis to detailed route at d0b1f4d, the ECO at
+d101970, and the touch-up, final and GDS stages by hand at aaea261 with the
+commands of their make rules, since make would have run the ECO again (see
+"What is open"). The tile is the one that the release 1.6 run rebuilt from
+RTL with release 1.5's figures. The top's sign-off and our own scripts ran on its final files. It is not a
+release: no single `make signoff` built it. Each row names the run record
+or the own script whose report gave the figure.
 
 | target | limit | measured | status | record |
 |---|---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | met | Release 1.5 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | met | Release 1.5, again at d0b1f4d |
 | tile setup at SS, 5% OCV, extracted | 889 ps | +47.9 ps slack | met | Release 1.2 |
 | tile hold at FF | 0 | +6.3 ps slack | met | Release 1.2 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (trial build) | met, not yet in a release | dot_engine: floorplan for the die area goal |
-| top setup at SS, extracted | 889 ps | +0.1 ps (`scan_in[10]` into tile 2) | met | trial build |
-| top hold at FF, extracted | 0 | +4.9 ps | met | trial build |
-| flat timing, both levels, func and shift, SS and FF | 0 | func setup -27.9 ps at SS (`scan_in[0]` into tile 0); hold +4.9 ps at FF, shift setup +4,167.1 ps at SS | missed in func at SS on the trial build; the functional SDC now gives `scan_in` two cycles for setup, not yet measured on a layout | own-timing-top on the trial build |
-| tile-to-tile hops, flat | 0 | setup at least 322.0 ps at SS, hold at least 76.6 ps at FF (release 1.5) | met | own-timing-top |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | met | dot_engine: the scaling lanes' mapping |
+| top setup at SS, extracted | 889 ps | +5.0 ps slack | met | build of aaea261 |
+| top hold at FF, extracted | 0 | +2.1 ps slack | met | build of aaea261 |
+| flat timing, both levels, func and shift, SS and FF | 0 | func setup +5.0 ps at SS, hold +2.1 ps at FF; shift setup +4,478.7 ps at SS | met | own-timing-top on the build of aaea261 |
+| tile-to-tile hops, flat | 0 | setup at least 323.9 ps at SS, hold at least 68.4 ps at FF | met | own-timing-top on the build of aaea261 |
 | sample interval at N = 27 | about 400 cycles | 384 cycles | met | bench run test=workload |
-| insertion delay, flat, every flop and SRAM pin | 595 ps | 585.0 ps at SS, 387.8 ps at FF (661.3 ps at SS in release 1.3) | met | own-clock-top on the trial build |
-| skew across tiles and top, flat | 100 ps | 81.7 ps at SS, 75.9 ps at FF | met | own-clock-top on the trial build |
-| adjacent tile clock pins, tile t+1 never later, within 15 ps | 0 to -15 ps | -7.3 to -10.5 ps at SS, -2.6 to -12.9 ps at FF | met | own-clock-top on the trial build |
+| insertion delay, flat, every flop and SRAM pin | 595 ps | 605.9 ps at SS (`u_scale_tables.g_table[0].g_beat[1].beat_q[54]`), 456.8 ps at TT, 385.1 ps at FF | missed at SS | own-clock-top on the build of aaea261 |
+| skew across tiles and top, flat | 100 ps | 105.5 ps at SS, 68.4 ps at TT, 72.1 ps at FF | missed at SS | own-clock-top on the build of aaea261 |
+| adjacent tile clock pins, tile t+1 never later, within 15 ps | 0 to -15 ps | -5.1 to -10.5 ps at SS, -5.2 to -9.9 ps at TT, -4.9 to -9.0 ps at FF | met | own-clock-top on the build of aaea261 |
 | tile insertion and skew | 595 ps, 100 ps | 235.9 ps, 15.3 ps at SS (flat in the tile) | met | own-clock-tile |
-| port registers of each level against their mean arrival, every corner | within 30 ps | tile -10.0 ps at SS, -8.0 ps at TT, -7.0 ps at FF (release 1.6); top 28.5 ps at SS, 33.9 ps at TT, 37.5 ps at FF (trial build, sign-off's clocks check) | missed at the top at TT and FF | own-clock-tile, own-clock-top, dot_engine: port registers against the 30 ps window |
-| clock pin slew at TT | 60 ps | at most 37.2 ps | met | trial build |
-| slew at SS | 0.32 ns | at most 0.313 ns | met | trial build |
-| routing markers, DRC, LVS | none, clean | sign-off: 0 shorts and rule violations, DRC and LVS clean at both levels | met | trial build, Release 1.5 for the tile |
+| port registers of each level against their mean arrival, every corner | within 30 ps | tile -10.0 ps at SS, -8.0 ps at TT, -7.0 ps at FF; top +33.5 ps at SS, +36.6 ps at TT, +41.5 ps at FF | missed at the top at every corner | own-clock-tile, own-clock-top, dot_engine: port registers against the 30 ps window |
+| clock pin slew at TT | 60 ps | passed sign-off's clocks check (its figure was not read out) | met | build of aaea261 |
+| slew at SS | 0.32 ns | within the limit (sign-off's electrical check) | met | build of aaea261 |
+| routing markers, DRC, LVS | none, clean | sign-off's routing, DRC and LVS checks pass at both levels | met | build of aaea261, Release 1.5 for the tile |
 | static IR drop, tile share | 1% | 0.44% | met | Release 1.2 |
-| static IR drop, top share | 2% | 1.72% VDD, 1.85% VSS (1.98% in release 1.5) | met | trial build |
-| SLVT share | 32% of cells | 16.8% tile, 14.9% top | met | own-vt-tile, own-vt-top |
+| static IR drop, top share | 2% | 1.72% VDD, 1.85% VSS | met | build of aaea261 |
+| SLVT share | 32% of cells | 16.8% tile, 16.4% top | met | own-vt-tile, own-vt-top |
 | utilization, tile | 58% | 57.3% synthesized, 62.7% final | met | dot_tile: hold margin on the north inputs |
-| utilization, top | 46% | 34.9% synthesized (CI at f42b688; 35.2% for the trial build), 44.4% final (40.6% in release 1.5) | met at the final stage; the synthesized figure misses the CI floorplan check | own-utilization-top, dot_engine: floorplan for the die area goal |
+| utilization, top | 46% | 34.9% synthesized, 44.3% final | met at the final stage; the synthesized figure misses the CI floorplan check | own-utilization-top, dot_engine: floorplan for the die area goal |
 | die area (goal of the outline) | 80,200 um2 top, 6,700 um2 tile | 80,091 um2 top (172.260 x 464.940 um), 6,666 um2 tile | met | dot_engine: floorplan for the die area goal |
 | plain channels between tiles | 10 um | 1.13 um, empty | met | own-utilization-top |
-| bit slices after routing | every scripted register in its slice | 3,036 of 3,036 in the tile (release 1.5), 2,111 of 2,111 at the top (trial build) | met | Bit-slice reports after routing, own-slices-top |
+| bit slices after routing | every scripted register in its slice | 3,036 of 3,036 in the tile (release 1.5), 2,111 of 2,111 at the top | met | Bit-slice reports after routing, own-slices-top |
 | scan chains, shift simulation on the final netlists | every chain passes | 4 chains of the tile, 40 of the top | met | own-scan-tile, own-scan-top |
 | four-state reset simulation | no unknown control output | pass at both levels | met | own-xprop-tile, own-xprop-top |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | met | Release 1.2 |
 | mutants, all and control | sign-off's bars | tile 100% and 85%, top 96.7% and 100% | met | Release 1.2 |
-| power at the workload | | 224.9 mW (tiles 8 x 16.62 mW, estimates for the SRAMs) | reported | trial build |
-| cells placed | about 208,000 (estimate) | 8 x 30,555 + 43,937 = 288,377 | planned size corrected | Choosing COLUMNS |
+| power at the workload | | 224.9 mW (tiles 8 x 16.62 mW, estimates for the SRAMs) | reported | build of aaea261 |
+| cells placed | about 208,000 (estimate) | 8 x 30,555 + 43,732 = 288,172 | planned size corrected | Choosing COLUMNS |
 
 The design is **not signed off as a release**. The tile passes its
-sign-off at release 1.5. The trimmed top passes its sign-off in the trial
-build (SIGNOFF PASS, 29 checks, die 80,091 um2). Of our own scripts for
-the top, scan shift, four-state reset, SLVT share, utilization, bit slices
-and the clock report pass on it, and flat timing misses setup in func mode
-at SS by 27.9 ps on a scan input port. The one `make signoff` at a commit
-with the trimmed die (1207406) stopped in the top's touch-up. Release 1.5 (the last release) has the top
-at SIGNOFF OPEN on the die area goal. The RTL was frozen at ec48fa3 and
-changed twice since: to build the packer's flush only where the array width
-needs it (run record "The packer's closing flush in the netlist"), and to
-give the output ring's packet queue an eighth entry, for the partly sent
-packet at its head (specification, section Output ring; bench run
-test=ring_stall).
+sign-off (release 1.5, and again at d0b1f4d on the same databases). The top
+passes its sign-off on the build of aaea261 (SIGNOFF PASS, 29 checks, die
+80,091 um2, setup +5.0 ps at SS and hold +2.1 ps at FF), the first finished
+top with the output ring's eight-entry queue. Of our own scripts for the
+top, scan shift, the scan input proof, four-state reset, SLVT share,
+utilization, flat timing in both modes at SS and FF (so no `scan_in` path
+misses any more) and the bit-slice report pass on it, and the clock report misses insertion,
+skew and the port register window (below). Release 1.5 (the last release)
+has the top at SIGNOFF OPEN on the die area goal. The RTL was frozen at
+ec48fa3 and changed twice since: to build the packer's flush only where the
+array width needs it (run record "The packer's closing flush in the
+netlist"), and to give the output ring's packet queue an eighth entry, for
+the partly sent packet at its head (specification, section Output ring;
+bench run test=ring_stall). The top's synthesis now maps the scaling lanes'
+logic in an ABC run of its own with the kit's area script, which took the
+lanes' stages from -57.4 ps at global route in the release 1.6 run to
+positive slack (run record "dot_engine: the scaling lanes' mapping").
 
 ## What is open
 
-- Release. The top with the output ring repair has no finished layout.
-  `make signoff` at 1207406 built it through the ECO and stopped in the
-  touch-up with FLW-0132: the ECO's reroute moved the crossing from tile 3
-  to tile 4 to 15.3 and 20.4 ps at SS and FF, and no size of its node keeps
-  both inside 0 to 15 ps (best 5.7 and 18.1 ps). The ECO also left setup at
-  -46.5 ps and hold at -17.7 ps. From global route on, the worst paths run
-  through the multiplier of the second scaling lane
-  (`u_scale_tables.u_lane1`, `partial[1][5]` to `multiply_product[34]` and
-  `[37]`), where the trial build read +0.2 ps at global route; the ECO's
-  sizing cannot mend them. The top's figures above are therefore the trial
-  build's, whose RTL has the seven-entry queue (run record "Release 1.6
-  (run stopped in the touch-up)").
-- Flat timing of the trial build missed setup in func mode at SS by 27.9 ps,
-  on `scan_in[0]` into the first scan flop of tile 0, and the top's setup
-  at sign-off was +0.1 ps on the same kind of path. The functional SDC now
-  gives `scan_in` a second cycle for setup and keeps its hold at the launch
-  edge, since `make own-scan-func-tile own-scan-func-top` prove on the
-  netlists that no scan input is captured while `scan_en` is low. It has
-  not been measured on a finished layout. On the ECO's database of the
-  release 1.6 run our flat timing no longer finds a `scan_in` path among the
-  worst (setup -46.5 ps at SS in the scaling lane's multiplier).
-- The top's port registers lie within 28.5 ps of their mean arrival at SS
-  on the trial build, 33.9 ps at TT and 37.5 ps at FF, against the
-  specification's 30 ps. The branches of the top's tree are levelled at SS
-  only, and the south branch's delay buffers shrink more towards FF than
-  the west and north feeds' wires, so the output and input interfaces drift
-  apart by about 24 ps from SS to FF (run record "dot_engine: port
-  registers against the 30 ps window"). Listed in `signoff/pending`.
-- The tile crossings end inside 0 to 15 ps only with little room (2.1 ps at
-  FF between tiles 3 and 4). Whether routing takes the top node's north leg
-  off the clock layers decides the crossing, and the offset that the tree
-  orders it with was found by three builds (run record "dot_engine: the
-  top crossing of the tile tree"). The ECO and the touch-up now stop with
-  FLW-0132 when no buffer size keeps a crossing inside its window, so that
-  a bad draw cannot reach a release, and in the release 1.6 run the
-  touch-up stopped so after the ECO's reroute. Repeating the top node's
-  legs was not tried.
+- The top's clock tree misses three of the specification's figures on the
+  build of aaea261 (own-clock-top): the latest sink at 605.9 ps at SS
+  against 595 ps (`u_scale_tables.g_table[0].g_beat[1].beat_q[54]`), the
+  skew across all sinks at 105.5 ps against 100 ps, and the port registers
+  against their mean at +33.5, +36.6 and +41.5 ps at SS, TT and FF against
+  30 ps (output interface late at SS, input interface late at TT and FF).
+  The trial build of the same tree read 585.0 ps, 81.7 ps and 28.5 to 37.5
+  ps. The branches are levelled at SS only, and the ECO levels the branch
+  means, not the latest leaf (run record "dot_engine: port registers
+  against the 30 ps window"). No clock tree change was built for them.
+  Listed in `signoff/pending`.
+- `make` runs the top's ECO again after every run of it: the ECO extracts
+  its routed database into `5_route.spef`, one of its own stage inputs,
+  and the SPEF's header holds the time of extraction. The touch-up, final
+  and GDS stages of the build of aaea261 therefore ran by hand. A later
+  `make signoff` on that build folder would run the ECO again, so the build
+  is not a release.
+- The tile crossings end inside 0 to 15 ps only with little room, and a
+  reroute moves them by up to 10 ps. On the build of aaea261 routing left
+  every crossing inside its window and no resize was needed. In the release
+  1.6 run the touch-up stopped with FLW-0132 after the ECO's reroute. Tried
+  this time and dropped: repeaters on the top node's legs (the order could
+  not be reached), an ECO that kept the routed tree's wires (the router
+  broke them, DRT-0206), and an ECO that set the crossings low in their
+  window (FLW-0132 on tiles 5 to 6); see the run record "dot_engine: the
+  scaling lanes' mapping".
 - At the clock tree stage the branches are levelled on an RC fitted to one
-  routed build, which still reads the tile branch and the south band 17 and
-  21 ps late. The ECO levels them again on extracted wires.
+  routed build, which still reads the tile branch and the south band late.
+  The ECO levels them again on extracted wires.
 - The top's synthesized cells fill 34.9% of the free core against 46%:
   narrower west bands overflowed global routing (run record "dot_engine:
   floorplan for the die area goal"). CI lists this figure as a known miss
   of the floorplan step (`tests/known_misses.txt`). At the final stage the
-  trial build's cells fill 44.4%.
+  cells fill 44.3%.
 - The tile's utilization passes by 0.3 points.
+- Why one ABC run over the whole top maps the scaling lanes far slower than
+  a run of their own was not traced.
+- The integration notes (`doc/integration.rst`) still give the trial
+  build's figures and hand-off; `make handoff` was not run on the build of
+  aaea261.
 - In release 1.3 the router counted 16 markers after the top's touch-up
   stage fell back to a full route, which sign-off's routing check, DRC deck
-  and LVS did not find. We did not look into the difference. In release 1.4
-  the touch-up's route ended with none.
+  and LVS did not find. We did not look into the difference.
 - In the engine's fast Liberty model of release 1.5 the minimum clock tree
   path (287.6 ps) is larger than the maximum (233.5 ps). The trial build's
   model reads 292.2 to 376.2 ps. We have not found why release 1.5's was
   inverted (integration notes, "Clock").
 - In shift mode, on release 1.5, sign-off read +4,558.8 ps of setup for the
   top and our flat timing +4,525.5 ps, on `scan_en` paths into tile 4. The
-  33 ps between them is not traced. On the trial build the two read
-  +4,155.8 and +4,167.1 ps.
+  33 ps between them is not traced.
+- unit-back-icarus prints 'VVP ERROR: %cmp/u operand width mismatch' and
+  passes; not looked into.
 - The design invariants are bound into the benches from `tb/`. The sign-off
   bench does not accept a bench that reaches inside the design, so they run
   in CI's invariants step and the unit benches, not in sign-off's bench.
@@ -156,10 +149,13 @@ test=ring_stall).
 
 ## Releases
 
-No release has the trimmed die yet. The run for release 1.6 stopped in the
-top's touch-up (above). The trial build (above) is recorded in
-the run records "dot_engine: floorplan for the die area goal" and
-"dot_engine: the top crossing of the tile tree".
+No release has the trimmed die yet. The run for release 1.6 (commit
+1207406) stopped in the top's touch-up (run record "Release 1.6 (run
+stopped in the touch-up)"). The build of aaea261 (above) finished and
+passed sign-off at both levels, but its touch-up, final and GDS stages ran
+by hand, so it is no release. The trial build is recorded in the run
+records "dot_engine: floorplan for the die area goal" and "dot_engine: the
+top crossing of the tile tree".
 
 Release 1.5 is commit 2f2448a. The top now runs on the library's stage
 scripts and the shared stage rules, with its own settings as hooks, and
@@ -253,6 +249,7 @@ as listed without failing CI, and fails CI once it passes. The floorplan
 step is listed by figure and level instead. It fails CI on a miss of any
 other figure, when a level does not print its closing line, and once a
 listed figure is on target. CI prints every miss of both levels and their
-closing lines. On this machine the steps took 43.8 minutes on a clean
-clone of f42b688 with an empty HOME, beside a layout run (12 passed, 0
-failed, the floorplan step failing as listed).
+closing lines. On this machine the steps took about 23 minutes on a clean
+clone of d101970 with an empty HOME, beside the top's ECO (12 passed, 0
+failed, the floorplan step failing as listed). The later commits change the
+touch-up, which CI does not run, and records.
