@@ -22,16 +22,16 @@ even and odd columns in red and blue, in their bit slices) are drawn by
 ## Targets and results
 
 The tile's figures come from release 1.5 (commit 2f2448a); its sign-off
-ran again on the same databases at d0b1f4d and gave SIGNOFF PASS with 27
-checks. The top's figures come from the build of aaea261 (run record
+ran again at d0b1f4d, on the tile that the release 1.6 run rebuilt from
+RTL, and gave SIGNOFF PASS with 27 checks. The top's figures come from the build of aaea261 (run record
 "dot_engine: the scaling lanes' mapping"), the first finished top with the
 output ring's eight-entry queue. Its stages ran by `make top top-tile-tt`
 in a clean clone: synthesis to detailed route at d0b1f4d, the ECO at
 d101970, and the touch-up, final and GDS stages by hand at aaea261 with the
 commands of their make rules, since make would have run the ECO again (see
 "What is open"). The tile is the one that the release 1.6 run rebuilt from
-RTL with release 1.5's figures. The top's sign-off and our own scripts ran on its final files. It is not a
-release: no single `make signoff` built it. Each row names the run record
+RTL with release 1.5's figures. The top's sign-off and our own scripts ran
+on its final files. It is not a release: no single `make signoff` built it. Each row names the run record
 or the own script whose report gave the figure.
 
 | target | limit | measured | status | record |
@@ -69,14 +69,15 @@ or the own script whose report gave the figure.
 | cells placed | about 208,000 (estimate) | 8 x 30,555 + 43,732 = 288,172 | planned size corrected | Choosing COLUMNS |
 
 The design is **not signed off as a release**. The tile passes its
-sign-off (release 1.5, and again at d0b1f4d on the same databases). The top
+sign-off (release 1.5, and again at d0b1f4d on the tile of the release 1.6
+run). The top
 passes its sign-off on the build of aaea261 (SIGNOFF PASS, 29 checks, die
 80,091 um2, setup +5.0 ps at SS and hold +2.1 ps at FF), the first finished
 top with the output ring's eight-entry queue. Of our own scripts for the
 top, scan shift, the scan input proof, four-state reset, SLVT share,
 utilization, flat timing in both modes at SS and FF (so no `scan_in` path
-misses any more) and the bit-slice report pass on it, and the clock report misses insertion,
-skew and the port register window (below). Release 1.5 (the last release)
+misses any more) and the bit-slice report pass on it, and the clock report
+misses insertion, skew and the port register window (below). Release 1.5 (the last release)
 has the top at SIGNOFF OPEN on the die area goal. The RTL was frozen at
 ec48fa3 and changed twice since: to build the packer's flush only where the
 array width needs it (run record "The packer's closing flush in the
