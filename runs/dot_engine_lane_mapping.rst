@@ -5,8 +5,8 @@ The release 1.6 run stopped after its top read -57.4 ps at global route in
 the second scaling lane (run record "Release 1.6 (run stopped in the
 touch-up)"), where the trial build of the same floorplan had read +0.2 ps.
 This record finds why the lanes sit on the edge of the period in every
-build, tries two fixes in placement and the tree that did not work, and
-adopts one in synthesis.
+build, records the changes to placement, the tree and the ECO that were
+tried and dropped, and adopts one in synthesis.
 
 Where the lanes lose
 --------------------
@@ -32,9 +32,9 @@ feed the lanes have room (the compaction's sums +162.2 and +204.4 ps, the
 scale registers +458.5 ps or more), and so does the lanes' output to the
 ring SRAM (+258.4 and +283.3 ps).
 
-On that placement the second lane's pipeline was strung out from the gap
-between the drain buffer's SRAMs towards the west band: the median x of its
-decode registers was 123 um, of its partial products 122 um, of its
+On its placed database (``3_place.odb``) the second lane's pipeline was
+strung out from the gap between the drain buffer's SRAMs towards the west
+band: the median x of its decode magnitude registers was 123 um, of its partial products 122 um, of its
 multiply registers 71 um, of its normalize registers 69 um and of its
 output registers 30 um. The multiply stage crossed about 50 um over the
 low drain SRAM within one cycle, and its worst path
