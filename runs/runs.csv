@@ -136,3 +136,4 @@ eco,dot_engine,eco_low_target,2d894b6,,,,,,,,,"trial beside it: crossings set at
 touch,dot_engine,lane_mapping,aaea261,5.0,0.0,2.1,,,,,,"by hand with the rule's command; three drivers sized up for slew; no crossing resized"
 final,dot_engine,lane_mapping,aaea261,5.0,0.0,2.1,,,70122.5,43732,4151,"by hand with the rule's command"
 signoff,dot_engine,lane_mapping,aaea261,5.0,,2.1,0,0,6508.5,43732,4151,"SIGNOFF PASS, 29 checks; drop 1.72%/1.85%; power 224.91 mW; own-clock-top misses: latest sink 605.9 ps and skew 105.5 ps at SS, port registers +33.5/+36.6/+41.5 ps at SS/TT/FF; flat timing, scan, xprop, slices pass"
+signoff,dot_tile,lane_mapping,d0b1f4d,47.9,,6.3,,0,4054.7,,1238,"SIGNOFF PASS, 27 checks, on the tile of the release 1.6 run (signoff run -j 6 --record, runs/signoff.csv unchanged); make -k own-tile passes"
