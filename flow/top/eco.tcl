@@ -10,7 +10,9 @@ source $flow_dir/top/clock.tcl
 
 open_stage $build_dir/5_route.odb $sdc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
-extract_stage_parasitics $build_dir/5_route.spef $sdc_file
+# The routed stage's own extraction, read and not written again: the ECO's
+# stamp counts it, so this stage must not rewrite it.
+read_stage_parasitics $build_dir/5_route.spef $sdc_file
 report_stage 5_2_eco_before
 global_route -start_incremental
 correct_tile_leads $top_tile_order_step
