@@ -308,6 +308,19 @@ proc trim_leaves {} {
         [llength $means] [lindex $means 0] [lindex $means end] [dict get $latest $band]]
     }
   }
+  # A gated leaf is trimmed ahead of its gate, and the trims then delay the
+  # copy of the leaf beside its far registers too, which hangs on the same
+  # gate. Such a copy gets only the trims that it lacks beyond the gate's.
+  # Counted twice, they put u_scale_tables.g_table[0].g_beat[1].beat_q[54]
+  # 75 ps behind its leaf in the build of aaea261, at 605.9 ps at SS.
+  set gate_trims [dict create]
+  foreach leaf $leaves {
+    lassign $leaf inst mean band
+    if {[dict exists $::leaf_gates [$inst getName]]} {
+      dict set gate_trims [$inst getName] \
+        [expr {max(0, int(([dict get $latest $band] - $mean) / $top_trim_step))}]
+    }
+  }
   set added 0
   foreach leaf $leaves {
     lassign $leaf inst mean band
@@ -316,6 +329,8 @@ proc trim_leaves {} {
     set pin [sta_pin [input_iterm $inst]]
     if {[dict exists $::leaf_gates [$inst getName]]} {
       set pin [sta_pin [[dict get $::leaf_gates [$inst getName]] findITerm CLK]]
+    } elseif {[regexp {^(.*)_far$} [$inst getName] -> base] && [dict exists $gate_trims $base]} {
+      set count [expr {max(0, $count - [dict get $gate_trims $base])}]
     }
     for {set stage 0} {$stage < $count} {incr stage} {
       while {[$block findInst clock_trim_$::clock_trims] ne "NULL"} {
@@ -747,6 +762,7 @@ proc mean_arrival {latencies names} {
 proc build_top_clock_tree {} {
   global top_tile_pins top_register_pins tile_tree_report tile_branch_x top_leaf_size \
     top_tile_order_step top_tile_early_leaf top_trunk_buffer top_trunk_step top_delay_buffer \
+    top_repeater_pitch \
     band_registers tile_stack tile_lead_wire_rc clock_wire_rc
   set block [ord::get_db_block]
   set tile_latency [tile_tree_latency $tile_tree_report]
@@ -864,12 +880,18 @@ proc build_top_clock_tree {} {
   # The root drives only the tile trunk and the north band's feed, the two
   # slowest branches, and a driver beside it takes the others. With every
   # feed on the root, its first stage took 68 ps.
+  # The feeds take a repeater every top_repeater_pitch, as the branches
+  # below them do. At the trunk's 120 um each stage of the north feed was
+  # about 40% wire in the build of aaea261 (68.5 ps at SS, 50.5 at FF), and
+  # wire hardly speeds up at FF, so the north band's registers came 26 ps
+  # later at FF than at SS against the level's mean while the south band's,
+  # behind its chain of delay cells, came 28 ps earlier.
   set band_pins {}
   set driven {}
   foreach entry $bands {
     lassign $entry band x y root
     set feed_x [expr {$band eq "south" ? $root_x : $tile_branch_x}]
-    set feed [add_feed $root $feed_x $root_y $x $y $top_trunk_buffer $top_trunk_step clock_${band}_feed]
+    set feed [add_feed $root $feed_x $root_y $x $y $top_trunk_buffer $top_repeater_pitch clock_${band}_feed]
     if {$band ne "north"} {
       lappend driven $feed
     }
