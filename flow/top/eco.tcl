@@ -7,6 +7,7 @@ source $flow_dir/top/slices.tcl
 source $flow_dir/top/margins.tcl
 source $flow_dir/tile/clock.tcl
 source $flow_dir/top/clock.tcl
+source $flow_dir/top/leads.tcl
 
 open_stage $build_dir/5_route.odb $sdc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers

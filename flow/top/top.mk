@@ -68,7 +68,7 @@ $(TOP)/views/%_ff.lib: $(TOP)/hash/%_ff
 $(TOP)/hash/2_floorplan: $(TOP_SRAM_COPIES)
 
 # ECO stages on the routed database, ahead of the final stage
-TOP_ECO_TCL := $(dot_engine_LEVEL_TCL) $(dot_engine_CLOCK_TCL) flow/top/margins.tcl
+TOP_ECO_TCL := $(dot_engine_LEVEL_TCL) $(dot_engine_CLOCK_TCL) flow/top/margins.tcl flow/top/leads.tcl
 
 $(TOP)/hash/5_2_eco: $(TOP)/5_route.odb FORCE
 	@$(STAMP) $@ $< $(TOP)/5_route.spef $(TOP_INPUTS) $(TOP_ECO_TCL) flow/top/eco.tcl
@@ -78,7 +78,7 @@ $(TOP)/5_2_eco.odb: $(TOP)/hash/5_2_eco
 	@head -3 $(@D)/reports/5_2_eco.rpt
 
 $(TOP)/hash/5_3_touch: $(TOP)/5_2_eco.odb FORCE
-	@$(STAMP) $@ $< $(TOP)/5_2_eco.spef $(TOP_INPUTS) $(TOP_ECO_TCL) flow/top/touch.tcl
+	@$(STAMP) $@ $< $(TOP)/5_2_eco.spef $(TOP_INPUTS) $(TOP_ECO_TCL) flow/top/balance.tcl flow/top/touch.tcl
 
 $(TOP)/5_3_touch.odb: $(TOP)/hash/5_3_touch
 	$(TOP_ENV) $(OPENROAD) flow/top/touch.tcl > $(@D)/logs/5_3_touch.log

@@ -7,6 +7,8 @@ source $flow_dir/top/slices.tcl
 source $flow_dir/top/margins.tcl
 source $flow_dir/tile/clock.tcl
 source $flow_dir/top/clock.tcl
+source $flow_dir/top/leads.tcl
+source $flow_dir/top/balance.tcl
 
 open_stage $build_dir/5_2_eco.odb $sdc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -85,6 +87,9 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 131 "$moved_nodes clock nodes moved off the rows above an SRAM"
 
+# The register tree levelled at SS and FF on the routed wires
+level_register_tree
+
 # Slews on extracted wires. The ECO's design repair runs on wire load
 # models (EST-0027) and so missed a long net between two placement
 # buffers: in the build of d101970, BUFx3 place6034 drove 171 um of wire
@@ -108,10 +113,9 @@ proc near_slew_limit {} {
   }
   return $pins
 }
-proc mend_slews {margin buffers} {
-  global touch_slew_limit_ps
+proc mend_slews {limit margin buffers} {
   set db [ord::get_db]
-  set target [expr {(1.0 - $margin) * $touch_slew_limit_ps}]
+  set target [expr {(1.0 - $margin) * $limit}]
   set sized 0
   for {set round 0} {$round < 3} {incr round} {
     # the limit tightened by the margin while the pins are found
@@ -122,13 +126,7 @@ proc mend_slews {margin buffers} {
       break
     }
     foreach pin $pins {
-      set iterm [sta::sta_to_db_pin [get_pins $pin]]
-      set driver ""
-      foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver $other
-        }
-      }
+      set driver [driver_of [[sta::sta_to_db_pin [get_pins $pin]] getNet]]
       if {$driver eq ""} {
         utl::error FLW 143 "no driver for the slow pin $pin"
       }
@@ -158,7 +156,7 @@ proc mend_slews {margin buffers} {
   }
   utl::info FLW 146 "$sized drivers sized up for slew"
 }
-mend_slews $touch_slew_margin $touch_slew_buffers
+mend_slews $touch_slew_limit_ps $touch_slew_margin $touch_slew_buffers
 
 # repairs on extracted wires
 setup_repair $setup_margin
