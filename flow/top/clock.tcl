@@ -553,91 +553,6 @@ proc tile_pin_arrivals {{estimate 1} {corner ss}} {
   return $arrivals
 }
 
-# Routing stretched the wire-made leads of the tile branch from 7.5 ps to
-# up to 25 ps in release 1.3. On extracted wires each crossing of the tree
-# is therefore set again by resizing the node on one side of it: the
-# southern node if the lead is long, the northern one if it is short.
-# Resizing keeps every net as routed. A node's size moves all tiles below
-# it alike, so the crossings are set from the leaves up, and each size is
-# chosen for the worse of its leads at SS and FF.
-set tile_lead_cells {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L
-  BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L
-  BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-proc tile_leads {north_tile south_tile} {
-  set leads {}
-  foreach corner {ss ff} {
-    set arrivals [tile_pin_arrivals 0 $corner]
-    lappend leads [expr {[dict get $arrivals $north_tile] - [dict get $arrivals $south_tile]}]
-  }
-  return $leads
-}
-
-proc leads_inside {leads {margin 0.0}} {
-  global top_tile_lead_window
-  lassign $top_tile_lead_window low high
-  foreach lead $leads {
-    if {$lead < $low + $margin || $lead > $high - $margin} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# With a margin, only the crossings that lie within it of the window's
-# edges are set again.
-proc correct_tile_leads {step {margin ""}} {
-  global tile_lead_cells top_tile_lead_window
-  set block [ord::get_db_block]
-  set crossings {
-    {clock_tile_leaf_7 clock_tile_leaf_6 u_tile_7 u_tile_6}
-    {clock_tile_leaf_5 clock_tile_leaf_4 u_tile_5 u_tile_4}
-    {clock_tile_leaf_3 clock_tile_leaf_2 u_tile_3 u_tile_2}
-    {clock_tile_leaf_1 clock_tile_leaf_0 u_tile_1 u_tile_0}
-    {clock_tile_1_0 clock_tile_1_1 u_tile_6 u_tile_5}
-    {clock_tile_1_2 clock_tile_1_3 u_tile_2 u_tile_1}
-    {clock_tile_2_0 clock_tile_2_1 u_tile_4 u_tile_3}
-  }
-  foreach crossing $crossings {
-    lassign $crossing south_node north_node south_tile north_tile
-    set leads [tile_leads $north_tile $south_tile]
-    if {$margin ne "" && [leads_inside $leads $margin]} {
-      continue
-    }
-    set inst [$block findInst [expr {[lindex $leads 0] > $step ? $south_node : $north_node}]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 105 "no tile tree node for $crossing"
-    }
-    set original [[$inst getMaster] getName]
-    set best [list inf $original $leads]
-    foreach cell $tile_lead_cells {
-      $inst swapMaster [[ord::get_db] findMaster $cell]
-      set trial [tile_leads $north_tile $south_tile]
-      set error [tcl::mathfunc::max {*}[lmap lead $trial {expr {abs($lead - $step)}}]]
-      if {$error < [lindex $best 0]} {
-        set best [list $error $cell $trial]
-      }
-    }
-    $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-    utl::info FLW 106 [format "%s to %s lead %.1f and %.1f ps at SS and FF: %s from %s to %s, now %.1f and %.1f ps" \
-      $north_tile $south_tile {*}$leads [$inst getName] $original [lindex $best 1] {*}[lindex $best 2]]
-
-    # A size that leaves either corner outside the order window stops the
-    # stage rather than going on to a clock report that would miss it.
-    if {![leads_inside [lindex $best 2]]} {
-      utl::error FLW 132 [format "%s to %s: no size of %s keeps the leads inside %s ps" \
-        $north_tile $south_tile [$inst getName] $top_tile_lead_window]
-    }
-  }
-  foreach corner {ss ff} {
-    set arrivals [tile_pin_arrivals 0 $corner]
-    set line {}
-    foreach name [lsort -dictionary [dict keys $arrivals]] {
-      lappend line [format "%s %.1f" $name [dict get $arrivals $name]]
-    }
-    utl::info FLW 107 "tile pins at [string toupper $corner]: [join $line {, }] ps"
-  }
-}
-
 # Lead of each node's southern subtree over its northern one, averaged over
 # a level's nodes. A subtree is timed at its southernmost tile pin.
 proc level_lead {arrivals nodes} {
@@ -762,7 +677,6 @@ proc mean_arrival {latencies names} {
 proc build_top_clock_tree {} {
   global top_tile_pins top_register_pins tile_tree_report tile_branch_x top_leaf_size \
     top_tile_order_step top_tile_early_leaf top_trunk_buffer top_trunk_step top_delay_buffer \
-    top_repeater_pitch \
     band_registers tile_stack tile_lead_wire_rc clock_wire_rc
   set block [ord::get_db_block]
   set tile_latency [tile_tree_latency $tile_tree_report]
@@ -880,18 +794,12 @@ proc build_top_clock_tree {} {
   # The root drives only the tile trunk and the north band's feed, the two
   # slowest branches, and a driver beside it takes the others. With every
   # feed on the root, its first stage took 68 ps.
-  # The feeds take a repeater every top_repeater_pitch, as the branches
-  # below them do. At the trunk's 120 um each stage of the north feed was
-  # about 40% wire in the build of aaea261 (68.5 ps at SS, 50.5 at FF), and
-  # wire hardly speeds up at FF, so the north band's registers came 26 ps
-  # later at FF than at SS against the level's mean while the south band's,
-  # behind its chain of delay cells, came 28 ps earlier.
   set band_pins {}
   set driven {}
   foreach entry $bands {
     lassign $entry band x y root
     set feed_x [expr {$band eq "south" ? $root_x : $tile_branch_x}]
-    set feed [add_feed $root $feed_x $root_y $x $y $top_trunk_buffer $top_repeater_pitch clock_${band}_feed]
+    set feed [add_feed $root $feed_x $root_y $x $y $top_trunk_buffer $top_trunk_step clock_${band}_feed]
     if {$band ne "north"} {
       lappend driven $feed
     }

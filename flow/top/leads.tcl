@@ -1,9 +1,39 @@
-# dot_engine tile crossings set on routed wires, sourced after clock.tcl
+# dot_engine tile crossings set on routed wires
 
-# This replaces clock.tcl's correct_tile_leads, which the clock tree stage
-# keeps in its stamp. Where no size of the early node sets a crossing at
-# both corners, the node and its child nodes are sized together, the
-# children alike so that the crossing between them keeps its lead.
+# Routing stretched the wire-made leads of the tile branch from 7.5 ps to
+# up to 25 ps in release 1.3. On extracted wires each crossing of the tree
+# is therefore set again by resizing the node on one side of it: the
+# southern node if the lead is long, the northern one if it is short.
+# Resizing keeps every net as routed. A node's size moves all tiles below
+# it alike, so the crossings are set from the leaves up, and each size is
+# chosen for the worse of its leads at SS and FF.
+set tile_lead_cells {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L
+  BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+proc tile_leads {north_tile south_tile} {
+  set leads {}
+  foreach corner {ss ff} {
+    set arrivals [tile_pin_arrivals 0 $corner]
+    lappend leads [expr {[dict get $arrivals $north_tile] - [dict get $arrivals $south_tile]}]
+  }
+  return $leads
+}
+
+proc leads_inside {leads {margin 0.0}} {
+  global top_tile_lead_window
+  lassign $top_tile_lead_window low high
+  foreach lead $leads {
+    if {$lead < $low + $margin || $lead > $high - $margin} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Where no size of the early node sets a crossing at both corners, the node
+# and its child nodes are sized together, the children alike so that the
+# crossing between them keeps its lead. With a margin, only the crossings
+# that lie within it of the window's edges are set again.
 proc child_nodes {inst} {
   set children {}
   foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
