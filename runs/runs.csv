@@ -137,3 +137,7 @@ touch,dot_engine,lane_mapping,aaea261,5.0,0.0,2.1,,,,,,"by hand with the rule's 
 final,dot_engine,lane_mapping,aaea261,5.0,0.0,2.1,,,70122.5,43732,4151,"by hand with the rule's command"
 signoff,dot_engine,lane_mapping,aaea261,5.0,,2.1,0,0,6508.5,43732,4151,"SIGNOFF PASS, 29 checks; drop 1.72%/1.85%; power 224.91 mW; own-clock-top misses: latest sink 605.9 ps and skew 105.5 ps at SS, port registers +33.5/+36.6/+41.5 ps at SS/TT/FF; flat timing, scan, xprop, slices pass"
 signoff,dot_tile,lane_mapping,d0b1f4d,47.9,,6.3,,0,4054.7,,1238,"SIGNOFF PASS, 27 checks, on the tile of the release 1.6 run (signoff run -j 6 --record, runs/signoff.csv unchanged); make -k own-tile passes"
+cts,dot_engine,tree_corners,e8e1c65,9.7,0.0,0.6,,,69921.9,,2520,"register feeds repeated every 60 um and far copies of gated leaves no longer trimmed twice; top registers' latest arrival 568.4 ps at SS on the stage's estimate (594.7 at aaea261); the north branch became the latest and the tile branch took a delay buffer"
+grt,dot_engine,tree_corners,e8e1c65,3.8,0.0,3.8,0,,69986.5,,2954,"the top node's net had 84 um of its guides on M5 and more on M3 and M4, through the west column beside the feeds' repeaters"
+route,dot_engine,tree_corners,e8e1c65,-16.2,-26.6,-20.0,,0,69986.5,,2954,"tile pins 342 to 395 ps at SS; crossing from tile 3 to tile 4 at 34.0 ps at SS and 29.0 ps at FF"
+eco,dot_engine,tree_corners,032d159,,,,,,,,,"stopped: first with FLW-0132 on tiles 3 to 4 (e8e1c65), then by hand after the crossing was kept with FLW-0148 at 0.4 and 17.7 ps, since the tiles' flops sat past the insertion limit; the feeds went back to 120 um (399e33c)"

@@ -12,9 +12,13 @@ set balance_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L B
 set balance_leaf_cells {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
   BUFx24_ASAP7_75t_L}
 set balance_leaf_slew_ps 55.0
-# The branches may raise the level's mean at SS by this much at most, so
-# that the latest register stays inside the 595 ps insertion limit.
-set balance_level_rise_ps 12.0
+# The latest register at SS sets the insertion delay (595 ps at most), so
+# the branches may not raise the level's mean at SS, and a leaf may end at
+# most balance_leaf_late_ps after it. With a rise of 12 ps allowed, a
+# trial touch-up on the ECO database of aaea261 left registers at up to
+# 597.1 ps at SS flat.
+set balance_level_rise_ps 0.0
+set balance_leaf_late_ps 25.0
 # registers timed for a branch, and for a leaf
 set balance_branch_sample 200
 set balance_leaf_sample 4
@@ -77,26 +81,39 @@ proc worst_offset {means target} {
   return $worst
 }
 
+# A leaf's offset, where its registers may end no later than
+# balance_leaf_late_ps after the level's mean at SS
+proc leaf_cost {means target} {
+  set late [expr {[dict get $means ss] - [dict get $target ss]}]
+  if {$late > $::balance_leaf_late_ps} {
+    return [expr {1000.0 + $late}]
+  }
+  return [worst_offset $means $target]
+}
+
 proc format_means {means} {
   return [join [lmap corner $::balance_corners {format "%.1f" [dict get $means $corner]}] /]
 }
 
-# Top registers by branch and by the cell that sets their leaf's delay: the
-# trim nearest above the leaf, which drives the leaf or its gate alone, or
-# else the leaf buffer itself.
+# Top registers by branch, and the cells that set a leaf's delay: the trim
+# nearest above the leaf, which drives the leaf or its gate alone, or else
+# the leaf buffer itself. Each such cell counts every register below it, and
+# they come in order from the root, so that a trim ahead of a gate is set
+# before the trims of the gate's far leaf behind it.
 proc tree_elements {} {
-  set block [ord::get_db_block]
   set branches [dict create]
-  set elements [dict create]
+  set chains [dict create]
+  set depths [dict create]
   foreach pin [all_registers -clock_pins] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
     if {$master eq "dot_tile" || [string match fakeram* $master]} {
       continue
     }
-    set chain [clock_chain [sta::sta_to_db_pin $pin]]
+    set insts [clock_chain [sta::sta_to_db_pin $pin]]
+    set chain [lmap inst $insts {$inst getName}]
     set band ""
-    foreach inst $chain {
-      if {[regexp {^clock_(south|west|north)_root$} [$inst getName] -> band]} {
+    foreach name $chain {
+      if {[regexp {^clock_(south|west|north)_root$} $name -> band]} {
         break
       }
     }
@@ -104,18 +121,30 @@ proc tree_elements {} {
       utl::error FLW 150 "[get_full_name $pin] hangs on no register branch"
     }
     dict lappend branches $band $pin
-    set element [lindex $chain 0]
-    foreach inst [lrange $chain 1 end] {
-      set name [$inst getName]
-      if {[string match clock_trim_* $name]} {
-        set element $inst
+    dict set chains $pin $chain
+    set index 0
+    foreach inst [lrange $insts 1 end] {
+      incr index
+      if {[string match clock_trim_* [$inst getName]]} {
         break
       }
       if {![string match ICG* [[$inst getMaster] getName]]} {
+        set index 0
         break
       }
     }
-    dict lappend elements [$element getName] $pin
+    dict set depths [lindex $chain $index] [expr {[llength $chain] - $index}]
+  }
+  set elements [dict create]
+  foreach {name depth} [lsort -integer -stride 2 -index 1 $depths] {
+    dict set elements $name {}
+  }
+  dict for {pin chain} $chains {
+    foreach name $chain {
+      if {[dict exists $elements $name]} {
+        dict lappend elements $name $pin
+      }
+    }
   }
   return [list $branches $elements]
 }
@@ -211,10 +240,10 @@ proc level_register_tree {} {
     set inst [$block findInst $name]
     set sample [sample_of $pins $balance_leaf_sample]
     set means [sample_means $sample]
-    set before [worst_offset $means $target]
-    if {$before <= $balance_leaf_tolerance_ps} {
+    if {[worst_offset $means $target] <= $balance_leaf_tolerance_ps} {
       continue
     }
+    set before [leaf_cost $means $target]
     incr checked
     if {$checked % 50 == 0} {
       utl::info FLW 155 "$checked leaves checked, $resized resized"
@@ -226,7 +255,7 @@ proc level_register_tree {} {
     foreach cell $cells {
       $inst swapMaster [$db findMaster $cell]
       set trial [sample_means $sample]
-      set offset [worst_offset $trial $target]
+      set offset [leaf_cost $trial $target]
       if {$is_leaf && [clock_pins_slew $pins] > $balance_leaf_slew_ps} {
         continue
       }
