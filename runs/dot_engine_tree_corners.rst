@@ -98,3 +98,69 @@ On the rebuilt tree the same crossing came out of routing at 24.2 and
 15.7 ps), and the node with its children did::
 
   [INFO FLW-0147] u_tile_3 to u_tile_4: clock_tile_2_0 to BUFx24_ASAP7_75t_L and its children clock_tile_1_1,clock_tile_1_0 to BUFx4_ASAP7_75t_L, now 4.5 and 14.2 ps
+
+The build of 554cbf3
+--------------------
+
+The clock tree, routing and ECO stages ran by ``make top top-tile-tt`` at
+399e33c, and the touch-up, final and GDS stages at 554cbf3. Synthesis,
+floorplan and placement were kept from the build of aaea261, since their
+inputs had not changed. A second ``make top top-tile-tt`` found every stage
+up to date, the ECO included. The ECO levelled the branches at SS within
+1.4 ps, and its reroute moved them again; the touch-up's levelling then
+read (OpenROAD, extracted, offsets from the level's mean at SS/FF):
+
+============= ============== ==============
+branch        before (ps)    after (ps)
+============= ============== ==============
+west          -5.4 / -1.6    -0.9 / +2.0
+south         +4.4 / -14.7   +5.0 / -15.0
+north         +10.8 / +34.6  -6.6 / +22.5
+============= ============== ==============
+
+It then resized 528 trims and leaf buffers of the 750 leaves outside 6 ps
+of the mean at either corner. own-clock-top on the final files (flat,
+with the tiles' netlists and SPEF):
+
+=========================== ============ ============ ============ ==========
+figure                      SS           TT           FF           limit
+=========================== ============ ============ ============ ==========
+latest sink                 592.2 ps     464.4 ps     389.9 ps     595 ps
+skew                        74.2 ps      68.8 ps      68.4 ps      100 ps
+port registers (427)        -21.7 ps     +22.0 ps     +24.3 ps     30 ps
+tile crossings              -3.5..-11.5  -5.3..-12.6  -5.3..-12.9  0..-15 ps
+=========================== ============ ============ ============ ==========
+
+The build of aaea261 read 605.9, 105.5 and +33.5 ps at SS and +41.5 ps at
+FF. The latest sink is now a flop of tile 0
+(``u_tile_0/g_row[1].g_col[4].u_pe.acc[12]``), 2.8 ps inside the limit.
+The touch-up set the crossing from tile 3 to tile 4, which the ECO's
+reroute had left at -10.9 ps at SS, by slowing the north node
+``clock_tile_2_1`` to BUFx8, and that moved tiles 0 to 3 later by about
+20 ps.
+
+Sign-off of the build of 554cbf3:
+
+================================ ======================= =======================
+figure                           build of aaea261        build of 554cbf3
+================================ ======================= =======================
+top sign-off                     SIGNOFF PASS, 29 checks SIGNOFF PASS, 29 checks
+setup at SS, extracted           +5.0 ps                 +15.0 ps
+hold at FF, extracted            +2.1 ps                 +4.5 ps
+static drop, VDD and VSS         1.72%, 1.85%            1.72%, 1.85%
+power at the workload            224.9 mW                224.5 mW
+flat setup at SS, func (own)     +5.0 ps                 +6.8 ps
+hold cells                       4,151                   4,152
+================================ ======================= =======================
+
+The tile's sign-off ran again at e8e1c65 on the same tile (SIGNOFF PASS,
+27 checks), and ``make -k own`` passed at both levels on the final files.
+``make handoff`` passed (HANDOFF CHECK PASS at both levels, manifest at
+792d8a9, whose stage inputs are those of 554cbf3), and
+``make check-lead-window-bad`` still stops the ECO with FLW-0132.
+
+Not done: no single ``make signoff`` built this from a clean checkout, so
+it is no release. The levelling's effect was measured on one build only,
+and the insertion delay is met by 2.8 ps, set by the tile branch rather
+than the register tree (README, "What is open"). The 60 um feeds and the
+FLW-0148 tolerance were judged on the build at e8e1c65 only.

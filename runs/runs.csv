@@ -141,3 +141,10 @@ cts,dot_engine,tree_corners,e8e1c65,9.7,0.0,0.6,,,69921.9,,2520,"register feeds 
 grt,dot_engine,tree_corners,e8e1c65,3.8,0.0,3.8,0,,69986.5,,2954,"the top node's net had 84 um of its guides on M5 and more on M3 and M4, through the west column beside the feeds' repeaters"
 route,dot_engine,tree_corners,e8e1c65,-16.2,-26.6,-20.0,,0,69986.5,,2954,"tile pins 342 to 395 ps at SS; crossing from tile 3 to tile 4 at 34.0 ps at SS and 29.0 ps at FF"
 eco,dot_engine,tree_corners,032d159,,,,,,,,,"stopped: first with FLW-0132 on tiles 3 to 4 (e8e1c65), then by hand after the crossing was kept with FLW-0148 at 0.4 and 17.7 ps, since the tiles' flops sat past the insertion limit; the feeds went back to 120 um (399e33c)"
+cts,dot_engine,tree_corners,399e33c,-0.6,-0.6,4.9,,,69842.0,41127,1765,"feeds back at 120 um; far copies of gated leaves trimmed once (1143 trims)"
+grt,dot_engine,tree_corners,399e33c,0.3,0.0,4.0,0,,69915.0,41725,2282,""
+route,dot_engine,tree_corners,399e33c,-8.0,-40.7,-12.7,,0,69915.0,41725,2282,"crossing from tile 3 to tile 4 at 24.2 and 20.3 ps at SS and FF"
+eco,dot_engine,tree_corners,399e33c,-14.9,-14.9,-5.5,,0,70107.8,43599,4027,"crossing 3 to 4 set with the south node's children at BUFx4 (4.5 and 14.2 ps); branches levelled at SS within 1.4 ps before the reroute; 32 scan outputs buffered; 2 clock drivers copied"
+touch,dot_engine,tree_corners,554cbf3,14.9,0.0,4.5,,0,70114.5,43724,4152,"crossings 5 to 6 (22.1/16.8 ps) and 3 to 4 (-10.9/3.8 ps) set again; branches at SS/FF from north +10.8/+34.6 to -6.6/+22.5 ps against the level's mean; 528 leaf trims and buffers resized; 1219 nets routed again"
+final,dot_engine,tree_corners,554cbf3,14.9,0.0,4.5,,,70114.5,43724,4152,"own-clock-top passes at SS, TT and FF: latest sink 592.2 ps at SS (tile 0), skew 74.2 ps, port registers -21.7/+22.0/+24.3 ps"
+signoff,dot_tile,tree_corners,e8e1c65,47.9,,6.3,,0,4054.7,,1238,"SIGNOFF PASS, 27 checks, on the tile of the release 1.6 run, whose inputs 554cbf3 leaves unchanged (signoff run -j 3 --record; runs/signoff.csv unchanged)"

@@ -13,7 +13,7 @@ compaction, the scaling lanes and the output ring.
 
 <img src="runs/pictures/dot_engine.png" width="170" alt="dot_engine routed"> <img src="runs/pictures/dot_tile_slices.png" width="420" alt="dot_tile, cells by column slice">
 
-The routed top of the build of aaea261 (left: tiles in blue, SRAMs in
+The routed top of the build of 554cbf3 (left: tiles in blue, SRAMs in
 grey, row feeders in orange, column feeder in magenta, clock tree in green,
 hold cells in yellow) and the routed tile of release 1.5 (right: cells of
 even and odd columns in red and blue, in their bit slices) are drawn by
@@ -21,43 +21,44 @@ even and odd columns in red and blue, in their bit slices) are drawn by
 
 ## Targets and results
 
-The tile's figures come from release 1.5 (commit 2f2448a); its sign-off
-ran again at d0b1f4d, on the tile that the release 1.6 run rebuilt from
-RTL, and gave SIGNOFF PASS with 27 checks. The top's figures come from the build of aaea261 (run record
-"dot_engine: the scaling lanes' mapping"), the first finished top with the
-output ring's eight-entry queue. Its stages ran by `make top top-tile-tt`
-in a clean clone: synthesis to detailed route at d0b1f4d, the ECO at
-d101970, and the touch-up, final and GDS stages by hand at aaea261 with the
-commands of their make rules, since make would have run the ECO again (see
-"What is open"). The tile is the one that the release 1.6 run rebuilt from
-RTL with release 1.5's figures. The top's sign-off and our own scripts ran
-on its final files. It is not a release: no single `make signoff` built it. Each row names the run record
-or the own script whose report gave the figure.
+The tile's figures come from release 1.5 (commit 2f2448a). Its sign-off
+ran again on the tile that the release 1.6 run rebuilt from RTL, last at
+e8e1c65, whose tile inputs are those of 554cbf3, and gave SIGNOFF PASS with
+27 checks. The top's figures come from
+the build of 554cbf3 (run record "dot_engine: the register tree at SS and
+FF"), whose stages ran by `make top top-tile-tt` from committed scripts.
+Synthesis, floorplan and placement are those of the build of aaea261,
+which make kept since their inputs had not changed. The clock tree,
+routing and ECO stages ran at 399e33c and the touch-up, final and GDS
+stages at 554cbf3, which changed only the touch-up's levelling.
+The top's sign-off, our own scripts and `make handoff` ran on its final
+files. It is not a release, since no single `make signoff` built it. Each
+row names the run record or the own script whose report gave the figure.
 
 | target | limit | measured | status | record |
 |---|---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | met | Release 1.5, again at d0b1f4d |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | met | Release 1.5, again at e8e1c65 |
 | tile setup at SS, 5% OCV, extracted | 889 ps | +47.9 ps slack | met | Release 1.2 |
 | tile hold at FF | 0 | +6.3 ps slack | met | Release 1.2 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | met | dot_engine: the scaling lanes' mapping |
-| top setup at SS, extracted | 889 ps | +5.0 ps slack | met | build of aaea261 |
-| top hold at FF, extracted | 0 | +2.1 ps slack | met | build of aaea261 |
-| flat timing, both levels, func and shift, SS and FF | 0 | func setup +5.0 ps at SS, hold +2.1 ps at FF; shift setup +4,478.7 ps at SS | met | own-timing-top on the build of aaea261 |
-| tile-to-tile hops, flat | 0 | setup at least 323.9 ps at SS, hold at least 68.4 ps at FF | met | own-timing-top on the build of aaea261 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | met | dot_engine: the register tree at SS and FF |
+| top setup at SS, extracted | 889 ps | +15.0 ps slack | met | build of 554cbf3 |
+| top hold at FF, extracted | 0 | +4.5 ps slack | met | build of 554cbf3 |
+| flat timing, both levels, func and shift, SS and FF | 0 | func setup +6.8 ps at SS, hold +3.9 ps at SS and +4.5 ps at FF; shift setup +4,472.5 ps at SS | met | own-timing-top on the build of 554cbf3 |
+| tile-to-tile hops, flat | 0 | setup at least 323.4 ps at SS, hold at least 69.3 ps at FF | met | own-timing-top on the build of 554cbf3 |
 | sample interval at N = 27 | about 400 cycles | 384 cycles | met | bench run test=workload |
-| insertion delay, flat, every flop and SRAM pin | 595 ps | 605.9 ps at SS (`u_scale_tables.g_table[0].g_beat[1].beat_q[54]`), 456.8 ps at TT, 385.1 ps at FF | missed at SS | own-clock-top on the build of aaea261 |
-| skew across tiles and top, flat | 100 ps | 105.5 ps at SS, 68.4 ps at TT, 72.1 ps at FF | missed at SS | own-clock-top on the build of aaea261 |
-| adjacent tile clock pins, tile t+1 never later, within 15 ps | 0 to -15 ps | -5.1 to -10.5 ps at SS, -5.2 to -9.9 ps at TT, -4.9 to -9.0 ps at FF | met | own-clock-top on the build of aaea261 |
+| insertion delay, flat, every flop and SRAM pin | 595 ps | 592.2 ps at SS (`u_tile_0/g_row[1].g_col[4].u_pe.acc[12]`), 464.4 ps at TT, 389.9 ps at FF | met | own-clock-top on the build of 554cbf3 |
+| skew across tiles and top, flat | 100 ps | 74.2 ps at SS, 68.8 ps at TT, 68.4 ps at FF | met | own-clock-top on the build of 554cbf3 |
+| adjacent tile clock pins, tile t+1 never later, within 15 ps | 0 to -15 ps | -3.5 to -11.5 ps at SS, -5.3 to -12.6 ps at TT, -5.3 to -12.9 ps at FF | met | own-clock-top on the build of 554cbf3 |
 | tile insertion and skew | 595 ps, 100 ps | 235.9 ps, 15.3 ps at SS (flat in the tile) | met | own-clock-tile |
-| port registers of each level against their mean arrival, every corner | within 30 ps | tile -10.0 ps at SS, -8.0 ps at TT, -7.0 ps at FF; top +33.5 ps at SS, +36.6 ps at TT, +41.5 ps at FF | missed at the top at every corner | own-clock-tile, own-clock-top, dot_engine: port registers against the 30 ps window |
-| clock pin slew at TT | 60 ps | passed sign-off's clocks check (its figure was not read out) | met | build of aaea261 |
-| slew at SS | 0.32 ns | within the limit (sign-off's electrical check) | met | build of aaea261 |
-| routing markers, DRC, LVS | none, clean | sign-off's routing, DRC and LVS checks pass at both levels | met | build of aaea261, Release 1.5 for the tile |
+| port registers of each level against their mean arrival, every corner | within 30 ps | tile -10.0 ps at SS, -8.0 ps at TT, -7.0 ps at FF; top -21.7 ps at SS, +22.0 ps at TT, +24.3 ps at FF | met | own-clock-tile, own-clock-top on the build of 554cbf3 |
+| clock pin slew at TT | 60 ps | passed sign-off's clocks check (its figure was not read out) | met | build of 554cbf3 |
+| slew at SS | 0.32 ns | within the limit (sign-off's electrical check) | met | build of 554cbf3 |
+| routing markers, DRC, LVS | none, clean | sign-off's routing, DRC and LVS checks pass at both levels | met | build of 554cbf3, Release 1.5 for the tile |
 | static IR drop, tile share | 1% | 0.44% | met | Release 1.2 |
-| static IR drop, top share | 2% | 1.72% VDD, 1.85% VSS | met | build of aaea261 |
+| static IR drop, top share | 2% | 1.72% VDD, 1.85% VSS | met | build of 554cbf3 |
 | SLVT share | 32% of cells | 16.8% tile, 16.4% top | met | own-vt-tile, own-vt-top |
 | utilization, tile | 58% | 57.3% synthesized, 62.7% final | met | dot_tile: hold margin on the north inputs |
-| utilization, top | 46% | 34.9% synthesized, 44.3% final | met at the final stage; the synthesized figure misses the CI floorplan check | own-utilization-top, dot_engine: floorplan for the die area goal |
+| utilization, top | 46% | 34.9% synthesized, 44.2% final | met at the final stage; the synthesized figure misses the CI floorplan check | own-utilization-top, dot_engine: floorplan for the die area goal |
 | die area (goal of the outline) | 80,200 um2 top, 6,700 um2 tile | 80,091 um2 top (172.260 x 464.940 um), 6,666 um2 tile | met | dot_engine: floorplan for the die area goal |
 | plain channels between tiles | 10 um | 1.13 um, empty | met | own-utilization-top |
 | bit slices after routing | every scripted register in its slice | 3,036 of 3,036 in the tile (release 1.5), 2,111 of 2,111 at the top | met | Bit-slice reports after routing, own-slices-top |
@@ -65,19 +66,16 @@ or the own script whose report gave the figure.
 | four-state reset simulation | no unknown control output | pass at both levels | met | own-xprop-tile, own-xprop-top |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | met | Release 1.2 |
 | mutants, all and control | sign-off's bars | tile 100% and 85%, top 96.7% and 100% | met | Release 1.2 |
-| power at the workload | | 224.9 mW (tiles 8 x 16.62 mW, estimates for the SRAMs) | reported | build of aaea261 |
+| power at the workload | | 224.5 mW (tiles 8 x 16.62 mW, estimates for the SRAMs) | reported | build of 554cbf3 |
 | cells placed | about 208,000 (estimate) | 8 x 30,555 + 43,732 = 288,172 | planned size corrected | Choosing COLUMNS |
 
 The design is **not signed off as a release**. The tile passes its
-sign-off (release 1.5, and again at d0b1f4d on the tile of the release 1.6
-run). The top
-passes its sign-off on the build of aaea261 (SIGNOFF PASS, 29 checks, die
-80,091 um2, setup +5.0 ps at SS and hold +2.1 ps at FF), the first finished
-top with the output ring's eight-entry queue. Of our own scripts for the
-top, scan shift, the scan input proof, four-state reset, SLVT share,
-utilization, flat timing in both modes at SS and FF (so no `scan_in` path
-misses any more) and the bit-slice report pass on it, and the clock report
-misses insertion, skew and the port register window (below). Release 1.5 (the last release)
+sign-off (release 1.5, and again at e8e1c65 on the tile of the release 1.6
+run). The top passes its sign-off on the build of 554cbf3 (SIGNOFF PASS,
+29 checks, die 80,091 um2, setup +15.0 ps at SS and hold +4.5 ps at FF),
+with the output ring's eight-entry queue, and all our own scripts pass on
+it (`make -k own` on the final files of both levels), the clock report
+among them at SS, TT and FF. Release 1.5 (the last release)
 has the top at SIGNOFF OPEN on the die area goal. The RTL was frozen at
 ec48fa3 and changed twice since: to build the packer's flush only where the
 array width needs it (run record "The packer's closing flush in the
@@ -90,32 +88,32 @@ positive slack (run record "dot_engine: the scaling lanes' mapping").
 
 ## What is open
 
-- The top's clock tree misses three of the specification's figures on the
-  build of aaea261 (own-clock-top): the latest sink at 605.9 ps at SS
-  against 595 ps (`u_scale_tables.g_table[0].g_beat[1].beat_q[54]`), the
-  skew across all sinks at 105.5 ps against 100 ps, and the port registers
-  against their mean at +33.5, +36.6 and +41.5 ps at SS, TT and FF against
-  30 ps (output interface late at SS, input interface late at TT and FF).
-  The trial build of the same tree read 585.0 ps, 81.7 ps and 28.5 to 37.5
-  ps. The branches are levelled at SS only, and the ECO levels the branch
-  means, not the latest leaf (run record "dot_engine: port registers
-  against the 30 ps window"). No clock tree change was built for them.
-  Listed in `signoff/pending`.
-- `make` runs the top's ECO again after every run of it: the ECO extracts
-  its routed database into `5_route.spef`, one of its own stage inputs,
-  and the SPEF's header holds the time of extraction. The touch-up, final
-  and GDS stages of the build of aaea261 therefore ran by hand. A later
-  `make signoff` on that build folder would run the ECO again, so the build
-  is not a release.
-- The tile crossings end inside 0 to 15 ps only with little room, and a
-  reroute moves them by up to 10 ps. On the build of aaea261 routing left
-  every crossing inside its window and no resize was needed. In the release
-  1.6 run the touch-up stopped with FLW-0132 after the ECO's reroute. Tried
-  this time and dropped: repeaters on the top node's legs (the order could
-  not be reached), an ECO that kept the routed tree's wires (the router
-  broke them, DRT-0206), and an ECO that set the crossings low in their
-  window (FLW-0132 on tiles 5 to 6); see the run record "dot_engine: the
-  scaling lanes' mapping".
+- The latest sink at SS is 2.8 ps inside the 595 ps limit, and it is a
+  flop of tile 0 (own-clock-top on the build of 554cbf3). The touch-up set
+  the crossing from tile 3 to tile 4 (-10.9 ps at SS after the ECO's
+  reroute) by slowing the north node `clock_tile_2_1` to BUFx8, which
+  moved tiles 0 to 3 about 20 ps later. `correct_tile_leads` picks the side
+  by the lead's sign and only slows the early side, although the south
+  side's nodes stood at BUFx4 and BUFx2 from earlier corrections and could
+  have been sped up instead.
+- The tile crossings end inside 0 to 15 ps only after corrections at each
+  routed stage. On the build of 554cbf3 routing left the crossing from
+  tile 3 to tile 4 at 24.2 and 20.3 ps at SS and FF, which only the south
+  node together with its children could set, and the ECO's reroute moved
+  two crossings again (to 22.1 and 16.8 ps, and -10.9 and 3.8 ps), which
+  the touch-up set. On the build at e8e1c65 the global route had put the
+  top node's north leg on M3 to M5 (84 um of M5), outside the clock
+  layers, and no size could set that crossing at both corners. Why the
+  global router leaves the clock layers there was not traced. A crossing
+  that no size brings inside its window by more than 5 ps stops the stage
+  (FLW-0132), and a smaller miss is kept with a warning (FLW-0148) for the
+  clock report to judge.
+- The touch-up levels the register tree at SS and FF but cannot take out
+  the branches' drift from SS to FF: on the build of 554cbf3 the north
+  branch sat -6.6 ps from the level's mean at SS and +22.5 ps at FF, and
+  the south branch +5.0 and -15.0 ps (in OpenROAD, on the extracted touch-up
+  database). The levelling takes about 30 minutes of the touch-up, and
+  resized 528 of the leaves' trims and buffers.
 - At the clock tree stage the branches are levelled on an RC fitted to one
   routed build, which still reads the tile branch and the south band late.
   The ECO levels them again on extracted wires.
@@ -123,7 +121,7 @@ positive slack (run record "dot_engine: the scaling lanes' mapping").
   narrower west bands overflowed global routing (run record "dot_engine:
   floorplan for the die area goal"). CI lists this figure as a known miss
   of the floorplan step (`tests/known_misses.txt`). At the final stage the
-  cells fill 44.3%.
+  cells fill 44.2%.
 - The tile's utilization passes by 0.3 points.
 - Why one ABC run over the whole top maps the scaling lanes far slower than
   a run of their own was not traced.
@@ -152,9 +150,12 @@ positive slack (run record "dot_engine: the scaling lanes' mapping").
 
 No release has the trimmed die yet. The run for release 1.6 (commit
 1207406) stopped in the top's touch-up (run record "Release 1.6 (run
-stopped in the touch-up)"). The build of aaea261 (above) finished and
-passed sign-off at both levels, but its touch-up, final and GDS stages ran
-by hand, so it is no release. The trial build is recorded in the run
+stopped in the touch-up)"). The build of aaea261 passed sign-off at both
+levels, but its touch-up, final and GDS stages ran by hand and our clock
+report missed insertion, skew and the port register window on it (run
+record "dot_engine: the scaling lanes' mapping"). The build of 554cbf3
+(above) ran every stage by make and passes at both levels, but no single
+`make signoff` built it, so it is no release either. The trial build is recorded in the run
 records "dot_engine: floorplan for the die area goal" and "dot_engine: the
 top crossing of the tile tree".
 
@@ -250,7 +251,7 @@ as listed without failing CI, and fails CI once it passes. The floorplan
 step is listed by figure and level instead. It fails CI on a miss of any
 other figure, when a level does not print its closing line, and once a
 listed figure is on target. CI prints every miss of both levels and their
-closing lines. On this machine the steps took about 23 minutes on a clean
-clone of d101970 with an empty HOME, beside the top's ECO (12 passed, 0
-failed, the floorplan step failing as listed). The later commits change the
-touch-up, which CI does not run, and records.
+closing lines. On this machine the steps took about 22 minutes on a clean
+clone of 554cbf3 with an empty HOME, beside the top's ECO (12 passed, 0
+failed, the floorplan step failing as listed). The later commits change
+records and documents only.
