@@ -125,16 +125,17 @@ positive slack (run record "dot_engine: the scaling lanes' mapping").
 - The tile's utilization passes by 0.3 points.
 - Why one ABC run over the whole top maps the scaling lanes far slower than
   a run of their own was not traced.
-- The integration notes (`doc/integration.rst`) still give the trial
-  build's figures and hand-off; `make handoff` was not run on the build of
-  aaea261.
+- The integration notes (`doc/integration.rst`) give the figures and
+  hand-off of the build of 554cbf3, except those of
+  `make own-scan-enable-top`, which was not run on it and whose figures
+  there are release 1.5's.
 - In release 1.3 the router counted 16 markers after the top's touch-up
   stage fell back to a full route, which sign-off's routing check, DRC deck
   and LVS did not find. We did not look into the difference.
-- In the engine's fast Liberty model of release 1.5 the minimum clock tree
-  path (287.6 ps) is larger than the maximum (233.5 ps). The trial build's
-  model reads 292.2 to 376.2 ps. We have not found why release 1.5's was
-  inverted (integration notes, "Clock").
+- In the engine's fast Liberty model the minimum clock tree path is larger
+  than the maximum: 297.1 against 238.1 ps in the build of 554cbf3, and
+  287.6 against 233.5 ps in release 1.5 (integration notes, "Clock"). We
+  have not found why.
 - In shift mode, on release 1.5, sign-off read +4,558.8 ps of setup for the
   top and our flat timing +4,525.5 ps, on `scan_en` paths into tile 4. The
   33 ps between them is not traced.
