@@ -58,19 +58,30 @@ so the window opened at every corner.
 The touch-up now levels the tree after the last full route
 (``flow/top/balance.tcl``). First each branch's delay cells take the size
 that makes the largest offset of any branch from the level's mean, over SS
-and FF, least, with the level's SS mean allowed to rise by 12 ps at most.
-Then each leaf whose registers lie more than 6 ps from the level's mean at
-either corner has its own trim, or its leaf buffer, resized the same way.
-On the ECO database of aaea261 the branch step took the branches from
--6.6/+0.2, +9.5/-15.9 and +5.4/+30.7 ps (west, south, north; SS/FF) to
--5.1/+1.2, +15.8/-12.6 and -12.5/+20.5 ps. Cell sizes cannot take out the
-drift itself, only split it between the corners.
+and FF, least. Then each leaf whose registers lie more than 6 ps from the
+level's mean at either corner has its own trim, or its leaf buffer,
+resized the same way. Cell sizes cannot take out the drift itself, only
+split it between the corners.
 
-The tree stage also gives the register feeds a repeater every 60 um
-instead of 120 um. On its own estimate this changed the north branch's
-drift little (+22.1 ps from SS to FF against the level's mean before, +19.7
-ps after), and it made the north branch the latest, so the tile branch got
-a delay buffer.
+Two trials of the levelling ran on a copy of the ECO database of aaea261,
+outside the flow. The first was the touch-up of 032d159, with the level's
+SS mean allowed to rise by 12 ps, followed by the final stage and
+own-clock-top. Its branch step took the branches from -6.6/+0.2, +9.5/-15.9
+and +5.4/+30.7 ps (west, south, north; SS/FF) to -5.1/+1.2, +15.8/-12.6 and
+-12.5/+20.5 ps, and the port registers then lay within +29.5, +19.7 and
++23.8 ps of their mean at SS, TT and FF. But the mean rose from 543.1 to
+560.4 ps at SS, 727 registers ended above 585 ps and the latest, apart from
+the doubly trimmed copies (633.1 ps), at 597.1 ps. The second trial, an
+OpenROAD session with the levelling of 554cbf3 (no rise of the mean, no
+leaf more than 25 ps after it at SS), left the branches at -2.3/+2.1,
++8.0/-15.8 and -7.3/+23.5 ps and the latest register at 559.9 ps at SS on
+the OpenROAD timing, which reads about 10 ps below the flat report.
+
+The build at e8e1c65 also gave the register feeds a repeater every 60 um
+instead of 120 um. On the tree stage's estimate this changed the north
+branch's drift little (+22.1 ps from SS to FF against the level's mean
+before, +19.7 ps after), made the north branch the latest, so that the tile
+branch got a delay buffer, and was dropped for the reason below.
 
 The crossing at the top node
 ----------------------------

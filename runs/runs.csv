@@ -148,3 +148,5 @@ eco,dot_engine,tree_corners,399e33c,-14.9,-14.9,-5.5,,0,70107.8,43599,4027,"cros
 touch,dot_engine,tree_corners,554cbf3,14.9,0.0,4.5,,0,70114.5,43724,4152,"crossings 5 to 6 (22.1/16.8 ps) and 3 to 4 (-10.9/3.8 ps) set again; branches at SS/FF from north +10.8/+34.6 to -6.6/+22.5 ps against the level's mean; 528 leaf trims and buffers resized; 1219 nets routed again"
 final,dot_engine,tree_corners,554cbf3,14.9,0.0,4.5,,,70114.5,43724,4152,"own-clock-top passes at SS, TT and FF: latest sink 592.2 ps at SS (tile 0), skew 74.2 ps, port registers -21.7/+22.0/+24.3 ps"
 signoff,dot_tile,tree_corners,e8e1c65,47.9,,6.3,,0,4054.7,,1238,"SIGNOFF PASS, 27 checks, on the tile of the release 1.6 run, whose inputs 554cbf3 leaves unchanged (signoff run -j 3 --record; runs/signoff.csv unchanged)"
+touch,dot_engine,tree_corners_trial,032d159,2.6,0.0,1.8,,,,,,"trial outside the flow on a copy of the ECO database of aaea261, with final stage and own-clock-top: level's SS mean allowed to rise 12 ps; port registers +29.5/+19.7/+23.8 ps at SS/TT/FF; mean 543.1 to 560.4 ps at SS; latest 633.1 ps (doubly trimmed copies), 597.1 ps otherwise"
+touch,dot_engine,tree_corners_trial,554cbf3,,,,,,,,,"OpenROAD session of our own with the levelling of 554cbf3 on the same database, no save: branches -2.3/+2.1, +8.0/-15.8, -7.3/+23.5 ps at SS/FF; latest register 559.9 ps at SS in OpenROAD"
